@@ -1,0 +1,777 @@
+#!/usr/bin/env python3
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from ajaccio_bg_model import (  # noqa: E402
+    CNT_BURSTS, CNT_LATE, CNT_PHASE, CNT_WINDOW, CNT_FULL, CONTINUE, EQREF, FRAME_UNITS, MASK32,
+    OP_READ, OP_WRITE, PHASE, PROFILE_SEL, REG_CNT_ACCEPT, REG_CNT_HEC, REG_CNT_MISS, REG_ERR,
+    REG_ID, REG_MEMCMD, REG_STAGE, SALT, SCENARIOS, UNIT_NS, TARGET_ALLOC, TARGET_DISP, TARGET_ONU,
+    TARGET_PROFILE, ModelError, System, alloc_row, frame_units, fs_length, load_table, memcmd, onu_row,
+    port_reg, profile_address, slot_of, structure, update_state, walk_class,
+)
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+PATTERNS = [
+    (0xAAAA5555C33C0FF0, 0xB2C50FA14D3AF05E),
+    (0x5A5AA5A5F00FCC33, 0x0FA1B2C5F05E4D3A),
+    (0x3C3CC3C3AA55AA55, 0xA14DB20FC55E3AF0),
+    (0x6996966933CCCC33, 0x4D3AB2C50FA1F05E),
+]
+
+
+class Case:
+    def __init__(self, name, title):
+        self.name = name
+        self.title = title
+        self.commands = []
+        self.sim = System(SCENARIOS[0])
+        self.onus = {}
+        self.profiles = {}
+        self.slots = {}
+
+    def add(self, *command):
+        self.commands.append(command)
+        return self.sim.run(command)
+
+    def comment(self, text):
+        self.commands.append(("comment", text))
+
+    # ring helpers
+
+    def write(self, address, data):
+        self.add("ringw", address, data & MASK32)
+
+    def read(self, address):
+        return self.add("ringr", address)
+
+    def stage_words(self, value, words):
+        for i in range(words):
+            word = (value >> (32 * i)) & MASK32
+            if self.sim.stage[i] != word:
+                self.write(REG_STAGE + i, word)
+
+    def load_alloc(self, port, alloc_id, onu_index, port_id, length, position=0, seq=0):
+        slot = slot_of(alloc_id, self.sim.salt[port], self.sim.disp[port])
+        if self.slots.get((port, slot), alloc_id) != alloc_id:
+            raise ModelError("%s: alloc-id %d overwrites %d" % (self.name, alloc_id, self.slots[(port, slot)]))
+        self.slots[(port, slot)] = alloc_id
+        self.stage_words(alloc_row(alloc_id, onu_index, port_id, length, position, seq), 4)
+        self.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_ALLOC, (port << 7) | slot))
+        return slot
+
+    def load_onu(self, port, index, onu_id, eqd, fiber, profile=0, override=0):
+        self.onus[(port, index)] = (eqd, fiber)
+        self.stage_words(onu_row(onu_id, eqd, fiber, profile, override), 2)
+        self.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_ONU, (port << 6) | index))
+
+    def load_profile(self, port, profile, count, preamble, delimiter, copy_index=0):
+        if preamble >> 32 == 0:
+            raise ModelError("preamble must open with a non-zero unit")
+        for word, value in enumerate((count - 1, preamble, delimiter)):
+            self.stage_words(value, 2)
+            self.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_PROFILE,
+                                          profile_address(port, copy_index, profile, word)))
+        self.profiles[(port, copy_index, profile)] = count
+
+    def load_disp(self, port, disp):
+        entries = sorted((value, h1) for h1, value in enumerate(disp) if value != self.sim.disp[port][h1])
+        for value, h1 in entries:
+            if self.sim.stage[0] != value:
+                self.write(REG_STAGE, value)
+            self.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_DISP, (port << 7) | h1))
+
+    def phase(self, port, value):
+        self.write(port_reg(port, PHASE), value)
+
+    # traffic helpers
+
+    def pos(self, port):
+        lane = self.sim.lanes[port]
+        return lane.pos_at(self.sim.time)
+
+    def start_time(self, port, onu_index, arrival):
+        eqd, fiber = self.onus[(port, onu_index)]
+        return (arrival - eqd - fiber + self.sim.eqref[port]) % FRAME_UNITS
+
+    def head(self, port, onu_index, alloc_id, arrival, grant, profile=0):
+        return structure(alloc_id, self.start_time(port, onu_index, arrival % FRAME_UNITS), grant, profile)
+
+    def alloc(self, port, word):
+        self.add("alloc", port, word)
+
+    def train(self, items):
+        self.add("train", list(items))
+
+    def wait(self, cycles):
+        self.add("wait", cycles)
+
+    def sync(self, port, clocks):
+        self.add("sync", port, clocks)
+
+    def reset(self, domain, cycles):
+        self.add("reset", domain, cycles)
+
+    def settle(self, ports=range(4)):
+        probe = self.sim.snapshot()
+        probe.run(("end",))
+        for port in ports:
+            lane = probe.lanes[port]
+            if not lane.known:
+                continue
+            bursts = [b for b in probe.bursts if b.port == port and b.epoch == lane.epoch]
+            done = max([b.end for b in bursts] + [self.pos(port)])
+            clocks = math.ceil((done + 200 - lane.base) / 2)
+            self.sync(port, clocks)
+
+    def read_counters(self, ports=range(4), offsets=(CNT_WINDOW, CNT_PHASE, CNT_FULL, CNT_LATE, CNT_BURSTS)):
+        for address in (REG_CNT_ACCEPT, REG_CNT_HEC, REG_CNT_MISS):
+            self.read(address)
+        for port in ports:
+            for offset in offsets:
+                self.read(port_reg(port, offset))
+
+    def end(self):
+        self.add("end")
+
+    # output
+
+    def check_scenarios(self):
+        reference = None
+        for timing in SCENARIOS:
+            system = System(timing)
+            serial_command = {}
+            for index, command in enumerate(self.commands):
+                if command[0] == "comment":
+                    continue
+                before = system.serial
+                try:
+                    system.run(command)
+                except ModelError as error:
+                    raise ModelError("%s, %s timing, command %d %s: %s"
+                                     % (self.name, timing.name, index, command[0], error))
+                for serial in range(before + 1, system.serial + 1):
+                    serial_command[serial] = index
+            bursts = [(b.port, b.epoch, b.start % FRAME_UNITS, b.end - b.start, b.preamble_count, b.preamble,
+                       b.delimiter, tuple(e.serial for e in b.entries)) for b in system.bursts]
+            bursts.sort()
+            outcome = (bursts, system.reads)
+            if reference is None:
+                reference = outcome
+                nominal = (system, serial_command)
+            elif outcome != reference:
+                detail = self.difference(reference, outcome)
+                raise ModelError("%s: outcome depends on timing (%s timing): %s" % (self.name, timing.name, detail))
+        return nominal
+
+    @staticmethod
+    def difference(first, second):
+        for a, b in zip(first[0], second[0]):
+            if a != b:
+                return "burst %s against %s" % (a[:4] + (a[7],), b[:4] + (b[7],))
+        if len(first[0]) != len(second[0]):
+            return "%d bursts against %d" % (len(first[0]), len(second[0]))
+        for a, b in zip(first[1], second[1]):
+            if a != b:
+                return "read %04x gives %s against %s" % (a[0], a[1], b[1])
+        return "reads differ"
+
+    def render(self):
+        system, serial_command = self.check_scenarios()
+        expects = {}
+        for burst in system.bursts:
+            index = serial_command[burst.entries[0].serial]
+            expects.setdefault(index, []).append(burst)
+        reads = iter(system.reads)
+        lines = ["# generated by model/gen_cases.py: " + self.title]
+        for index, command in enumerate(self.commands):
+            kind = command[0]
+            if kind == "comment":
+                lines.append("# " + command[1])
+            elif kind == "ringw":
+                lines.append("ring W %04x %08x" % (command[1], command[2]))
+            elif kind == "ringr":
+                address, value = next(reads)
+                lines.append("ring R %04x %s" % (address, "-" if value is None else "%08x" % value))
+            elif kind == "ringx":
+                lines.append("ringx " + " ".join("%02x" % b for b in command[1]) + " / "
+                             + " ".join("%02x" % b for b in command[2]))
+            elif kind == "alloc":
+                lines.append("alloc %d %016x" % (command[1], command[2]))
+            elif kind == "train":
+                lines.append("train %d" % len(command[1]))
+                lines += ["alloc %d %016x" % item for item in command[1]]
+            elif kind == "wait":
+                lines.append("wait %d" % command[1])
+            elif kind == "sync":
+                lines.append("sync %d %d" % (command[1], command[2]))
+            elif kind == "reset":
+                lines.append("reset %s %d" % (command[1], command[2]))
+            elif kind in ("figure", "end"):
+                lines.append(kind)
+            for burst in expects.get(index, []):
+                lines += expect_lines(burst)
+        return "\n".join(lines) + "\n", system
+
+
+def expect_lines(burst):
+    units = burst.units()
+    start = burst.start % FRAME_UNITS
+    pieces = [(start, units[:FRAME_UNITS - start]), (0, units[FRAME_UNITS - start:])]
+    lines = []
+    for position, part in pieces:
+        if not part:
+            continue
+        lines.append("expect %d %04x %d" % (burst.port, position, len(part)))
+        for i in range(0, len(part), 8):
+            lines.append(" ".join("%08x" % unit for unit in part[i:i + 8]))
+    return lines
+
+
+def burst_span(preamble_count, grants):
+    return 2 * preamble_count + 2 + fs_length(2 + sum(grants))
+
+
+def pattern(port, profile):
+    preamble, delimiter = PATTERNS[port]
+    flip = 0x0123456789ABCDEF * profile
+    return (preamble ^ flip) & (2 ** 64 - 1), (delimiter ^ (flip >> 4)) & (2 ** 64 - 1)
+
+
+def setup_port(case, port, profiles, onus, allocs, copy_index=1):
+    # copy 0 is active after reset and cannot be written, so the first load goes to copy 1
+    for profile, count in profiles:
+        preamble, delimiter = pattern(port, profile + 4 * copy_index)
+        case.load_profile(port, profile, count, preamble, delimiter, copy_index)
+    if profiles and case.sim.profile_sel[port] != copy_index:
+        case.write(port_reg(port, PROFILE_SEL), copy_index)
+    for onu in onus:
+        case.load_onu(port, *onu)
+    for alloc in allocs:
+        case.load_alloc(port, *alloc)
+
+
+def start_ports(case, phases, clocks=40):
+    for port, value in phases:
+        case.phase(port, value)
+    case.sync(phases[-1][0], clocks)
+
+
+def case_basic():
+    case = Case("basic", "ordinary traffic on all four ports")
+    case.comment("pass-through frames and the id register")
+    frame = [0x33, 0x01, 0x00, 0x10, 0xDE, 0xAD, 0xBE, 0xEF, 0x00]
+    case.add("ringx", frame, frame)
+    frame = [0x5A, 0x03, 0x00, 0x10, 0x12, 0x34, 0x56, 0x78, 0x00]
+    case.add("ringx", frame, frame)
+    case.read(REG_ID)
+
+    case.comment("contexts")
+    ids = (0x40, 0x85, 0x3C3)
+    for port in range(4):
+        setup_port(case, port, [(0, 2), (1, 4)],
+                   [(0, 0x100 + port, 40 + 100 * port, 300), (1, 0x200 + port, 7, 11, 1, 1)],
+                   [(ids[0] + port, 0, 0x1000 + port, 100), (ids[1] + port, 0, 0x2000 + port, 64),
+                    (ids[2] + port, 1, 0x3000 + port, 256, 0, 0x1234)])
+    case.write(port_reg(2, EQREF), 1000)
+    start_ports(case, [(0, 1000), (1, 9000), (2, 17000), (3, 25000)])
+
+    case.comment("one head per port, then bursts with continuations")
+    items = []
+    plan = {}
+    for port in range(4):
+        arrival = case.pos(port) + 700 + 40 * port
+        items.append((port, case.head(port, 0, ids[0] + port, arrival, 80)))
+        plan[port] = arrival + fs_length(82) + 300
+    case.train(items)
+    for port in range(4):
+        arrival = plan[port] + (port & 1)
+        case.alloc(port, case.head(port, 1, ids[2] + port, arrival, 40, profile=0))
+        case.alloc(port, structure(ids[2] + port, CONTINUE, 30))
+        plan[port] = arrival + fs_length(72) + 400
+    for port in range(4):
+        case.alloc(port, case.head(port, 0, ids[1] + port, plan[port], 50, profile=1))
+        case.alloc(port, structure(ids[0] + port, CONTINUE, 40))
+    case.settle()
+    case.read_counters(offsets=(CNT_BURSTS,))
+    case.end()
+    return case
+
+
+def simple_ports(case, ports=range(4), lengths=(1518, 64), profiles=((0, 2),), eqref=0):
+    ids = {}
+    for port in ports:
+        ids[port] = [128 * (k + 1) + port for k in range(len(lengths))]
+        allocs = [(alloc_id, 0, 0x100 * (port + 1) + k, length)
+                  for k, (alloc_id, length) in enumerate(zip(ids[port], lengths))]
+        setup_port(case, port, profiles, [(0, 0x10 + port, 120 + 8 * port, 2000)], allocs)
+        if eqref:
+            case.write(port_reg(port, EQREF), eqref)
+    return ids
+
+
+def sync_past(case, port, position, margin=200):
+    lane = case.sim.lanes[port]
+    case.sync(port, math.ceil((position + margin - lane.base) / 2))
+
+
+def last_end(case, port, horizon=3000):
+    probe = case.sim.snapshot()
+    probe.advance(probe.time + horizon * UNIT_NS)
+    lane = probe.lanes[port]
+    ends = [b.end for b in probe.bursts if b.port == port and b.epoch == lane.epoch and b.end is not None]
+    return max(ends)
+
+
+def case_workload():
+    case = Case("workload", "four ports with back-to-back bursts and the allocation link at full rate")
+    ids = simple_ports(case, lengths=(1518, 64, 600), profiles=((0, 2), (1, 3)))
+    start_ports(case, [(0, 2000), (1, 12000), (2, 22000), (3, 32000)])
+
+    case.comment("back-to-back bursts, eight structures per port in each train")
+    plans = [
+        [[(0, 300, 0), (1, 120)], [(1, 200, 1)], [(2, 250, 0), (0, 90)], [(0, 180, 1)], [(2, 220, 0)], [(1, 700, 1)]],
+        [[(2, 200, 0), (0, 100)], [(1, 150, 1)], [(0, 300, 0)], [(2, 120, 1), (1, 80)], [(0, 160, 0)], [(1, 90, 1)]],
+    ]
+    next_start = {port: case.pos(port) + 700 + 20 * port for port in range(4)}
+    for plan in plans:
+        per_port = {}
+        for port in range(4):
+            structures = []
+            for burst in plan:
+                alloc_index, grant, profile = burst[0]
+                count = 2 if profile == 0 else 3
+                arrival = next_start[port] + 2 * count + 2
+                structures.append(case.head(port, 0, ids[port][alloc_index], arrival, grant, profile))
+                for alloc_index, grant in burst[1:]:
+                    structures.append(structure(ids[port][alloc_index], CONTINUE, grant))
+                next_start[port] += burst_span(count, [item[1] for item in burst])
+            per_port[port] = structures
+        items = [(port, per_port[port][k]) for k in range(8) for port in range(4)]
+        case.train(items)
+        if plan is plans[0]:
+            for port in range(4):
+                sync_past(case, port, next_start[port] - burst_span(3, [700]), 150)
+    case.add("figure")
+    case.settle()
+    case.read_counters(offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def case_reset_core():
+    case = Case("reset_core", "core reset in mid-traffic, an offer in the first cycle after it, then recovery")
+    ids = simple_ports(case)
+    start_ports(case, [(0, 3000), (1, 11000), (2, 19000), (3, 27000)])
+    case.comment("bursts before the reset and heads queued far ahead")
+    items = []
+    for port in range(4):
+        items.append((port, case.head(port, 0, ids[port][0], case.pos(port) + 500, 150)))
+    for port in range(4):
+        items.append((port, case.head(port, 0, ids[port][1], case.pos(port) + 6000, 40)))
+    case.train(items)
+    for port in range(4):
+        sync_past(case, port, last_end(case, port))
+    case.reset("core", 20)
+    case.alloc(0, case.head(0, 0, ids[0][1], case.pos(0) + 900, 30))
+    case.read(REG_CNT_ACCEPT)
+    case.read(port_reg(0, CNT_PHASE))
+    case.comment("recovery")
+    for port in range(4):
+        case.write(port_reg(port, PROFILE_SEL), 1)
+    start_ports(case, [(0, 5000), (1, 13000), (2, 21000), (3, 29000)])
+    items = [(port, case.head(port, 0, ids[port][k], case.pos(port) + 600 + 300 * k, 100 + 20 * k))
+             for k in range(2) for port in range(4)]
+    case.train(items)
+    case.settle()
+    case.read_counters(offsets=(CNT_PHASE, CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def case_reset_line():
+    case = Case("reset_line", "line reset in mid-traffic, an offer in the first cycle after it, then recovery")
+    ids = simple_ports(case)
+    start_ports(case, [(0, 3000), (1, 11000), (2, 19000), (3, 27000)])
+    case.comment("bursts before the reset and heads queued far ahead")
+    items = []
+    queued = {}
+    for port in range(4):
+        items.append((port, case.head(port, 0, ids[port][0], case.pos(port) + 500, 150)))
+    for port in range(4):
+        queued[port] = case.pos(port) + 5000
+        items.append((port, case.head(port, 0, ids[port][1], queued[port], 40)))
+    case.train(items)
+    for port in range(4):
+        sync_past(case, port, last_end(case, port))
+    case.reset("line", 8)
+    case.alloc(1, case.head(1, 0, ids[1][0], case.pos(1) + 900, 30))
+    case.read(port_reg(1, CNT_PHASE))
+    case.comment("recovery behind the queued heads, so they are dropped late")
+    start_ports(case, [(port, (queued[port] + 1500) % FRAME_UNITS & 0xFFFE) for port in range(4)])
+    items = [(port, case.head(port, 0, ids[port][0], case.pos(port) + 600, 120)) for port in range(4)]
+    case.train(items)
+    case.settle()
+    case.read_counters(offsets=(CNT_PHASE, CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def case_reset_ring():
+    case = Case("reset_ring", "ring reset during bursts, a ring access in the first cycle after it, then recovery")
+    ids = simple_ports(case)
+    start_ports(case, [(0, 3000), (1, 11000), (2, 19000), (3, 27000)])
+    case.comment("long bursts that run through the ring reset")
+    items = [(port, case.head(port, 0, ids[port][0], case.pos(port) + 500, 1500)) for port in range(4)]
+    case.train(items)
+    case.wait(2500)
+    case.reset("ring", 5)
+    case.write(port_reg(3, EQREF), 0x123)
+    case.read(port_reg(3, EQREF))
+    case.read(REG_CNT_ACCEPT)
+    case.comment("new phase on port 0 once its burst has left, then more traffic")
+    sync_past(case, 0, last_end(case, 0))
+    case.phase(0, 9000)
+    case.sync(0, 40)
+    case.alloc(0, case.head(0, 0, ids[0][1], case.pos(0) + 600, 200))
+    case.alloc(3, case.head(3, 0, ids[3][1], case.pos(3) + 600, 200))
+    case.settle()
+    case.read_counters(offsets=(CNT_PHASE, CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def case_errors():
+    case = Case("errors", "bad hec, malformed structures, unknown alloc-ids and onus, orphan continuations")
+    ids = simple_ports(case, ports=range(3), lengths=(1518, 64, 200))
+    case.comment("onu 1 for a foreign continuation, onu 2 invalid, an invalid row and a tag mismatch")
+    for port in range(3):
+        case.load_onu(port, 1, 0x30 + port, 50, 60)
+        case.stage_words(onu_row(0x40 + port, 0, 0, valid=0), 2)
+        case.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_ONU, (port << 6) | 2))
+        case.onus[(port, 2)] = (0, 0)
+    case.load_alloc(0, 0x500, 1, 0x0777, 64)
+    case.load_alloc(0, 0x580, 2, 0x0778, 64)
+    case.stage_words(alloc_row(0x600, 0, 0x0779, 64, valid=0), 4)
+    case.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_ALLOC, slot_of(0x600, 0, [0] * 128)))
+    start_ports(case, [(0, 6000), (1, 16000), (2, 26000)])
+
+    first, second, third = ids[0]
+    good = case.head(0, 0, first, case.pos(0) + 900, 60)
+    case.comment("a good burst with dbru, ploamu and fwi set, and a foreign continuation in it")
+    case.alloc(0, structure(first, (good >> 32) & 0xFFFF, 60, dbru=1, ploamu=1, fwi=1))
+    case.alloc(0, structure(0x500, CONTINUE, 20))
+    case.alloc(0, structure(second, CONTINUE, 30))
+    case.comment("hec and malformed drops")
+    case.alloc(0, good ^ (1 << 40))
+    case.alloc(0, structure(first, FRAME_UNITS, 30))
+    case.alloc(0, structure(first, 0xFFFE, 30))
+    case.alloc(0, case.head(0, 0, first, case.pos(0) + 2000, 0))
+    case.comment("unknown alloc-id by tag, by invalid row, invalid onu, and the orphans after them")
+    case.alloc(0, case.head(0, 0, first ^ 1, case.pos(0) + 2000, 30))
+    case.alloc(0, structure(first, CONTINUE, 30))
+    case.alloc(0, case.head(0, 0, 0x600, case.pos(0) + 2000, 30))
+    case.alloc(0, case.head(0, 2, 0x580, case.pos(0) + 2000, 30))
+    case.alloc(0, structure(second, CONTINUE, 30))
+    case.comment("first structure on port 2 is a continuation")
+    case.alloc(2, structure(ids[2][0], CONTINUE, 30))
+    case.comment("heads outside the window, each with a continuation dropped late")
+    case.alloc(1, case.head(1, 0, ids[1][0], case.pos(1) - 2000, 40))
+    case.alloc(1, structure(ids[1][1], CONTINUE, 40))
+    case.alloc(1, case.head(1, 0, ids[1][0], case.pos(1) + 33500, 40))
+    case.alloc(1, structure(ids[1][2], CONTINUE, 40))
+    case.comment("recovery on every port")
+    for port in range(3):
+        case.alloc(port, case.head(port, 0, ids[port][2], case.pos(port) + 1500, 50))
+        case.alloc(port, structure(ids[port][1], CONTINUE, 25))
+    case.settle(range(3))
+    case.read_counters(ports=range(3), offsets=(CNT_WINDOW, CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def walk_classes(length):
+    words = frame_units(length) + 2
+    names = ["new-fill1", "new-fill2", "new-q0-rn", "mid-fill1", "mid-fill2", "mid-partial"]
+    names += ["mid-done-q0-r%s" % r for r in ("0", "1", "2", "3", "n")]
+    if words < 1000:
+        names += ["new-qn-r%s" % r for r in ("0", "1", "2", "3", "n")]
+        names += ["mid-done-qn-r0", "mid-done-qn-rn"]
+    return names, words
+
+
+def cover_grants(length, position=0):
+    names, words = walk_classes(length)
+    wanted = list(names)
+    grants = []
+    limit = 3 * words + 8
+    while wanted:
+        for name in list(wanted):
+            choice = next((c for c in range(1, limit) if walk_class(c, position, length) == name), None)
+            if choice is not None:
+                break
+        else:
+            choice = next(c for c in range(3, limit) if walk_class(c, position, length) == "new-q0-rn")
+            name = None
+        grants.append(choice)
+        if name in wanted:
+            wanted.remove(name)
+        position = update_state(position, 0, choice, length)[0]
+    return grants
+
+
+def case_same_alloc():
+    case = Case("same_alloc", "one alloc-id in consecutive structures, maps and frames, every split class")
+    lengths = {0: (64, 1000), 1: (1518,), 2: (1522,), 3: (16376,)}
+    ids = {}
+    for port in range(4):
+        ids[port] = [128 * (k + 1) + 3 * port for k in range(len(lengths[port]))]
+        allocs = [(alloc_id, 0, 0x4000 + 16 * port + k, length, 0, 0xFFF0 + port)
+                  for k, (alloc_id, length) in enumerate(zip(ids[port], lengths[port]))]
+        setup_port(case, port, [(0, 1)], [(0, 0x50 + port, 30, 700 + port)], allocs)
+    start_ports(case, [(0, 1000), (1, 37600), (2, 12000), (3, 22000)])
+
+    case.comment("split classes, in trains of 1 to 4 structures of one alloc-id")
+    next_start = {port: case.pos(port) + 900 for port in range(4)}
+    chunks = [4, 1, 3, 2]
+    grant_lists = {port: cover_grants(lengths[port][0]) for port in range(4)}
+    grant_lists[3] = [1, 2, 4095, 1, 2, 5, 3, 60]
+    items = {port: [] for port in range(4)}
+    for port in range(4):
+        grants = grant_lists[port]
+        k = 0
+        index = 0
+        while index < len(grants):
+            size = chunks[k % len(chunks)]
+            part = grants[index:index + size]
+            arrival = next_start[port] + 4
+            burst = [case.head(port, 0, ids[port][0], arrival, part[0])]
+            burst += [structure(ids[port][0], CONTINUE, grant) for grant in part[1:]]
+            items[port].append((next_start[port] - case.pos(port), burst))
+            next_start[port] += burst_span(1, part) + 150
+            index += size
+            k += 1
+    # offered in the order they are due, so a wait for one port's credit never starves another
+    ordered = sorted((lead, port, burst) for port in range(4) for lead, burst in items[port])
+    for lead, port, burst in ordered:
+        case.train([(port, word) for word in burst])
+
+    case.comment("twice in one map and the dr-3 frame of 1000 bytes in 504-byte grants")
+    arrival = max(next_start[0] + 300, case.pos(0) + 900)
+    words = [case.head(0, 0, ids[0][0], arrival, 40),
+             case.head(0, 0, ids[0][0], arrival + 200, 45),
+             case.head(0, 0, ids[0][1], arrival + 400, 126),
+             structure(ids[0][1], CONTINUE, 126),
+             structure(ids[0][1], CONTINUE, 126)]
+    case.train([(0, word) for word in words])
+
+    case.comment("port 1 again, two maps later")
+    arrival = max(next_start[1] + 300, case.pos(1) + 900)
+    case.train([(1, case.head(1, 0, ids[1][0], arrival, 300)),
+                (1, case.head(1, 0, ids[1][0], arrival + 800, 300))])
+    case.settle()
+
+    case.comment("context read back")
+    for port in (0, 3):
+        slot = slot_of(ids[port][0], 0, [0] * 128)
+        case.write(REG_MEMCMD, memcmd(OP_READ, TARGET_ALLOC, (port << 7) | slot))
+        case.read(REG_STAGE + 1)
+        case.read(REG_STAGE + 2)
+    case.read_counters(offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def case_ring_load():
+    case = Case("ring_load", "context and profile reloads during traffic, profile copy switch and refused writes")
+    ids = simple_ports(case, ports=range(2), lengths=(64, 300))
+    start_ports(case, [(0, 4000), (1, 14000)])
+
+    case.comment("a burst queued on copy 1, then copy 0 loaded and made active")
+    first = case.pos(0) + 2500
+    case.alloc(0, case.head(0, 0, ids[0][0], first, 60))
+    preamble, delimiter = pattern(0, 3)
+    case.load_profile(0, 0, 5, preamble, delimiter, 0)
+    case.write(port_reg(0, PROFILE_SEL), 0)
+    case.alloc(0, case.head(0, 0, ids[0][1], first + 400, 60))
+    case.comment("writes to the active copy are refused")
+    case.stage_words(0x1234, 2)
+    case.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_PROFILE, profile_address(0, 0, 0, 1)))
+    case.read(REG_ERR)
+    case.write(REG_ERR, 1)
+    case.read(REG_ERR)
+    case.read(port_reg(0, PROFILE_SEL))
+
+    case.comment("alloc and onu contexts reloaded while a burst that used them is queued")
+    second = case.pos(1) + 2500
+    case.alloc(1, case.head(1, 0, ids[1][0], second, 70))
+    case.alloc(1, structure(ids[1][1], CONTINUE, 40))
+    case.load_alloc(1, ids[1][0], 0, 0x0ABC, 200, 0, 0x4321)
+    case.load_onu(1, 0, 0x77, 500, 900)
+    case.alloc(1, case.head(1, 0, ids[1][0], second + 500, 90))
+    case.alloc(1, structure(ids[1][1], CONTINUE, 40))
+    case.settle(range(2))
+    case.read_counters(ports=range(2), offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def case_wrap():
+    case = Case("wrap", "bursts across the frame wrap, early and late structures")
+    ids = simple_ports(case, ports=range(2), lengths=(400, 64), eqref=300)
+    start_ports(case, [(0, 37600), (1, 38400)])
+
+    case.comment("next-frame structure offered before this-frame ones, which must go first")
+    base = case.pos(0)
+    case.alloc(0, case.head(0, 0, ids[0][0], base + 2000, 80))
+    case.alloc(0, case.head(0, 0, ids[0][1], base + 700, 40))
+    case.alloc(0, case.head(0, 0, ids[0][0], base + 1100, 300))
+    case.comment("head whose start falls inside the burst ahead of it is dropped late")
+    case.alloc(0, case.head(0, 0, ids[0][1], base + 1300, 30))
+    case.comment("behind the lane and beyond the lead window")
+    case.alloc(0, case.head(0, 0, ids[0][1], base - 600, 30))
+    case.alloc(0, case.head(0, 0, ids[0][1], base + 33000, 30))
+
+    case.comment("port 1 starts a burst on the last units of the frame")
+    base = case.pos(1)
+    start = (FRAME_UNITS - 20) - (base % FRAME_UNITS)
+    case.alloc(1, case.head(1, 0, ids[1][0], base + start + 6, 200))
+    case.alloc(1, structure(ids[1][1], CONTINUE, 60))
+    case.alloc(1, case.head(1, 0, ids[1][1], base + start + 1200, 50))
+    case.settle(range(2))
+    case.read_counters(ports=range(2), offsets=(CNT_WINDOW, CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def case_credits():
+    case = Case("credits", "a port at its eight outstanding structures, another port's structure still on time")
+    ids = simple_ports(case, ports=range(2), lengths=(64, 128))
+    start_ports(case, [(0, 2000), (1, 12000)])
+    base = case.pos(0)
+    case.comment("eight structures for port 0, far ahead")
+    case.train([(0, case.head(0, 0, ids[0][k & 1], base + 1500 + 200 * k, 40)) for k in range(8)])
+    case.comment("port 1 is served at once, with little lead")
+    case.alloc(1, case.head(1, 0, ids[1][0], case.pos(1) + 400, 60))
+    case.comment("the ninth structure for port 0 waits for a credit")
+    case.alloc(0, case.head(0, 0, ids[0][0], base + 4000, 40))
+    case.settle(range(2))
+    case.read_counters(ports=range(2), offsets=(CNT_FULL, CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def table_ids():
+    rng = random.Random(2024)
+    while True:
+        ids = rng.sample(range(1, 1 << 14), 127)
+        partner = (ids[0] + 0x2002) & 0x3FFF
+        if partner in ids or partner == 0:
+            continue
+        ids.append(partner)
+        try:
+            load_table(ids, max_salts=64)
+        except ModelError:
+            continue
+        return ids
+
+
+def case_table():
+    case = Case("table", "128 alloc-ids per port through the perfect hash, the common plan and a random set")
+    plans = {0: list(range(1, 65)) + list(range(1025, 1089)), 1: table_ids()}
+    for port, alloc_ids in plans.items():
+        salt, disp, _ = load_table(alloc_ids)
+        case.comment("port %d: salt %d" % (port, salt))
+        if salt:
+            case.write(port_reg(port, SALT), salt)
+        case.load_disp(port, disp)
+        setup_port(case, port, [(0, 1)], [(k, 0x100 + 8 * port + k, 10 * k, 500) for k in range(8)], [])
+        for k, alloc_id in enumerate(alloc_ids):
+            case.load_alloc(port, alloc_id, k % 8, 0x5000 + 32 * k, 64)
+    start_ports(case, [(0, 3000), (1, 13000)])
+
+    case.comment("one burst per onu, sixteen alloc-ids each, both ports in step")
+    next_start = {port: case.pos(port) + 900 for port in plans}
+    for onu in range(8):
+        streams = {}
+        for port, alloc_ids in plans.items():
+            members = [a for k, a in enumerate(alloc_ids) if k % 8 == onu]
+            words = [case.head(port, onu, members[0], next_start[port] + 4, 20)]
+            words += [structure(a, CONTINUE, 20) for a in members[1:]]
+            streams[port] = words
+            next_start[port] += burst_span(1, [20] * len(members)) + 100
+        for k in range(16):
+            for port in plans:
+                case.alloc(port, streams[port][k])
+    case.settle(range(2))
+    case.read_counters(ports=range(2), offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def case_short_reset():
+    case = Case("short_reset", "short reset pulses of each domain, each followed by an access")
+    ids = simple_ports(case)
+    start_ports(case, [(0, 3000), (1, 11000), (2, 19000), (3, 27000)])
+    items = [(port, case.head(port, 0, ids[port][0], case.pos(port) + 500, 100)) for port in range(4)]
+    case.train(items)
+    for port in range(4):
+        sync_past(case, port, last_end(case, port))
+
+    case.comment("core reset of four cycles right after a phase write, then an offer")
+    case.phase(0, 5000)
+    case.reset("core", 4)
+    case.alloc(0, case.head(0, 0, ids[0][1], case.pos(0) + 900, 30))
+    case.read(port_reg(0, CNT_PHASE))
+    for port in range(4):
+        case.write(port_reg(port, PROFILE_SEL), 1)
+    start_ports(case, [(0, 7000), (1, 15000), (2, 23000), (3, 31000)])
+    items = [(port, case.head(port, 0, ids[port][1], case.pos(port) + 500, 80)) for port in range(4)]
+    case.train(items)
+    for port in range(4):
+        sync_past(case, port, last_end(case, port))
+
+    case.comment("line reset of one cycle, then an offer")
+    case.reset("line", 1)
+    case.alloc(1, case.head(1, 0, ids[1][0], case.pos(1) + 900, 30))
+    case.read(port_reg(1, CNT_PHASE))
+    start_ports(case, [(0, 9000), (1, 17000), (2, 25000), (3, 33000)])
+    items = [(port, case.head(port, 0, ids[port][0], case.pos(port) + 500, 300)) for port in range(4)]
+    case.train(items)
+
+    case.comment("ring reset of one cycle right after a write, during bursts")
+    case.wait(1800)
+    case.write(port_reg(3, EQREF), 5)
+    case.reset("ring", 1)
+    case.write(port_reg(2, EQREF), 7)
+    case.read(port_reg(3, EQREF))
+    case.read(port_reg(2, EQREF))
+    case.settle()
+    case.read_counters(offsets=(CNT_PHASE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
+         case_same_alloc, case_ring_load, case_wrap, case_credits, case_table, case_short_reset]
+
+
+def main():
+    os.makedirs(CASE_DIR, exist_ok=True)
+    for make in CASES:
+        case = make()
+        text, system = case.render()
+        with open(os.path.join(CASE_DIR, case.name + ".vec"), "w") as handle:
+            handle.write(text)
+        frames = sum(1 for line in text.splitlines() if line.startswith(("ring W", "ringx")))
+        frames += 2 * sum(1 for line in text.splitlines() if line.startswith("ring R"))
+        print("%-12s %6.1f us  %4d ring frames  %3d bursts" % (case.name, system.time / 1000.0, frames,
+                                                              len(system.bursts)))
+
+
+if __name__ == "__main__":
+    main()

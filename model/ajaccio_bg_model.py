@@ -453,6 +453,7 @@ class Lane:
         self.known = False
         self.base = 0
         self.anchor = 0.0
+        self.phase_time = 0.0
         self.pos = 0
         self.epoch = 0
         self.queue = []
@@ -461,6 +462,7 @@ class Lane:
         self.fetch_entry = None
         self.counters = {CNT_WINDOW: 0, CNT_PHASE: 0, CNT_FULL: 0, CNT_LATE: 0, CNT_BURSTS: 0}
         self.reset_span = None
+        self.stop_pos = None
 
     def pos_at(self, time):
         offset = self.system.timing.offset_units
@@ -484,10 +486,12 @@ class Lane:
             raise ModelError("port %d: phase written during a burst" % self.port)
         if self.reset_span is not None:
             self.check_unknown_span(value, time)
+        self.check_stop()
         self.valid = True
         self.known = True
         self.base = value & 0xFFFE
         self.anchor = time
+        self.phase_time = time
         self.pos = self.pos_at(time)
         self.epoch += 1
         self.reset_span = None
@@ -505,6 +509,41 @@ class Lane:
                 ahead = (start - origin) % FRAME_UNITS
                 if ahead < elapsed + 100 or ahead > FRAME_UNITS - 100:
                     raise ModelError("port %d: queued head may start while the phase is unknown" % self.port)
+
+    def clock_stop(self, time, duration):
+        """The core clock stands still, so the lane position stops while the line runs on.
+
+        Once its staging FIFO is empty a port carries zero words until the clock runs again. The
+        bench checks those zeros from 10 line clocks after the stop. A lane stopped inside a burst
+        is checked on across the stop, since its burst resumes with the next unit. A lane stopped
+        between bursts is checked again from its next PHASE write, so it must start no burst before
+        that write.
+        """
+        self.advance(time)
+        if not self.known:
+            return
+        line = self.pos - FILL_UNITS
+        burst = self.burst
+        if burst is not None:
+            if line < burst.start + 40 or (burst.ended and burst.end < self.pos + 40):
+                raise ModelError("port %d: core clock stop at %d too close to the edge of the burst at %d"
+                                 % (self.port, self.pos, burst.start))
+        else:
+            ends = [b.end for b in self.system.bursts if b.port == self.port and b.epoch == self.epoch]
+            if ends and max(ends) + 40 > line:
+                raise ModelError("port %d: core clock stop at %d right behind a burst" % (self.port, self.pos))
+            if self.stop_pos is None:
+                self.stop_pos = self.pos
+        self.anchor += duration
+
+    def check_stop(self):
+        if self.stop_pos is None:
+            return
+        for burst in self.system.bursts:
+            if burst.port == self.port and burst.epoch == self.epoch and burst.start > self.stop_pos:
+                raise ModelError("port %d: burst at %d starts after the core clock stop at %d and goes unchecked"
+                                 % (self.port, burst.start, self.stop_pos))
+        self.stop_pos = None
 
     def line_reset(self, time):
         self.advance(time)
@@ -637,6 +676,9 @@ class System:
         self.reads = []
         self.serial = 0
         self.lanes = [Lane(self, port) for port in range(4)]
+        self.held = set()
+        self.stop_until = 0.0
+        self.deferred = None
         self.core_reset_state()
 
     def core_reset_state(self):
@@ -817,8 +859,16 @@ class System:
             if target == TARGET_ALLOC:
                 row = self.alloc_memory.get((address >> 7, address & 127))
                 self.stage = [None] * 4 if row is None else [(row >> (32 * i)) & MASK32 for i in range(4)]
+            elif target == TARGET_ONU:
+                row = self.onu_memory.get((address >> 6 & 3, address & 63))
+                self.stage = [None] * 2 if row is None else [row & MASK32, row >> 32]
+                self.stage += [0, 0]
+            elif target == TARGET_DISP:
+                self.stage = [self.disp[(address >> 7) & 3][address & 127], 0, 0, 0]
             else:
-                raise ModelError("only alloc context reads are modelled")
+                raise ModelError("profile reads are not modelled")
+        else:
+            self.err |= 2
 
     def ring_read(self, address):
         self.time += self.timing.ring_ns
@@ -861,8 +911,16 @@ class System:
     def run(self, command):
         kind = command[0]
         timing = self.timing
+        if self.time < self.stop_until and self.while_stopped(command):
+            return None
+        if self.held and kind in ("ringw", "ringr", "ringabort", "alloc", "train", "clockstop"):
+            raise ModelError("%s while reset is held (%s)" % (kind, ", ".join(sorted(self.held))))
+        if "ring" in self.held and kind in ("ringb", "ringx"):
+            raise ModelError("ring frame while the ring reset is held")
         if kind == "ringw":
             self.ring_write(command[1], command[2])
+        elif kind == "ringb":
+            self.ring_busy()
         elif kind == "ringr":
             return self.ring_read(command[1])
         elif kind == "ringx":
@@ -881,17 +939,32 @@ class System:
             self.time += command[1] * CORE_NS
             self.advance(self.time)
         elif kind == "sync":
-            self.time = max(self.time, self.lanes[command[1]].anchor + command[2] * LINE_NS)
+            self.time = max(self.time, self.lanes[command[1]].phase_time + command[2] * LINE_NS)
             self.advance(self.time)
         elif kind == "reset":
             self.reset(command[1], command[2])
+        elif kind == "reset_hold":
+            self.reset_hold(command[1])
+        elif kind == "reset_release":
+            self.reset_release(command[1])
+        elif kind == "clockstop":
+            self.clock_stop(command[1])
+        elif kind == "ringabort":
+            # the write is accepted, then a ring reset cancels it before it is done
+            self.time += timing.ring_ns + (command[3] + 2 + timing.reset_cycles) * RING_NS
+            self.advance(self.time)
         elif kind == "end":
             self.finish()
         return None
 
     def reset(self, domain, cycles):
+        self.reset_hold(domain)
+        self.reset_release(domain, cycles)
+
+    def reset_hold(self, domain):
         self.advance(self.time)
-        period = {"core": CORE_NS, "line": LINE_NS, "ring": RING_NS}[domain]
+        if domain in self.held:
+            raise ModelError("%s reset is already held" % domain)
         if domain == "core":
             if self.time - self.last_accept < 16 * CORE_NS:
                 raise ModelError("core reset with a structure in the lookup pipeline")
@@ -901,10 +974,69 @@ class System:
         elif domain == "line":
             for lane in self.lanes:
                 lane.line_reset(self.time)
+        self.held.add(domain)
+
+    def reset_release(self, domain, cycles=1):
+        if domain not in self.held:
+            raise ModelError("%s reset released but not held" % domain)
+        self.held.remove(domain)
+        period = {"core": CORE_NS, "line": LINE_NS, "ring": RING_NS}[domain]
         self.time += (cycles + 2 + self.timing.reset_cycles) * period
         self.advance(self.time)
 
+    # core clock stop
+
+    def clock_stop(self, cycles):
+        if self.time - self.last_accept < 16 * CORE_NS or self.pending:
+            raise ModelError("core clock stop with a structure in the lookup pipeline")
+        self.time += CORE_NS
+        self.advance(self.time)
+        duration = cycles * CORE_NS
+        for lane in self.lanes:
+            lane.clock_stop(self.time, duration)
+        for port in range(4):
+            self.returns[port] = [t + duration if t > self.time else t for t in self.returns[port]]
+        self.stop_until = self.time + duration
+
+    def while_stopped(self, command):
+        # an accepted write waits for the clock and a second request is answered busy. anything
+        # else that needs the core waits until the clock runs again, and the write is done first
+        kind = command[0]
+        if kind == "ringabort":
+            raise ModelError("ring reset of a write while the core clock is stopped")
+        if kind == "ringx" or (kind == "ringb" and self.deferred is not None):
+            return False
+        if kind == "ringw" and self.deferred is None:
+            if PORT_REG_BASE <= command[1] < PORT_REG_BASE + 64 and (command[1] - PORT_REG_BASE) % 16 == PHASE:
+                raise ModelError("phase write while the core clock is stopped")
+            self.deferred = (command[1], command[2])
+            self.time += self.timing.ring_ns
+            return True
+        if kind == "sync":
+            if self.deferred is not None:
+                raise ModelError("sync while a write waits for the core clock")
+            return False
+        self.resume()
+        return False
+
+    def resume(self):
+        self.time = max(self.time, self.stop_until)
+        self.advance(self.time)
+        if self.deferred is not None:
+            address, data = self.deferred
+            self.deferred = None
+            self.ring_write(address, data)
+
+    def ring_busy(self):
+        # accepted only when the link is idle and out of reset, status busy otherwise
+        if "core" not in self.held and self.deferred is None:
+            raise ModelError("ring B frame while the link is idle would be accepted")
+        self.time += self.timing.ring_ns
+        self.advance(self.time)
+
     def finish(self):
+        if self.held or self.time < self.stop_until:
+            raise ModelError("end with a reset held or the core clock stopped")
         limit = self.time + 400000.0
         while any(lane.busy() for lane in self.lanes) or self.pending:
             self.time += 100.0
@@ -912,6 +1044,8 @@ class System:
             if self.time > limit:
                 raise ModelError("traffic does not drain")
         self.time += 50.0
+        for lane in self.lanes:
+            lane.check_stop()
         for port in range(4):
             self.absorb_credits(port, self.time)
             if self.credits[port] != CREDITS or self.returns[port]:

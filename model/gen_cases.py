@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from ajaccio_bg_model import (  # noqa: E402
     CNT_BURSTS, CNT_LATE, CNT_PHASE, CNT_WINDOW, CNT_FULL, CONTINUE, EQREF, FRAME_UNITS, MASK32,
     OP_READ, OP_WRITE, PHASE, PROFILE_SEL, REG_CNT_ACCEPT, REG_CNT_HEC, REG_CNT_MISS, REG_ERR,
-    REG_ID, REG_MEMCMD, REG_STAGE, SALT, SCENARIOS, UNIT_NS, TARGET_ALLOC, TARGET_DISP, TARGET_ONU,
-    TARGET_PROFILE, ModelError, System, alloc_row, frame_units, fs_length, load_table, memcmd, onu_row,
+    REG_ID, REG_MEMCMD, REG_STAGE, SALT, SCENARIOS, UNIT_NS, LINE_NS, TARGET_ALLOC, TARGET_DISP, TARGET_ONU,
+    TARGET_PROFILE, ModelError, System, alloc_row, frame_units, fs_length, hash_parts, load_table, memcmd, onu_row,
     port_reg, profile_address, slot_of, structure, update_state, walk_class,
 )
 
@@ -116,6 +116,17 @@ class Case:
     def reset(self, domain, cycles):
         self.add("reset", domain, cycles)
 
+    def busy_write(self, address, data):
+        self.add("ringb", address, data & MASK32)
+
+    def clock_stop(self, cycles):
+        self.add("clockstop", cycles)
+
+    def clocks_to(self, port, position):
+        lane = self.sim.lanes[port]
+        stopped = (lane.anchor - lane.phase_time) / LINE_NS
+        return math.ceil((position - lane.base) / 2 + stopped)
+
     def settle(self, ports=range(4)):
         probe = self.sim.snapshot()
         probe.run(("end",))
@@ -125,8 +136,7 @@ class Case:
                 continue
             bursts = [b for b in probe.bursts if b.port == port and b.epoch == lane.epoch]
             done = max([b.end for b in bursts] + [self.pos(port)])
-            clocks = math.ceil((done + 200 - lane.base) / 2)
-            self.sync(port, clocks)
+            self.sync(port, self.clocks_to(port, done + 200))
 
     def read_counters(self, ports=range(4), offsets=(CNT_WINDOW, CNT_PHASE, CNT_FULL, CNT_LATE, CNT_BURSTS)):
         for address in (REG_CNT_ACCEPT, REG_CNT_HEC, REG_CNT_MISS):
@@ -211,6 +221,14 @@ class Case:
                 lines.append("sync %d %d" % (command[1], command[2]))
             elif kind == "reset":
                 lines.append("reset %s %d" % (command[1], command[2]))
+            elif kind == "ringb":
+                lines.append("ring B %04x %08x" % (command[1], command[2]))
+            elif kind in ("reset_hold", "reset_release"):
+                lines.append("%s %s" % (kind, command[1]))
+            elif kind == "clockstop":
+                lines.append("clockstop core %d" % command[1])
+            elif kind == "ringabort":
+                lines.append("ringabort %04x %08x %d" % command[1:])
             elif kind in ("figure", "end"):
                 lines.append(kind)
             for burst in expects.get(index, []):
@@ -315,8 +333,7 @@ def simple_ports(case, ports=range(4), lengths=(1518, 64), profiles=((0, 2),), e
 
 
 def sync_past(case, port, position, margin=200):
-    lane = case.sim.lanes[port]
-    case.sync(port, math.ceil((position + margin - lane.base) / 2))
+    case.sync(port, case.clocks_to(port, position + margin))
 
 
 def last_end(case, port, horizon=3000):
@@ -389,6 +406,15 @@ def case_reset_core():
     case.train(items)
     case.settle()
     case.read_counters(offsets=(CNT_PHASE, CNT_LATE, CNT_BURSTS))
+
+    case.comment("a write during a held core reset is answered busy and is not done")
+    case.write(port_reg(2, EQREF), 0x456)
+    case.add("reset_hold", "core")
+    case.busy_write(port_reg(2, EQREF), 0x123)
+    case.add("reset_release", "core")
+    case.read(port_reg(2, EQREF))
+    case.write(port_reg(1, EQREF), 0x789)
+    case.read(port_reg(1, EQREF))
     case.end()
     return case
 
@@ -433,12 +459,44 @@ def case_reset_ring():
     case.write(port_reg(3, EQREF), 0x123)
     case.read(port_reg(3, EQREF))
     case.read(REG_CNT_ACCEPT)
+
+    case.comment("a displacement write cut off by a ring reset while the lookup drains for it")
+    case.write(REG_STAGE, 0x5A)
+    case.train([(port, case.head(port, 0, ids[port][1], case.pos(port) - 2000, 30)) for k in range(60)
+                for port in (1, 2)])
+    entry = (2 << 7) | 9
+    case.add("ringabort", REG_MEMCMD, memcmd(OP_WRITE, TARGET_DISP, entry), 3)
+    case.write(REG_MEMCMD, memcmd(OP_READ, TARGET_DISP, entry))
+    case.read(REG_STAGE)
     case.comment("new phase on port 0 once its burst has left, then more traffic")
     sync_past(case, 0, last_end(case, 0))
     case.phase(0, 9000)
     case.sync(0, 40)
     case.alloc(0, case.head(0, 0, ids[0][1], case.pos(0) + 600, 200))
     case.alloc(3, case.head(3, 0, ids[3][1], case.pos(3) + 600, 200))
+    case.settle()
+
+    case.comment("core clock stops in the middle of a burst on every port, twice briefly and once for 1100 cycles")
+    case.write(port_reg(0, EQREF), 0x0AB)
+    starts = {port: case.pos(port) + 600 for port in range(4)}
+    case.train([(port, case.head(port, 0, ids[port][0], starts[port], 800)) for port in range(4)])
+    sync_past(case, 3, starts[3] + 400, 0)
+    case.clock_stop(200)
+    case.wait(137)
+    case.clock_stop(200)
+    case.wait(150)
+    case.clock_stop(1100)
+    case.comment("a write taken while the core is stopped, then a second one answered busy")
+    case.write(port_reg(1, EQREF), 0x0CD)
+    case.busy_write(port_reg(0, EQREF), 0x0EF)
+    case.read(port_reg(1, EQREF))
+    case.read(port_reg(0, EQREF))
+    case.comment("every lane finishes its burst, then a new phase and bursts that are checked again")
+    for port in range(4):
+        sync_past(case, port, last_end(case, port))
+    start_ports(case, [(0, 11000), (1, 21000), (2, 31000), (3, 2000)])
+    items = [(port, case.head(port, 0, ids[port][1], case.pos(port) + 600, 120)) for port in range(4)]
+    case.train(items)
     case.settle()
     case.read_counters(offsets=(CNT_PHASE, CNT_LATE, CNT_BURSTS))
     case.end()
@@ -484,6 +542,19 @@ def case_errors():
     case.alloc(1, structure(ids[1][1], CONTINUE, 40))
     case.alloc(1, case.head(1, 0, ids[1][0], case.pos(1) + 33500, 40))
     case.alloc(1, structure(ids[1][2], CONTINUE, 40))
+    case.comment("a continuation queued at the front, ahead of a head, is dropped late on its own")
+    sync_past(case, 0, last_end(case, 0))
+    case.alloc(0, case.head(0, 0, first, case.pos(0) + 2200, 40))
+    case.alloc(0, case.head(0, 0, third, case.pos(0) + 700, 20))
+    sync_past(case, 0, last_end(case, 0, 1000))
+    case.alloc(0, case.head(0, 0, second, case.pos(0) - 2000, 40))
+    case.alloc(0, structure(third, CONTINUE, 40))
+    case.comment("a memory command with no valid operation sets err bit 1 and leaves the displacement entry")
+    case.write(REG_STAGE, 0x55)
+    case.write(REG_MEMCMD, memcmd(0, TARGET_DISP, hash_parts(third, 0)[0]))
+    case.read(REG_ERR)
+    case.write(REG_ERR, 2)
+    case.read(REG_ERR)
     case.comment("recovery on every port")
     for port in range(3):
         case.alloc(port, case.head(port, 0, ids[port][2], case.pos(port) + 1500, 50))
@@ -659,6 +730,13 @@ def case_credits():
     case.alloc(1, case.head(1, 0, ids[1][0], case.pos(1) + 400, 60))
     case.comment("the ninth structure for port 0 waits for a credit")
     case.alloc(0, case.head(0, 0, ids[0][0], base + 4000, 40))
+    case.comment("port 1 fills its queue: a far head, five near ones, then a head between them with a continuation")
+    base = case.pos(1)
+    case.alloc(1, case.head(1, 0, ids[1][1], base + 4600, 40))
+    for k in range(5):
+        case.alloc(1, case.head(1, 0, ids[1][k & 1], base + 1500 + 300 * k, 40))
+    case.alloc(1, case.head(1, 0, ids[1][0], base + 3300, 40))
+    case.alloc(1, structure(ids[1][1], CONTINUE, 30))
     case.settle(range(2))
     case.read_counters(ports=range(2), offsets=(CNT_FULL, CNT_LATE, CNT_BURSTS))
     case.end()
@@ -680,35 +758,65 @@ def table_ids():
         return ids
 
 
+def band_ids(port):
+    # one alloc-id in every eighth bucket, so that each of these displacement entries steers traffic
+    rng = random.Random(31 + port)
+    ids = []
+    for h1 in range((2 * port + 1) % 8, 128, 8):
+        h2 = rng.randrange(1, 128)
+        ids.append((h2 << 7) | (h1 ^ h2))
+    return ids
+
+
+def read_disp(case, port, h1):
+    value = case.sim.disp[port][h1]
+    # a staging word equal to the entry would hide a read that disturbs it
+    if case.sim.stage[0] == value:
+        case.write(REG_STAGE, value ^ 0x55)
+    case.write(REG_MEMCMD, memcmd(OP_READ, TARGET_DISP, (port << 7) | h1))
+    case.read(REG_STAGE)
+
+
 def case_table():
-    case = Case("table", "128 alloc-ids per port through the perfect hash, the common plan and a random set")
-    plans = {0: list(range(1, 65)) + list(range(1025, 1089)), 1: table_ids()}
+    case = Case("table", "128 alloc-ids through the perfect hash on ports 0 and 1 (the common plan and a random set), "
+                "16 on ports 2 and 3")
+    plans = {0: list(range(1, 65)) + list(range(1025, 1089)), 1: table_ids(), 2: band_ids(2), 3: band_ids(3)}
+    onus = {0: 8, 1: 8, 2: 1, 3: 1}
     for port, alloc_ids in plans.items():
         salt, disp, _ = load_table(alloc_ids)
         case.comment("port %d: salt %d" % (port, salt))
         if salt:
             case.write(port_reg(port, SALT), salt)
         case.load_disp(port, disp)
-        setup_port(case, port, [(0, 1)], [(k, 0x100 + 8 * port + k, 10 * k, 500) for k in range(8)], [])
+        setup_port(case, port, [(0, 1)], [(k, 0x100 + 8 * port + k, 10 * k, 500) for k in range(onus[port])], [])
         for k, alloc_id in enumerate(alloc_ids):
-            case.load_alloc(port, alloc_id, k % 8, 0x5000 + 32 * k, 64)
-    start_ports(case, [(0, 3000), (1, 13000)])
+            case.load_alloc(port, alloc_id, k % onus[port], 0x5000 + 32 * k, 64)
 
-    case.comment("one burst per onu, sixteen alloc-ids each, both ports in step")
+    case.comment("displacement entries read back, used and unused buckets of every port")
+    for port, alloc_ids in plans.items():
+        salt = case.sim.salt[port]
+        used = [hash_parts(alloc_ids[0], salt)[0], hash_parts(alloc_ids[-1], salt)[0]]
+        for h1 in sorted(set(used + [31, 77])):
+            read_disp(case, port, h1)
+    start_ports(case, [(0, 3000), (1, 13000), (2, 23000), (3, 33000)])
+
+    case.comment("one burst per onu, sixteen alloc-ids each, all ports in step")
     next_start = {port: case.pos(port) + 900 for port in plans}
     for onu in range(8):
         streams = {}
         for port, alloc_ids in plans.items():
-            members = [a for k, a in enumerate(alloc_ids) if k % 8 == onu]
+            if onu >= onus[port]:
+                continue
+            members = [a for k, a in enumerate(alloc_ids) if k % onus[port] == onu]
             words = [case.head(port, onu, members[0], next_start[port] + 4, 20)]
             words += [structure(a, CONTINUE, 20) for a in members[1:]]
             streams[port] = words
             next_start[port] += burst_span(1, [20] * len(members)) + 100
         for k in range(16):
-            for port in plans:
+            for port in streams:
                 case.alloc(port, streams[port][k])
-    case.settle(range(2))
-    case.read_counters(ports=range(2), offsets=(CNT_LATE, CNT_BURSTS))
+    case.settle()
+    case.read_counters(offsets=(CNT_LATE, CNT_BURSTS))
     case.end()
     return case
 

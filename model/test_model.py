@@ -291,12 +291,41 @@ def test_memory_commands():
     assert system.err == 1
     system.ring_write(m.REG_ERR, 1)
     assert system.err == 0
+    system.ring_write(m.REG_MEMCMD, m.memcmd(0, m.TARGET_DISP, 5))
+    assert system.err == 2
+    system.ring_write(m.REG_STAGE, 0x2A)
+    system.ring_write(m.REG_MEMCMD, m.memcmd(m.OP_WRITE, m.TARGET_DISP, (3 << 7) | 31))
+    system.ring_write(m.REG_STAGE, 0)
+    system.ring_write(m.REG_MEMCMD, m.memcmd(m.OP_READ, m.TARGET_DISP, (3 << 7) | 31))
+    assert system.stage == [0x2A, 0, 0, 0] and system.disp[3][31] == 0x2A
     assert system.register_value(m.REG_ID) == 0x4A420001
+
+
+def test_busy_frames_and_clock_stop():
+    system = m.System(m.SCENARIOS[0])
+    try:
+        system.run(("ringb", m.port_reg(0, m.EQREF), 1))
+    except m.ModelError:
+        pass
+    else:
+        raise AssertionError("a busy frame on an idle link was accepted by the model")
+    system.run(("reset_hold", "core"))
+    system.run(("ringb", m.port_reg(0, m.EQREF), 1))
+    system.run(("reset_release", "core"))
+    assert system.run(("ringr", m.port_reg(0, m.EQREF))) == 0
+    system.run(("clockstop", 1100))
+    system.run(("ringw", m.port_reg(1, m.EQREF), 5))
+    system.run(("ringb", m.port_reg(0, m.EQREF), 7))
+    assert system.eqref[1] == 0
+    assert system.run(("ringr", m.port_reg(1, m.EQREF))) == 5
+    assert system.run(("ringr", m.port_reg(0, m.EQREF))) == 0
+    assert system.time >= system.stop_until
 
 
 # case files
 
-COMMANDS = {"ring", "ringx", "alloc", "train", "wait", "sync", "reset", "expect", "figure", "end"}
+COMMANDS = {"ring", "ringx", "ringabort", "alloc", "train", "wait", "sync", "reset", "reset_hold", "reset_release",
+            "clockstop", "expect", "figure", "end"}
 
 
 def read_case(path):
@@ -313,9 +342,9 @@ def read_case(path):
         word = line[0]
         assert word in COMMANDS, (path, index, word)
         if word == "ring":
-            assert line[1] in ("W", "R") and len(line) == 4 and len(line[2]) == 4
+            assert line[1] in ("W", "B", "R") and len(line) == 4 and len(line[2]) == 4
             int(line[2], 16)
-            if line[3] != "-" or line[1] == "W":
+            if line[3] != "-" or line[1] != "R":
                 int(line[3], 16)
                 assert len(line[3]) == 8
         elif word == "ringx":
@@ -328,9 +357,16 @@ def read_case(path):
             body = [lines[index + k].split() for k in range(count)]
             assert all(b[0] == "alloc" and len(b) == 3 for b in body), (path, index)
             index += count
-        elif word in ("wait", "sync", "reset"):
+        elif word in ("wait", "sync", "reset", "clockstop"):
             assert len(line) == (2 if word == "wait" else 3)
             int(line[-1])
+            if word in ("reset", "clockstop"):
+                assert line[1] in (("core",) if word == "clockstop" else ("core", "line", "ring"))
+        elif word == "ringabort":
+            assert len(line) == 4 and len(line[1]) == 4 and len(line[2]) == 8
+            int(line[1], 16), int(line[2], 16), int(line[3])
+        elif word in ("reset_hold", "reset_release"):
+            assert len(line) == 2 and line[1] in ("core", "line", "ring")
         elif word == "expect":
             port, start, count = int(line[1]), int(line[2], 16), int(line[3])
             assert 0 <= port < 4 and 0 <= start and start + count <= m.FRAME_UNITS and count > 0

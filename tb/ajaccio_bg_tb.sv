@@ -20,6 +20,9 @@ module ajaccio_bg_tb;
   localparam real STALL_LIMIT_NS = 150000.0;
   localparam real WATCHDOG_MARGIN_NS = 200000.0;
 
+  // a port has emptied its staging FIFO this many line clocks after the core clock stops
+  localparam int DRAIN_CLOCKS = 10;
+
   // clocks
   real core_period = 0.909;
   real core_high = 0.454;
@@ -167,7 +170,10 @@ module ajaccio_bg_tb;
     return {remainder, ^data ^ ^remainder};
   endfunction
 
-  // clock generation
+  // clock generation, a stop holds clk_core low in place of its next rising edge
+  int core_stop_cycles = 0;
+  bit core_stopped = 1'b0;
+
   initial begin
     #0.137;
     forever begin
@@ -175,6 +181,12 @@ module ajaccio_bg_tb;
       #(core_high);
       clk_core = 1'b0;
       #(core_low);
+      if (core_stop_cycles > 0) begin
+        core_stopped = 1'b1;
+        #(core_stop_cycles * core_period);
+        core_stop_cycles = 0;
+        core_stopped = 1'b0;
+      end
     end
   end
 
@@ -554,13 +566,25 @@ module ajaccio_bg_tb;
     end
   endfunction
 
+  // a port stopped inside a burst drains its FIFO, then pauses on zero words until its lane runs again
+  longint quiet_from = 0;
+  bit draining [PORTS];
+  bit paused [PORTS];
+
   always @(negedge clk_line) begin
     for (int p = 0; p < PORTS; p++) begin
       if (!line_edge_rst_n) begin
         if (port_data[p] !== 64'd0) begin
           fail($sformatf("port %0d data %h while line logic is in reset", p, port_data[p]));
         end
-      end else if (armed[p]) begin
+      end else if (core_stopped && line_count >= quiet_from && port_data[p] !== 64'd0) begin
+        fail($sformatf("port %0d data %h %0d line clocks after the core clock stopped", p, port_data[p],
+                       line_count - quiet_from + DRAIN_CLOCKS));
+      end else if (draining[p] && port_data[p] === 64'd0) begin
+        draining[p] = 1'b0;
+        paused[p] = 1'b1;
+      end else if (armed[p] && !(paused[p] && port_data[p] === 64'd0)) begin
+        paused[p] = 1'b0;
         check_word(p, port_data[p]);
       end
       if (known_checks && $isunknown(port_data[p])) begin
@@ -708,6 +732,8 @@ module ajaccio_bg_tb;
     if (port >= 0) begin
       armed[port] = 1'b0;
       mapped[port] = 1'b0;
+      draining[port] = 1'b0;
+      paused[port] = 1'b0;
     end
     attempt = 0;
     while (1) begin
@@ -729,6 +755,17 @@ module ajaccio_bg_tb;
       phase_line[port] = line_count;
       phase_accepted[port] = 1'b1;
       armed[port] = 1'b1;
+    end
+  endtask
+
+  // sent once while a request is pending or the link is in reset, so it must come back busy
+  task automatic ring_busy(logic [15:0] address, logic [31:0] data);
+    logic [71:0] frame;
+    logic [71:0] received;
+    frame = {NODE_ID, 8'h01, address, data, 8'h00};
+    ring_frame(frame, frame, 9'b111111110, received);
+    if (received[7:0] != 8'h02) begin
+      fail($sformatf("ring write %h to %h returned status %h, expected busy", data, address, received[7:0]));
     end
   endtask
 
@@ -764,6 +801,8 @@ module ajaccio_bg_tb;
     address = 16'(hex(tok[2]));
     if (tok[1] == "W") begin
       ring_write(address, 32'(hex(tok[3])));
+    end else if (tok[1] == "B") begin
+      ring_busy(address, 32'(hex(tok[3])));
     end else if (tok[1] == "R") begin
       ring_read_once(address, data);
       ring_read_once(address, data);
@@ -774,7 +813,7 @@ module ajaccio_bg_tb;
         end
       end
     end else begin
-      fatal($sformatf("ring takes W or R, not '%s'", tok[1]));
+      fatal($sformatf("ring takes W, B or R, not '%s'", tok[1]));
     end
   endtask
 
@@ -800,56 +839,153 @@ module ajaccio_bg_tb;
     ring_frame(frame, expected, checked, received);
   endtask
 
+  function automatic real domain_period(string domain);
+    if (domain == "core") begin
+      return core_period;
+    end else if (domain == "line") begin
+      return LINE_PERIOD;
+    end else if (domain == "ring") begin
+      return RING_PERIOD;
+    end
+    fatal($sformatf("no reset domain '%s'", domain));
+    return 0.0;
+  endfunction
+
+  task automatic reset_assert(string domain, real offset);
+    if (domain == "core") begin
+      @(posedge clk_core);
+      #(offset);
+      rst_core_n = 1'b0;
+    end else if (domain == "line") begin
+      @(posedge clk_line);
+      #(offset);
+      rst_line_n = 1'b0;
+    end else begin
+      @(posedge clk_ring);
+      #(offset);
+      rst_ring_n = 1'b0;
+    end
+    if (domain != "ring") begin
+      for (int p = 0; p < PORTS; p++) begin
+        armed[p] = 1'b0;
+        mapped[p] = 1'b0;
+        draining[p] = 1'b0;
+        paused[p] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic reset_release(string domain, int cycles, real offset);
+    if (domain == "core") begin
+      repeat (cycles) @(posedge clk_core);
+      #(offset);
+      rst_core_n = 1'b1;
+      repeat (2) @(posedge clk_core);
+    end else if (domain == "line") begin
+      repeat (cycles) @(posedge clk_line);
+      #(offset);
+      rst_line_n = 1'b1;
+      repeat (2) @(posedge clk_line);
+    end else begin
+      repeat (cycles) @(posedge clk_ring);
+      #(offset);
+      rst_ring_n = 1'b1;
+      repeat (2) @(posedge clk_ring);
+    end
+  endtask
+
+  function automatic real reset_offset(real period);
+    return period * (0.15 + 0.7 * real'($urandom_range(999, 0)) / 1000.0);
+  endfunction
+
   task automatic reset_command();
     int cycles;
     real period;
     real offset;
     need_tokens(3);
     cycles = decimal(tok[2]);
-    if (tok[1] == "core") begin
-      period = core_period;
-    end else if (tok[1] == "line") begin
-      period = LINE_PERIOD;
-    end else if (tok[1] == "ring") begin
-      period = RING_PERIOD;
-    end else begin
-      fatal($sformatf("no reset domain '%s'", tok[1]));
-    end
+    period = domain_period(tok[1]);
     budget_ns += (cycles + 6) * period;
-    offset = period * (0.15 + 0.7 * real'($urandom_range(999, 0)) / 1000.0);
+    offset = reset_offset(period);
+    reset_assert(tok[1], offset);
+    reset_release(tok[1], cycles, offset);
+  endtask
 
-    if (tok[1] == "core") begin
-      @(posedge clk_core);
-      #(offset);
-      rst_core_n = 1'b0;
-      for (int p = 0; p < PORTS; p++) begin
+  // a held reset stays low across the commands that follow, up to its reset_release
+  task automatic reset_hold_command();
+    real period;
+    need_tokens(2);
+    period = domain_period(tok[1]);
+    budget_ns += 3.0 * period;
+    reset_assert(tok[1], reset_offset(period));
+  endtask
+
+  task automatic reset_release_command();
+    real period;
+    need_tokens(2);
+    period = domain_period(tok[1]);
+    budget_ns += 4.0 * period;
+    reset_release(tok[1], 1, reset_offset(period));
+  endtask
+
+  // the frame is sent while earlier structures still flow, so the memory access waits for the lookup to
+  // drain. alloc_ready low in two cycles running shows that wait, and the ring reset placed in it must
+  // cancel the access
+  task automatic ring_abort_command();
+    logic [71:0] frame;
+    logic [71:0] received;
+    logic [15:0] address;
+    int cycles;
+    int lows;
+    int waited;
+    need_tokens(4);
+    address = 16'(hex(tok[1]));
+    frame = {NODE_ID, 8'h01, address, 32'(hex(tok[2])), 8'h00};
+    cycles = decimal(tok[3]);
+    ring_frame(frame, frame, 9'b111111110, received);
+    if (received[7:0] != 8'h01) begin
+      fatal($sformatf("ring write to %h before the reset returned status %h", address, received[7:0]));
+    end
+    lows = 0;
+    waited = 0;
+    while (lows < 2) begin
+      @(negedge clk_core);
+      lows = alloc_ready === 1'b0 ? lows + 1 : 0;
+      waited++;
+      if (waited > 200) begin
+        fatal($sformatf("the allocation link never stalled for the ring access to %h", address));
+      end
+    end
+    rst_ring_n = 1'b0;
+    budget_ns += (cycles + 6) * RING_PERIOD;
+    reset_release("ring", cycles, reset_offset(RING_PERIOD));
+  endtask
+
+  // the following commands run while the core clock stands still
+  task automatic clockstop_command();
+    int cycles;
+    need_tokens(3);
+    if (tok[1] != "core") begin
+      fatal($sformatf("only the core clock can be stopped, not '%s'", tok[1]));
+    end
+    cycles = decimal(tok[2]);
+    if (cycles == 0 || core_stopped) begin
+      fatal("clockstop needs a running core clock and at least one cycle");
+    end
+    budget_ns += real'(cycles) * core_period;
+    core_stop_cycles = cycles;
+    wait (core_stopped);
+    quiet_from = line_count + DRAIN_CLOCKS;
+    $display("core clock stopped at %0.3f ns for %0d cycles", $realtime, cycles);
+
+    // a port inside a burst is checked on across the stop, any other one waits for its next PHASE write
+    for (int p = 0; p < PORTS; p++) begin
+      if (armed[p] && mapped[p] && !paused[p] && expected_at(p, map_position[p]) != 32'd0) begin
+        draining[p] = 1'b1;
+      end else if (!paused[p]) begin
         armed[p] = 1'b0;
         mapped[p] = 1'b0;
       end
-      repeat (cycles) @(posedge clk_core);
-      #(offset);
-      rst_core_n = 1'b1;
-      repeat (2) @(posedge clk_core);
-    end else if (tok[1] == "line") begin
-      @(posedge clk_line);
-      #(offset);
-      rst_line_n = 1'b0;
-      for (int p = 0; p < PORTS; p++) begin
-        armed[p] = 1'b0;
-        mapped[p] = 1'b0;
-      end
-      repeat (cycles) @(posedge clk_line);
-      #(offset);
-      rst_line_n = 1'b1;
-      repeat (2) @(posedge clk_line);
-    end else begin
-      @(posedge clk_ring);
-      #(offset);
-      rst_ring_n = 1'b0;
-      repeat (cycles) @(posedge clk_ring);
-      #(offset);
-      rst_ring_n = 1'b1;
-      repeat (2) @(posedge clk_ring);
     end
   endtask
 
@@ -1078,6 +1214,17 @@ module ajaccio_bg_tb;
     end else if (tok[0] == "reset") begin
       drain_structures();
       reset_command();
+    end else if (tok[0] == "reset_hold") begin
+      drain_structures();
+      reset_hold_command();
+    end else if (tok[0] == "reset_release") begin
+      drain_structures();
+      reset_release_command();
+    end else if (tok[0] == "ringabort") begin
+      ring_abort_command();
+    end else if (tok[0] == "clockstop") begin
+      drain_structures();
+      clockstop_command();
     end else if (tok[0] == "end") begin
       need_tokens(1);
       end_command();
@@ -1099,6 +1246,8 @@ module ajaccio_bg_tb;
       credits[p] = CREDITS;
       armed[p] = 1'b0;
       mapped[p] = 1'b0;
+      draining[p] = 1'b0;
+      paused[p] = 1'b0;
       map_position[p] = 0;
       phase_accepted[p] = 1'b0;
       phase_value[p] = 0;

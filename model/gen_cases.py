@@ -499,6 +499,11 @@ def case_reset_ring():
     case.train(items)
     case.settle()
     case.read_counters(offsets=(CNT_PHASE, CNT_LATE, CNT_BURSTS))
+
+    case.comment("a ring reset while the core clock is stopped, then a ring access taken before it runs again")
+    case.clock_stop(1100)
+    case.reset("ring", 3)
+    case.read(port_reg(1, EQREF))
     case.end()
     return case
 

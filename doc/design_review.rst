@@ -1,0 +1,308 @@
+ajaccio_bg design review
+========================
+
+The plan was reviewed for faults that a concrete case can show, and was fixed before design work.
+Later changes to the architecture are listed with the failing cases found in them. Each row gives
+the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+The bench cases are those of the self-checking testbench. The Murphi model is the context update
+model of the specification (section Model of the update). The runs cited in the tables gave the
+results below. Flow and placement results are recorded with their runs.
+
+.. list-table:: Runs cited
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - bench, 12 cases, ``signoff run signoff/ajaccio_bg.toml --only lock,bench``
+     - 12 of 12 pass, alloc_msps 550.05, line_gbps 9.953
+   * - mutants (sign-off command)
+     - 29 of 30 caught over all modules, 20 of 20 in control logic. The survivor holds bit 0 of
+       the insertion index in ``bg_queue`` at 0 (the position that a continuation attaches
+       behind), and no case has caught it yet.
+   * - coverage (sign-off command)
+     - passed
+   * - reference model tests (``python3 model/test_model.py``)
+     - 15 of 15 pass, including the loader statistics of the specification (section Alloc-ID
+       table)
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - An Alloc-ID granted in two consecutive frames, or twice in one map, repeats its payload. The
+       PRBS state jumped to the next frame arrives after the write-back slot, and a six-cycle jump
+       cannot close a two-cycle loop.
+     - high
+     - The context holds the frame position and sequence count, advanced by adds in the loop. PRBS
+       start states are made outside the loop by the burst-start unit.
+     - same_alloc, workload (bench 12 of 12), Murphi model
+   * - DR-2
+     - The loop result is ready about 800 ps into the cycle, and the write to the far bank at edge 6
+       misses the SRAM setup.
+     - high
+     - Result registered and written two edges after the loop (edge 9 since C-7). The three
+       structures that read the row before that write take the result from a three-entry history.
+     - Murphi model, same_alloc, placed timing of the write path
+   * - DR-3
+     - Frames of 1,000 bytes with grants of 504 bytes: the continuation needs its own 8-byte
+       header, but C modulo M marks the frame complete with 8 bytes unsent.
+     - high
+     - C and C - 2 are both divided, and the loop picks by p > 0. A remainder smaller than a header
+       is filled.
+     - same_alloc, arithmetic check of the Murphi model
+   * - DR-4
+     - A 1,518-byte frame takes 1,528 bytes with padding and header, but M was 1,526, so the next
+       header comes 2 bytes early and delineation is lost.
+     - high
+     - Fragmentation in 4-byte units with M = ceil(L/4) + 2.
+     - same_alloc (64, 1,000, 1,518, 1,522 and 16,376 bytes), basic, workload
+   * - DR-5
+     - A lane at word 19,300 holds a burst for word 19,400, and a structure for word 60 of the next
+       frame sorts ahead of it by position, so the first burst goes out a frame late. A late
+       structure is also sent a frame late.
+     - high
+     - Sorting by distance from the lane position at insertion, within a lead window. Structures
+       outside it or late at the lane are dropped and counted.
+     - wrap
+   * - DR-6
+     - The framer sends a port's whole map at once, the queue fills, the single ``alloc_ready``
+       stalls every port and another port's structure arrives late.
+     - medium
+     - Outstanding structures per port bounded by credits (DR-15).
+     - credits
+   * - DR-7
+     - With the staging FIFO kept full the lane runs 63.5 words ahead of the port, so a structure
+       sent 128 words ahead arrives 62.8 words ahead and is dropped.
+     - medium
+     - Lane writes only while the synchronized fill is below 8 words. Lead window derived from
+       that fill, the pipeline and the longest preamble.
+     - wrap, basic (line position checked by the bench)
+   * - DR-8
+     - ``rst_line_n`` held for 1 us in traffic flushes about 62 words, and every later burst of
+       every port is 1.4 us late with no sign of it.
+     - high
+     - A reset that flushes a staging FIFO clears the port's ``phase_valid``, readable on the ring.
+       Structures are dropped (CNT_PHASE) until PHASE is written.
+     - reset_line, reset_core, short_reset
+   * - DR-9
+     - A profile changes while a descriptor that read the old control word is queued, and its
+       pattern fetch returns the new words, so the burst mixes two profiles.
+     - medium
+     - Two profile copies, the ring writes the inactive one. Superseded by DR-16 and C-3.
+     - ring_load
+   * - DR-10
+     - Default Alloc-ID 5 and data Alloc-ID 1,029 of one ONU share a direct-mapped entry, so one
+       cannot be loaded.
+     - high
+     - Two hashed ways with full tags. Superseded by the perfect hash (DR-14, C-1).
+     - table (Alloc-IDs 1 to 64 and 1,025 to 1,088 on port 0)
+   * - DR-11
+     - A 38,880-byte grant of 64-byte frames needs 10 divider steps of 150 to 200 ps, more than two
+       cycles, and the 12-cycle bound had no spare.
+     - high
+     - C - 2 formed before the division, radix-8 division in units over three stages (edges 4
+       to 6 since C-7), quotient bounded by the 64-byte minimum frame. An RTL assertion holds the
+       bound.
+     - RTL assertion in every bench run (12 of 12), unit bench of the latency, placed timing of the
+       divider
+   * - DR-12
+     - Upright 84 um banks force a 337 x 84.24 um core, which the planned cells fill to only 41.6
+       to 45.1%.
+     - high
+     - R90 banks along the north edge and a core sized by 52%, after a trial that routes one R90
+       bank's pins clean.
+     - R90 pin-access trial, floorplan check
+   * - DR-13
+     - One 25 fF macro clock pin on a register leaf raises its transition from 32 to 108 ps, above
+       the 60 ps limit, and delays that leaf by 35 ps.
+     - medium
+     - Each macro clock pin gets its own buffer at the pin, balanced after the tree is built.
+     - placed timing (clock slew and skew)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - The two-way hashed table cannot hold 128 Alloc-IDs per port. With 64 rows in each way, two
+       hashes give 4,096 row pairs for 16,384 Alloc-IDs, and a third Alloc-ID on one pair has no
+       place. With random Alloc-IDs the first failure is expected near a port's 37th.
+     - high
+     - Per-port perfect hash with a ring-loaded displacement table and SALT, full tag compare kept.
+     - table, ring_load
+   * - DR-15
+     - The framer cannot keep the queue limit. Nine single-grant bursts for port 0 within 18 cycles
+       can find all eight entries taken, a full queue had no defined outcome, and holding
+       ``alloc_ready`` would block the other ports.
+     - high
+     - ``alloc_credit[3:0]``, 8 credits per port, one returned per structure.
+     - credits
+   * - DR-16
+     - Burst A takes its control word from copy 0. The ring switches to copy 1 and loads a new
+       profile into copy 0 before A's pattern words are read, so A mixes two profiles.
+     - high
+     - All profile words of a burst fetched together from the active copy at the request. Writes
+       to the active copy and to a copy being fetched are refused.
+     - ring_load
+   * - DR-17
+     - A core reset of 4 core cycles between two line edges resets only the write side of each
+       staging FIFO. The fill computed from the cleared write pointer and the old read pointer is
+       far off target, and stale words go out. The ring side can miss the pulse and repeat a
+       request.
+     - high
+     - Crossing resets whose asynchronous clear takes both domains' reset pins.
+     - short_reset, reset_core, reset_ring, four-state reset simulation
+
+Changes after the plan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - change and failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C-1
+     - Perfect hash instead of two hashed ways. Its first form had h1 = x[5:0] ^ x[11:6] ^
+       {4'b0, x[13:12]} (6 bits) and h2 = x[12:6], so (h1, h2) held 13 bits of the 14-bit x, and x
+       and x ^ 14'h2002 shared a slot under every SALT. 9.5% of 200 random sets of 128 Alloc-IDs
+       could not be loaded (reference model loader test, first form).
+     - medium
+     - Fixed. h1 = x[6:0] ^ x[13:7] (7 bits), h2 = x[13:7], and 128 DISP entries of 7 bits per
+       port, so (h1, h2) gives x back. The loader placed 200 of 200 random sets and the plan 1 to
+       64 plus 1,025 to 1,088, all with SALT 0.
+     - table (a random set with a pair 14'h2002 apart on port 1), ring_load, reference model
+       tests
+   * - C-2
+     - ``alloc_credit`` added. Credits keep at most 8 structures of a port anywhere between the
+       link and the lane, so queue entry tags (modulo 8) stay unique. A framer that breaks the rule
+       gets a CNT_FULL drop whose tag repeats a queued entry's, and that entry's PRBS state can be
+       overwritten.
+     - low
+     - None. Only a framer that breaks the credit rule sees it, and the interface states that the
+       port's payload is then not guaranteed.
+     - credits, errors
+   * - C-3
+     - Profile words fetched together for the lane's first queued head, from the active copy at the
+       request, and the lookup no longer reads the profile SRAM. When a closer head is inserted in
+       front of a head whose words were fetched, the words in the lane belong to the wrong head.
+     - medium
+     - The words are fetched again for the new first head (interface description, section
+       Concurrent requests).
+     - ring_load, wrap
+   * - C-4
+     - Crossing resets with asynchronous clear from both pins. The two sides leave reset up to two
+       line cycles apart, and the core side writes idle words meanwhile. No failing case was found.
+     - none
+     - None needed.
+     - short_reset, reset_core, reset_line, reset_ring, four-state reset simulation
+   * - C-5
+     - PRBS jump done by the burst-start unit for every descriptor that starts mid-frame, instead of
+       for each lane's head burst. The reply follows its descriptor by seven cycles, so a
+       continuation that arrives just before its allocation is due cannot be used in time.
+     - low
+     - A continuation accepted at least 32 cycles before the end of the allocation before it is
+       always taken into the burst (interface rule). Replies use the descriptor bus on odd cycles.
+     - same_alloc, workload
+   * - C-6
+     - Burst positions at 32-bit granularity instead of bits. EqD and fiber delay are whole units,
+       so an emulated ONU's arrival can be set only to 3.2 ns.
+     - low
+     - None. StartTime already counts 4-byte words, and sub-word equalization is not emulated.
+     - basic, wrap
+   * - C-7
+     - Edge plan shifted by one. The 7-bit hash and the 128-way DISP selection take edge 1 and the
+       slot is registered, so the Alloc-ID read moves to edge 2 and every later step by one edge.
+       The descriptor reaches its queue input register at edge 10, 12 cycles after the first offer
+       with the phase wait, which is the bound with none to spare.
+     - low
+     - None needed. The read at edge 2 and the write-back at edge 9 stay on opposite phases, and
+       forwarding stays three deep (the structures accepted 2, 4 and 6 cycles later read before the
+       write). The Murphi model keeps the same distances from the read on, so its results stand.
+     - RTL latency assertion (t + 11) in every bench run, unit bench of the latency, Murphi model,
+       same_alloc
+   * - C-8
+     - ``LANE_BYTES`` = 2. The first synthesis counted 86,461 cells with 4-byte lanes (run
+       place_first_pass) against the planned 50,000, much of it flip-flops in the DISP entries and
+       the queues. With 2-byte lanes it counted 80,586. A lane then emits one unit every two cycles,
+       17.6 Gb/s against the 9.95 Gb/s line.
+     - medium
+     - Taken as the plan allows. The lead window's fetch margin grows from 3 to 12 units
+       (specification, section Time base and ordering). The cell count stays far above the plan.
+     - workload (line_gbps 9.953), bench 12 of 12
+   * - C-9
+     - Ring link rules. A frame accepted while the ring side of the link was in reset was lost,
+       because the request is held low then. A ring reset while the core clock was stopped locked
+       the link: the ring side accepted a frame before the core clock ran again, and the core side,
+       which waited to see the request low after its reset, never started it.
+     - high
+     - A frame to the node is accepted only while the link is idle and out of reset, else answered
+       8'h02 and not executed. The core side ignores the request for 32 core cycles after its link
+       reset, longer than the 10 ns the ring side takes to clear it.
+     - reset_ring, reset_core
+   * - C-10
+     - Largest frame length. L up to 16,383 bytes gives M = 4,098, and a frame position of 4,097
+       does not fit the 12-bit field.
+     - medium
+     - L at most 16,376 bytes (F = 4,094, M = 4,096). The loader refuses longer frames.
+     - same_alloc (16,376 bytes), reference model tests
+   * - C-11
+     - Ring forwarding. With an input register in front of the status and read-data rewrite, bytes
+       would leave two ring cycles after they arrive instead of one.
+     - low
+     - The ring inputs pass through the rewrite multiplexer straight into the ``ring_out_*``
+       registers and are exempt from the rule of no logic in front of the input register.
+     - basic (pass-through frames), ring port budget
+
+Findings from the model and later reading
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-18
+     - A continuation is not checked against its head's fate at insertion. When the head is dropped
+       at the queue (CNT_WINDOW, CNT_FULL or CNT_PHASE) and the continuation is inserted, it follows
+       the port's most recently inserted entry, which can end another ONU's burst.
+     - low
+     - Open. Neither the lookup nor the queue tracks a head dropped at the queue. Proposed: the
+       queue drops a continuation whose head it dropped, with the head's counter. Compliant traffic
+       does not reach the case.
+     - errors (a head dropped at the window, then its continuation at the front of an empty queue,
+       dropped late). No case lets the continuation attach behind another burst's entry.
+   * - DR-19
+     - Found by the Murphi model with each rule removed in turn: a history of two entries, a history
+       kept across a ring load, a ring access that starts with a structure at edge 1 or 2, and a
+       link that stays ready during a ring command each give a wrong start state, a collision at the
+       SRAM or a ring access that never runs.
+     - high
+     - The rules stand as specified (history of three, cleared at every context memory command,
+       access only after ``alloc_ready`` is low and edges 0 to 9 are empty).
+     - Murphi model and its planted faults, same_alloc, ring_load

@@ -1,0 +1,43 @@
+include = "signoff/ajaccio_bg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ajaccio_bg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ajaccio_bg_shift.sdc"]
+
+[platform]
+lef = ["build/tech/asap7_tech_m7.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -191,7 +191,7 @@ def check_layers(tech, block):
                     return
 
 
-def from_port(net, port, cache, depth=32):
+def from_port(net, port, cache, depth=256):
     """True when the net is the port's own net or is fed from it through buffers alone."""
     key = net.getName()
     if key not in cache:

@@ -1,18 +1,72 @@
-# klayout -zz -r scripts/layout_picture.py -rd layout_file=DEF -rd png=PNG -rd lefs="A.lef B.lef"
-import pya
+# openroad -python scripts/layout_picture.py DATABASE PNG
+# cell density in grey, macros in green, the signal pins in red
+import struct
+import sys
+import zlib
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs.split()
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+die = block.getDieArea()
+
+width = 1600
+scale = width / die.dx()
+height = int(die.dy() * scale) + 1
+density = [[0.0] * width for _ in range(height)]
+colour = [[None] * width for _ in range(height)]
 
 
-view = pya.LayoutView()
-view.load_layout(layout_file, options, True)
-view.max_hier()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.zoom_fit()
-view.save_image(png, 1600, 460)
+def pixels(box):
+    x0 = int((box.xMin() - die.xMin()) * scale)
+    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = int((die.yMax() - box.yMax()) * scale)
+    y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
+    return range(max(y0, 0), min(y1, height)), range(max(x0, 0), min(x1, width))
+
+
+pixel_area = (1 / scale) ** 2
+for inst in block.getInsts():
+    box = inst.getBBox()
+    rows, columns = pixels(box)
+    if inst.getMaster().isBlock():
+        for y in rows:
+            for x in columns:
+                colour[y][x] = (40, 110, 70)
+        continue
+    share = box.getDX() * box.getDY() / pixel_area / max(1, len(rows) * len(columns))
+    for y in rows:
+        for x in columns:
+            density[y][x] += share
+
+for term in block.getBTerms():
+    if term.getSigType() in ("POWER", "GROUND"):
+        continue
+    for pin in term.getBPins():
+        for shape in pin.getBoxes():
+            rows, columns = pixels(shape)
+            for y in range(max(rows.start - 2, 0), min(rows.stop + 2, height)):
+                for x in range(max(columns.start - 2, 0), min(columns.stop + 2, width)):
+                    colour[y][x] = (200, 30, 30)
+
+raw = bytearray()
+for y in range(height):
+    raw.append(0)
+    for x in range(width):
+        if colour[y][x]:
+            raw.extend(colour[y][x])
+        else:
+            level = 255 - int(min(1.0, density[y][x]) * 200)
+            raw.extend((level, level, level))
+
+
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+
+with open(sys.argv[2], "wb") as picture:
+    picture.write(b"\x89PNG\r\n\x1a\n")
+    picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    picture.write(chunk(b"IDAT", zlib.compress(bytes(raw), 9)))
+    picture.write(chunk(b"IEND", b""))

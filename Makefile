@@ -9,6 +9,8 @@ all: place
 
 include Makefile.flow
 -include mk/model.mk
+include mk/trial.mk
+include mk/checks.mk
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -31,5 +33,5 @@ early: $(FLOW_BUILD)/3_place.odb
 # the landing check: model, benches with mutants, the flow through placement and its own checks
 ci: test-model test-unit bench-full place early check-floorplan
 
-signoff: $(FLOW_BUILD)/6_final.odb
-	$(SIGNOFF) run $(CONFIG)
+signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full

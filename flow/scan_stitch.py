@@ -134,9 +134,9 @@ for inst in block.getInsts():
     data = inst.findITerm("D").getNet()
     if data is not None and fan_in_domains(data) - {domain}:
         crossing.add(inst.getName())
-for domain, chains in chains_of.items():
-    if len(flops[domain]) < len(chains):
-        stop(f"{domain} has {len(flops[domain])} scan flops for {len(chains)} chains")
+for domain, numbers in chains_of.items():
+    if len(flops[domain]) < len(numbers):
+        stop(f"{domain} has {len(flops[domain])} scan flops for {len(numbers)} chains")
 
 
 def centre(inst):
@@ -218,16 +218,30 @@ for number, (domain, chain) in sorted(chains.items()):
                 odb.dbInst_destroy(iterm.getInst())
         odb.dbNet_destroy(constant)
 
-# the chain description for the shift simulation
+# the chain description for the shift simulation, under the netlist's names
 with open(chain_file, "w") as handle:
     for number, (domain, chain) in sorted(chains.items()):
         handle.write(f"chain {number} {domain} {len(chain)}\n")
         for inst in chain:
-            handle.write(f"  {inst.getName()}\n")
+            name = inst.getName().replace("\\", "")
+            handle.write(f"  {name}\n")
+
+# chain wire as the sum of the Manhattan distances between neighbours, ports included
+def wire(number, chain):
+    ends = [block.findBTerm(f"scan_{side}[{number}]").getBPins() for side in ("in", "out")]
+    points = [centre(inst) for inst in chain]
+    for pins, place in zip(ends, (0, len(points))):
+        if pins:
+            box = pins[0].getBBox()
+            points.insert(place, ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+    total = sum(abs(x1 - x0) + abs(y1 - y0) for (x0, y0), (x1, y1) in zip(points, points[1:]))
+    return total / block.getDbUnitsPerMicron()
+
 
 for domain, numbers in chains_of.items():
     lengths = [len(chains[number][1]) for number in numbers]
-    print(f"scan_stitch: {domain} chains {numbers[0]} to {numbers[-1]}, "
-          f"{len(flops[domain])} flops, lengths {min(lengths)} to {max(lengths)}")
+    wires = [wire(number, chains[number][1]) for number in numbers]
+    print(f"scan_stitch: {domain} chains {numbers[0]} to {numbers[-1]}, {len(flops[domain])} flops, "
+          f"lengths {min(lengths)} to {max(lengths)}, wire {min(wires):.0f} to {max(wires):.0f} um a chain")
 print(f"scan_stitch: {len(crossing)} flops capture another clock's data and end no chain")
 design.writeDb(target)

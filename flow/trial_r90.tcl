@@ -1,92 +1,209 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_build $::env(TECH_BUILD)
-set out [expr {[info exists ::env(TRIAL_BUILD)] ? $::env(TRIAL_BUILD) : "build/trial_r90"}]
-set shift_sites [expr {[info exists ::env(TRIAL_SHIFT)] ? $::env(TRIAL_SHIFT) : 0}]
+set out [setting TRIAL_BUILD build/trial_r90]
+set orient [setting TRIAL_ORIENT R90]
+set shift_sites [setting TRIAL_SHIFT 1]
+set drop_rows [setting TRIAL_DROP 0]
+set halo [setting TRIAL_HALO 2.0]
+set signal_layers [setting TRIAL_LAYERS M2-M7]
+set floorplan [setting TRIAL_FLOORPLAN ""]
+set pattern [setting TRIAL_INST ""]
+set move_nm [setting TRIAL_MOVE "0 0"]
 file mkdir $out
 set_thread_count 4
 set start [clock seconds]
 
-# one bank with a flop or buffer on every signal pin: read flops take rd_out,
-# write flops feed wd_in from them, and the controls come from the read flops too
+# a macro of the block's floorplan, found by a pattern on its instance name,
+# brings its master, orientation, position and the block's outline
+set macro fakeram_256x128
+if {$pattern ne ""} {
+  set source [odb::dbDatabase_create]
+  odb::read_db $source $floorplan
+  set source_block [[$source getChip] getBlock]
+  set found {}
+  foreach inst [$source_block getInsts] {
+    if {[$inst isBlock] && [regexp -- $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    puts "trial: $floorplan has [llength $found] macros matching $pattern, not one"
+    exit 1
+  }
+  set inst [lindex $found 0]
+  set macro [[$inst getMaster] getName]
+  set orient [$inst getOrient]
+  set source_dbu [$source_block getDbUnitsPerMicron]
+  set position [list [expr {double([[$inst getBBox] xMin]) / $source_dbu}] \
+    [expr {double([[$inst getBBox] yMin]) / $source_dbu}]]
+  set die [$source_block getDieArea]
+  set core [$source_block getCoreArea]
+  set die_area [list [expr {double([$die xMin]) / $source_dbu}] [expr {double([$die yMin]) / $source_dbu}] \
+    [expr {double([$die xMax]) / $source_dbu}] [expr {double([$die yMax]) / $source_dbu}]]
+  set core_area [list [expr {double([$core xMin]) / $source_dbu}] [expr {double([$core yMin]) / $source_dbu}] \
+    [expr {double([$core xMax]) / $source_dbu}] [expr {double([$core yMax]) / $source_dbu}]]
+  puts "trial: [$inst getName] ($macro) from $floorplan"
+  odb::dbDatabase_destroy $source
+}
+set macro_lef [setting TRIAL_MACRO_LEF $platform/lef/$macro.lef]
+
+# seven-layer technology, cells and the macro
+read_lef $tech_build/asap7_tech_m7.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $macro_lef
+
+# a flop or buffer on every signal pin of the macro: read flops take its
+# outputs, write flops drive its inputs from the read flops, and the clock pins
+# share one buffer
 set flop DFFHQNx1_ASAP7_75t_L
+set buses {}
+foreach mterm [[[ord::get_db] findMaster $macro] getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$mterm getName]
+  if {![info exists probe] && [$mterm getIoType] eq "OUTPUT"} {
+    set probe $name
+  }
+  if {![regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+    set bus $name
+    set bit 0
+  }
+  if {![info exists width($bus)]} {
+    lappend buses $bus
+    set width($bus) 0
+    set direction($bus) [$mterm getIoType]
+  }
+  set width($bus) [expr {max($width($bus), $bit + 1)}]
+}
 set netlist [open $out/trial_r90.v w]
 puts $netlist "module trial_r90 (clk);"
 puts $netlist "  input clk;"
 puts $netlist "  wire macro_clk;"
-puts $netlist "  wire \[127:0\] read_data, read_q, write_q;"
-puts $netlist "  wire \[9:0\] control_q;"
 puts $netlist "  BUFx4_ASAP7_75t_L clock_buffer (.A(clk), .Y(macro_clk));"
-for {set bit 0} {$bit < 128} {incr bit} {
-  puts $netlist "  $flop read_reg_$bit (.CLK(clk), .D(read_data\[$bit\]), .QN(read_q\[$bit\]));"
-  puts $netlist "  $flop write_reg_$bit (.CLK(clk), .D(read_q\[$bit\]), .QN(write_q\[$bit\]));"
+set read_q {}
+foreach bus $buses {
+  if {$direction($bus) eq "OUTPUT"} {
+    puts $netlist "  wire \[[expr {$width($bus) - 1}]:0\] ${bus}_net, ${bus}_q;"
+    for {set bit 0} {$bit < $width($bus)} {incr bit} {
+      puts $netlist "  $flop read_${bus}_$bit (.CLK(clk), .D(${bus}_net\[$bit\]), .QN(${bus}_q\[$bit\]));"
+      lappend read_q "${bus}_q\[$bit\]"
+    }
+  }
 }
-for {set bit 0} {$bit < 10} {incr bit} {
-  puts $netlist "  $flop control_reg_$bit (.CLK(clk), .D(read_q\[[expr {127 - $bit}]\]), .QN(control_q\[$bit\]));"
+set connections {}
+set next_read 0
+foreach bus $buses {
+  if {[regexp {^[rw]?clk$} $bus]} {
+    lappend connections ".$bus\(macro_clk)"
+    continue
+  }
+  lappend connections ".$bus\(${bus}_net)"
+  if {$direction($bus) eq "INPUT"} {
+    puts $netlist "  wire \[[expr {$width($bus) - 1}]:0\] ${bus}_net;"
+    for {set bit 0} {$bit < $width($bus)} {incr bit} {
+      set data [lindex $read_q [expr {$next_read % [llength $read_q]}]]
+      puts $netlist "  $flop write_${bus}_$bit (.CLK(clk), .D($data), .QN(${bus}_net\[$bit\]));"
+      incr next_read
+    }
+  }
 }
-puts $netlist "  fakeram_256x128 bank (.clk(macro_clk), .rd_out(read_data), .wd_in(write_q),"
-puts $netlist "    .addr_in(control_q\[7:0\]), .we_in(control_q\[8\]), .ce_in(control_q\[9\]));"
+puts $netlist "  $macro macro ([join $connections {, }]);"
 puts $netlist "endmodule"
 close $netlist
-
-# seven-layer technology, cells and the bank
-read_lef $tech_build/asap7_tech_m7.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x128.lef
 read_verilog $out/trial_r90.v
 link_design trial_r90
 
-# core of 2224 sites by 222 rows; the bank then sits 160 rows up, a whole number
-# of M6 strap pitches, so the straps cross it as they cross the block's banks
+# the block's outline, else a core about 120 x 62 um, taller for the upright control
 set margin 1.08
-set core_width 120.096
-set core_height 59.94
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
-source $tech_build/make_tracks.tcl
-
-# bank turned R90 against the north edge, snapped to the site and row grid as
-# the block's macro placement does
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.27
-set bank [$block findInst bank]
-$bank setOrient R90
-$bank setLocation 0 0
-set box [$bank getBBox]
-set bank_width [expr {double([$box getDX]) / $dbu}]
-set bank_height [expr {double([$box getDY]) / $dbu}]
-set left [expr {$margin + (int(($core_width - $bank_width) / 2 / $site_width) + $shift_sites) * $site_width}]
-set bottom [expr {$margin + int(($core_height - $bank_height) / $row_height) * $row_height}]
-$bank setLocation [expr {round($left * $dbu) - [$box xMin]}] [expr {round($bottom * $dbu) - [$box yMin]}]
-$bank setPlacementStatus FIRM
-set box [$bank getBBox]
-puts [format "trial: bank R90 at (%.3f %.3f) (%.3f %.3f)" \
+if {$pattern eq ""} {
+  set core_width 120.096
+  set core_height [expr {$orient eq "R0" ? 86.94 : 62.1}]
+  set die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+  set core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+}
+initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
+source $tech_build/make_tracks.tcl
+
+# the macro where the block's floorplan has it; otherwise the bank against the
+# north edge on the site and row grid, or for the R0 control at the east edge
+# with its pins facing west
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_inst [$block findInst macro]
+$macro_inst setOrient $orient
+$macro_inst setLocation 0 0
+set box [$macro_inst getBBox]
+if {$pattern ne ""} {
+  lassign $position left bottom
+  set left [expr {$left + [lindex $move_nm 0] / 1000.0}]
+  set bottom [expr {$bottom + [lindex $move_nm 1] / 1000.0}]
+} else {
+  set macro_width [expr {double([$box getDX]) / $dbu}]
+  set macro_height [expr {double([$box getDY]) / $dbu}]
+  set left_sites [expr {$orient eq "R0" ? int(($core_width - $macro_width) / $site_width)
+    : int(($core_width - $macro_width) / 2 / $site_width)}]
+  set left [expr {$margin + ($left_sites + $shift_sites) * $site_width}]
+  set bottom [expr {$margin + (int(($core_height - $macro_height) / $row_height) - $drop_rows) * $row_height}]
+}
+$macro_inst setLocation [expr {round($left * $dbu) - [$box xMin]}] [expr {round($bottom * $dbu) - [$box yMin]}]
+$macro_inst setPlacementStatus FIRM
+set box [$macro_inst getBBox]
+puts [format "trial: %s %s at (%.3f %.3f) (%.3f %.3f)" $macro $orient \
   [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
   [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 
-# distance of the pin centres from the nearest M5 track, in nm
-set pin_box [[$bank findITerm "rd_out\[0\]"] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set track_origin [lindex [$m5_grid getGridX] 0]
-set track_pitch [expr {[lindex [$m5_grid getGridX] 1] - $track_origin}]
-set phase [expr {($pin_x - $track_origin) % $track_pitch}]
-if {$phase > $track_pitch / 2} {
-  set phase [expr {$phase - $track_pitch}]
+# where the pins fall against the tracks of their own layer and the one above
+set tech [ord::get_db_tech]
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+set m4_origin [lindex [$m4_grid getGridY] 0]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_origin}]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+set m4_offsets {}
+set m5_offsets {}
+foreach iterm [$macro_inst getITerms] {
+  if {[$iterm getSigType] ni {POWER GROUND}} {
+    set pin_box [$iterm getBBox]
+    lappend m4_offsets [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $m4_origin) % $m4_pitch}]
+    lappend m5_offsets [expr {(([$pin_box xMin] + [$pin_box xMax]) / 2 - $m5_origin) % $m5_pitch}]
+  }
 }
-puts [format "trial: shift %d sites, pin centre %+d nm from an M5 track" $shift_sites \
-  [expr {round($phase * 1000.0 / $dbu)}]]
-odb::dbBox_create $bank [expr {round(2.0 * $dbu)}] [expr {round(2.0 * $dbu)}] \
-  [expr {round(2.0 * $dbu)}] [expr {round(2.0 * $dbu)}]
+set pin_box [[$macro_inst findITerm $probe] getBBox]
+puts [format "trial: pin %s (%.3f %.3f) (%.3f %.3f), shift %d sites, drop %d rows" $probe \
+  [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}] \
+  [expr {[$pin_box xMax] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu)}] \
+  $shift_sites $drop_rows]
+puts [format "trial: pin centres %s nm above an M4 track, %s nm east of an M5 track" \
+  [join [lsort -integer -unique $m4_offsets] /] [join [lsort -integer -unique $m5_offsets] /]]
 
+set halo_dbu [expr {round($halo * $dbu)}]
+odb::dbBox_create $macro_inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+
+# clock input on an M5 track at the south edge, below the core's centre or,
+# in the block's outline, below the macro's
+if {$pattern ne ""} {
+  set clock_centre [expr {([$box xMin] + [$box xMax]) / 2}]
+} else {
+  set clock_centre [expr {round(($margin + $core_width / 2) * $dbu)}]
+}
+set clock_x [expr {$m5_origin + ($clock_centre - $m5_origin) / $m5_pitch * $m5_pitch}]
 place_pin -pin_name clk -layer M5 -pin_size {0.024 0.5} \
-  -location [list [expr {$margin + $core_width / 2}] 0.25]
+  -location [list [expr {double($clock_x) / $dbu}] 0.25]
 
 # taps and the grid, as in the block
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x $halo -halo_width_y $halo
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -103,7 +220,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-define_pdn_grid -name macro_turned -macro -orient {R90 R270 MXR90 MYR90} -halo {2 2 2 2} -voltage_domains CORE -default
+set macro_halo [list $halo $halo $halo $halo]
+define_pdn_grid -name macro_upright -macro -orient {R0 R180 MX MY} -halo $macro_halo -voltage_domains CORE -default
+add_pdn_connect -grid macro_upright -layers {M4 M5}
+# the block has no turned macro any more; this grid serves the r90 runs
+define_pdn_grid -name macro_turned -macro -orient {R90 R270 MXR90 MYR90} -halo $macro_halo -voltage_domains CORE -default
 add_pdn_connect -grid macro_turned -layers {M4 M6}
 pdngen
 check_power_grid -net VDD
@@ -113,25 +234,37 @@ check_power_grid -net VSS
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 detailed_placement
 check_placement -verbose
+write_db $out/trial_r90_placed.odb
 
-# routing on M2 to M7
-set_routing_layers -signal M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# routing
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -guide_file $out/route.guide -congestion_iterations 30 -verbose
-detailed_route -output_drc $out/drc.rpt -verbose 1
+
+# the router stops with an error when a pin has no access point; the trial
+# then ends as a failure with that message
+file delete -force $out/drc.rpt
+set routed_ok [expr {![catch {detailed_route -output_drc $out/drc.rpt -verbose 1} route_error]}]
+if {!$routed_ok} {
+  puts "trial: detailed route stopped: $route_error"
+  puts [format "trial: FAIL, run time %d s" [expr {[clock seconds] - $start}]]
+  exit 1
+}
 write_db $out/trial_r90.odb
 
-# result
+# violations from the router's own report, and unrouted nets
 set violations 0
-if {[file exists $out/drc.rpt]} {
-  set report [open $out/drc.rpt]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
+set report [open $out/drc.rpt]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
   }
-  close $report
 }
-set routed [design_is_routed -verbose]
-puts [format "trial: violations %d, all nets routed %s, run time %d s" \
-  $violations [expr {$routed ? "yes" : "no"}] [expr {[clock seconds] - $start}]]
+close $report
+set all_routed [design_is_routed -verbose]
+set verdict [expr {$violations == 0 && $all_routed ? "PASS" : "FAIL"}]
+puts [format "trial: %s, violations %d, every net routed %s, run time %d s" \
+  $verdict $violations [expr {$all_routed ? "yes" : "no"}] [expr {[clock seconds] - $start}]]
+if {$verdict ne "PASS"} {
+  exit 1
+}

@@ -116,8 +116,9 @@ def next_links(net):
 def check(block, plan, fail):
     """Traces every chain; returns {number: (domain, flops, inversions)}."""
     scan_flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
-    ports_in = sorted(int(m.group(1)) for m in (re.fullmatch(r"scan_in\[(\d+)\]", b.getName()) for b in block.getBTerms()) if m)
-    ports_out = sorted(int(m.group(1)) for m in (re.fullmatch(r"scan_out\[(\d+)\]", b.getName()) for b in block.getBTerms()) if m)
+    ports_in, ports_out = (sorted(int(match.group(1)) for match in
+                                  (re.fullmatch(rf"scan_{side}\[(\d+)\]", bterm.getName()) for bterm in block.getBTerms())
+                                  if match) for side in ("in", "out"))
     if ports_in != list(range(16)) or ports_out != list(range(16)):
         fail(f"scan ports in {ports_in}, out {ports_out}, not 16 each")
     if sorted(plan) != list(range(16)):

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Writes a netlist copy with one planted fault, for the shift and reset simulations to find.
 
-usage: netlist_faults.py swapped_links NETLIST CHAINS OUT
+usage: netlist_faults.py swapped_links|reordered NETLIST CHAINS OUT
        netlist_faults.py reset_cut NETLIST OUT
 """
 
@@ -37,16 +37,29 @@ def chain_flops(path):
 def swapped_links(text, chains):
     # flop 100 of chain 0 and flop 100 of chain 1 trade their scan inputs,
     # so the two chains keep their lengths and exchange their tails
-    first, second = instance(text, chains[0][100]), instance(text, chains[1][100])
-    first_net = pin_net(first.group(1), "SI").group(1)
-    second_net = pin_net(second.group(1), "SI").group(1)
-    edits = sorted([(first, second_net), (second, first_net)], key=lambda edit: -edit[0].start())
-    for match, net in edits:
+    first, second = chains[0][100], chains[1][100]
+    return set_scan_inputs(text, {first: pin_net(instance(text, second).group(1), "SI").group(1),
+                                  second: pin_net(instance(text, first).group(1), "SI").group(1)})
+
+
+def set_scan_inputs(text, nets):
+    for name, net in nets.items():
+        match = instance(text, name)
         body = match.group(0)
         si = pin_net(body, "SI")
         body = body[:si.start(1)] + net + body[si.end(1):]
         text = text[:match.start()] + body + text[match.end():]
     return text
+
+
+def reordered(text, chains):
+    # flops 100 and 102 of chain 0 trade places, which keeps the length, the
+    # inversions and so the stream at scan_out
+    flops = chains[0]
+    inputs = {position: pin_net(instance(text, flops[position]).group(1), "SI").group(1)
+              for position in range(100, 104)}
+    return set_scan_inputs(text, {flops[102]: inputs[100], flops[101]: inputs[103],
+                                  flops[100]: inputs[102], flops[103]: inputs[101]})
 
 
 def reset_cut(text):
@@ -68,6 +81,8 @@ with open(sys.argv[2]) as handle:
     netlist = handle.read()
 if fault == "swapped_links":
     result = swapped_links(netlist, chain_flops(sys.argv[3]))
+elif fault == "reordered":
+    result = reordered(netlist, chain_flops(sys.argv[3]))
 elif fault == "reset_cut":
     result = reset_cut(netlist)
 else:

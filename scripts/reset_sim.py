@@ -129,6 +129,8 @@ try:
         run = subprocess.run(["vvp", "-n", binary], stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
 except subprocess.TimeoutExpired:
     stop(f"time-out after {args.timeout} s")
+except FileNotFoundError as error:
+    stop(f"{error.filename} is not installed")
 with open(log) as handle:
     text = handle.read()
 print("".join(line + "\n" for line in text.splitlines() if line.startswith(("UNKNOWN", "clk_", "RESET"))), end="")

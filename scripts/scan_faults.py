@@ -71,7 +71,7 @@ FAULTS = [
     (wrong_port, ["chain 0 ends at scan_out[1]"]),
     (mixed_clock, ["chain 0 mixes clocks"]),
     (synchronizer_end, ["which captures another clock's data"]),
-    (unchained, ["scan flops in no chain", "clk_core chain lengths 1384 to 1386"]),
+    (unchained, ["scan flops in no chain", "clk_core chain lengths", "not balanced"]),
     (fork, ["feeds 2 scan inputs"]),
     (wrong_plan, ["chain 0 is on clk_core, the shift constraints give clk_line"]),
 ]

@@ -16,6 +16,7 @@ import sim_cells  # noqa: E402
 
 CHAINS = 16
 PERIOD_NS = 10
+SNAPSHOTS = 11
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
@@ -64,16 +65,26 @@ if scan_flops != listed:
     stop(f"{len(scan_flops - listed)} scan flops of the netlist are in no chain and "
          f"{len(listed - scan_flops)} listed flops are not in the netlist")
 
-# patterns: alternating bits for a whole chain length, then a single one at a
-# time that differs from chain to chain, then zeros until it has left every chain
+# patterns: a burst of alternating bits, a single one at a time that differs
+# from chain to chain, and a fill that differs by chain and position, so that
+# the last snapshots of every chain tell each flop from its neighbours
 longest = max(length for _, length, _ in chains.values())
-walk_start = longest + 2
-cycles = walk_start + CHAINS + longest + 4
+burst = 32
+walk_start = burst + 4
+fill_start = walk_start + CHAINS + 4
+cycles = longest + fill_start + SNAPSHOTS
 stimulus = [[0] * CHAINS for _ in range(cycles)]
 for number in range(CHAINS):
-    for cycle in range(walk_start):
+    for cycle in range(burst):
         stimulus[cycle][number] = (cycle + number) & 1
     stimulus[walk_start + number][number] = 1
+
+    # x^11 + x^9 + 1, whose 11-bit windows never repeat within a chain
+    state = number + 1
+    for cycle in range(fill_start, cycles):
+        bit = ((state >> 10) ^ (state >> 8)) & 1
+        state = ((state << 1) | bit) & 0x7FF
+        stimulus[cycle][number] = bit
 
 # every flop inverts, so scan_out shows the input of length cycles ago, inverted when the length is odd
 expected = [[0] * CHAINS for _ in range(cycles)]
@@ -89,12 +100,27 @@ for name, table in (("stimulus", stimulus), ("expected", expected), ("care", car
         for row in table:
             handle.write("".join(str(bit) for bit in reversed(row)) + "\n")
 
-# after the last edge flop k of a chain holds input cycles - 1 - k, inverted k + 1 times
-flop_checks = []
+# after edge e flop k of a chain holds the input of cycle e - k, inverted k + 1 times
+states = []
+loads = []
 for number, (_, length, flops) in sorted(chains.items()):
-    for position, flop in enumerate(flops):
-        value = stimulus[cycles - 1 - position][number] ^ ((position + 1) & 1)
-        flop_checks.append(f"    check_flop(dut.\\{flop} .QN, 1'b{value}, {number}, {position});\n")
+    with open(os.path.join(args.out, f"chain{number}.mem"), "w") as handle:
+        for edge in range(cycles - SNAPSHOTS, cycles):
+            bits = [stimulus[edge - position][number] ^ ((position + 1) & 1) for position in range(length)]
+            handle.write("".join(str(bit) for bit in reversed(bits)) + "\n")
+    pins = ", ".join(f"dut.\\{flop} .QN" for flop in reversed(flops))
+    states.append(f"  wire [{length - 1}:0] state_{number} = {{{pins}}};\n"
+                  f"  reg [{length - 1}:0] snapshot_{number} [0:{SNAPSHOTS - 1}];\n")
+    loads.append(f'    $readmemb("{args.out}/chain{number}.mem", snapshot_{number});\n')
+checks = "".join(f"""        if (state_{number} !== snapshot_{number}[snapshot])
+          for (position = 0; position < {length}; position = position + 1)
+            if (state_{number}[position] !== snapshot_{number}[snapshot][position]) begin
+              if (flop_errors < 20)
+                $display("MISMATCH chain {number} flop %0d holds %b after edge %0d, expected %b",
+                         position, state_{number}[position], cycle, snapshot_{number}[snapshot][position]);
+              flop_errors = flop_errors + 1;
+            end
+""" for number, (_, length, _) in sorted(chains.items()))
 
 connections = []
 for direction, _, name in ports:
@@ -116,25 +142,17 @@ module scan_shift_tb;
   reg [{CHAINS - 1}:0] stimulus [0:{cycles - 1}];
   reg [{CHAINS - 1}:0] expected [0:{cycles - 1}];
   reg [{CHAINS - 1}:0] care [0:{cycles - 1}];
-  integer cycle, chain, errors, compared, flop_errors;
-
+  integer cycle, chain, errors, compared, flop_errors, snapshot, position;
+{''.join(states)}
   {args.top} dut (
     {(',' + chr(10) + '    ').join(connections)}
   );
-
-  task check_flop(input value, input wanted, input integer number, input integer position);
-    if (value !== wanted) begin
-      if (flop_errors < 20)
-        $display("MISMATCH chain %0d flop %0d holds %b, expected %b", number, position, value, wanted);
-      flop_errors = flop_errors + 1;
-    end
-  endtask
 
   initial begin
     $readmemb("{args.out}/stimulus.mem", stimulus);
     $readmemb("{args.out}/expected.mem", expected);
     $readmemb("{args.out}/care.mem", care);
-    errors = 0;
+{''.join(loads)}    errors = 0;
     compared = 0;
     flop_errors = 0;
 
@@ -154,12 +172,15 @@ module scan_shift_tb;
       end
       #1 clock = 1'b1;
       #{PERIOD_NS / 2} clock = 1'b0;
+
+      // every flop's state after each of the last edges
+      snapshot = cycle - {cycles - SNAPSHOTS};
+      if (snapshot >= 0) begin
+{checks}      end
     end
 
-    #1;
-{''.join(flop_checks)}
-    $display("compared %0d scan_out bits over %0d cycles, %0d mismatches; %0d flops checked, %0d wrong",
-             compared, {cycles}, errors, {len(flop_checks)}, flop_errors);
+    $display("compared %0d scan_out bits over %0d cycles, %0d mismatches; %0d flops compared after each of the last %0d edges, %0d mismatches",
+             compared, {cycles}, errors, {sum(length for _, length, _ in chains.values())}, {SNAPSHOTS}, flop_errors);
     if (errors == 0 && flop_errors == 0 && compared > 0)
       $display("SCAN SHIFT PASS");
     else
@@ -189,6 +210,8 @@ try:
         run = subprocess.run(["vvp", "-n", binary], stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
 except subprocess.TimeoutExpired:
     stop(f"time-out after {args.timeout} s")
+except FileNotFoundError as error:
+    stop(f"{error.filename} is not installed")
 with open(log) as handle:
     text = handle.read()
 print("".join(line + "\n" for line in text.splitlines() if line.startswith(("MISMATCH", "compared", "SCAN"))), end="")

@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ajaccio_bg.toml
 
-.PHONY: all cases test-model test-unit bench bench-full early ci signoff model
+.PHONY: all cases test-model test-unit bench bench-full early ci ci-function ci-flow signoff model picture
 
 all: place
 
@@ -25,13 +25,28 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 bench-full:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
 
-# the landing check: model, benches with mutants, the flow through placement and its own checks
-ci: test-model test-unit bench-full place early check-floorplan
+# the landing check: model and benches with coverage and mutants beside the flow through global
+# placement and scan stitching, which the early sign-off check and the floorplan and scan checks judge
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-function: test-model test-unit bench-full
+
+ci-flow: $(FLOW_BUILD)/3_2_scan.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_2_scan.odb --out build/signoff/early
+	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW_BUILD)/2_floorplan.odb
+	$(OPENROAD) -python scripts/check_scan.py $(FLOW_BUILD)/3_2_scan.odb $(SHIFT_SDC)
+	$(OPENROAD) -python scripts/check_grid.py $(FLOW_BUILD)/2_floorplan.odb
+	$(PYTHON_EXE) scripts/check_vt.py $(FLOW_BUILD)/1_synth.v
+	$(PYTHON_EXE) scripts/reset_sim.py $(FLOW_BUILD)/1_synth.v --out $(FLOW_BUILD)/reset_sim
 
 signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+
+picture: $(FLOW_BUILD)/3_place.odb
+	$(OPENROAD) -python scripts/layout_picture.py $< doc/images/ajaccio_bg_placed.png

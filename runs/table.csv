@@ -2,3 +2,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 place_scan_en_case,place,-6.220,-14.475,-0.016,0,not run,16851
 place_first_pass,place,-0.044,-0.223,-0.016,0,not run,18884
 place_lanes_2bytes,place,-0.012,-0.080,-0.016,0,not run,18352
+cts_macro_and_port_clocks,cts,-0.094,-1.892,-0.007,not run,not run,19682
+cts_macro_and_port_clocks,global_route,-0.174,-23.346,-0.059,0,not run,19682
+be_r90_pin_access,cts,-0.121,-2.033,-0.008,not run,not run,19704
+be_r90_pin_access,global_route,-0.167,-25.072,-0.047,0,not run,19704
+be_r90_pin_access,global_route_repair,-0.140,-3.114,0.006,not printed,not run,19815
+be_r90_pin_access,detailed_route,stopped,stopped,stopped,stopped,stopped (DRT-0073),not run

@@ -1,0 +1,37 @@
+source flow/settings.tcl
+source flow/report.tcl
+set_thread_count $thread_count
+read_db $build/5_route.odb
+source flow/load.tcl
+
+# fill, with no decap, since fill after routing must not bring metal of its
+# own, and in every flavour, since each row segment takes its neighbours' implant
+filler_placement [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+check_placement -verbose
+
+# supplies, fill included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# views, written ahead of extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# extracted timing in the sign-off mode, with each corner reading the
+# parasitics itself and after the SDC's loads
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+report_stage 6_final
+report_clock_skew -setup
+report_clock_skew -hold
+report_design_area

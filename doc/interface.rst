@@ -489,9 +489,18 @@ Alloc-ID context (128 bits). Software places each Alloc-ID at the slot given by 
      - frame position p (12), 0 or 3 to M - 1
    * - 64:49
      - frame sequence count seq (16)
-   * - 48:0
+   * - 48:35
+     - 3M (14), with M = ceil(L/4) + 2
+   * - 34:20
+     - 5M (15)
+   * - 19:5
+     - 7M (15)
+   * - 4:0
      - 0
 
+Software writes the three multiples of M with the row, and the lookup writes them back unchanged.
+They are the divider's own operands, so a row whose multiples disagree with L gives wrong frame
+positions and sequence counts for its Alloc-ID, which count as undefined bursts below.
 A loaded row with p of 1, 2 or M and above, or with L outside its range, gives undefined bursts.
 The largest L is 16,376 bytes because p holds M - 1 in 12 bits (F = 4,094, M = 4,096).
 

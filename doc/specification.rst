@@ -103,8 +103,8 @@ SRAM never sees both on one edge.
      - Alloc-ID SRAM read of row {port, slot[5:0]} in bank slot[6], C - 2 and the C < 3 flag
        registered
    * - 3
-     - way select, tag compare, ONU SRAM read of row {port, ONU index from the Alloc-ID row}, M,
-       3M, 5M and 7M registered
+     - way select, tag compare, ONU SRAM read of row {port, ONU index from the Alloc-ID row}, M
+       registered, 3M, 5M and 7M registered as read from the row
    * - 4
      - divider stage 1 (quotient bits 11:6), ONU fields registered
    * - 5
@@ -132,8 +132,8 @@ entries (the port is selected first, because it is known at the clock edge) and 
 The slot is therefore registered before the read. Edge 3 carries the Alloc-ID read into two
 paths. The way is slot[6], registered at edge 1 and carried to edge 2, so the ONU address is the
 ONU index field of the selected row behind a 2:1 way mux, with no tag compare in front. The divisor
-multiples M, 3M, 5M and 7M are each one sum of three terms taken from L (with L = 4a + b,
-kM = ka + 2k + k(b != 0)), so that no add waits for another behind the macro's late output. The
+M is one short add on L, and 3M, 5M and 7M are read from the row, where software writes them,
+because an add of three terms behind the macro's late output did not fit in the cycle. The
 tag compare goes to a register and removes the structure at edge 7 if it fails.
 
 The divider works in radix 8 on both dividends, with all seven multiples compared in parallel at
@@ -608,7 +608,7 @@ hold uncertainty is 8 ps on all. The SRAMs' typical-only views take a 10% derate
    * - Alloc-ID read, way mux and ONU index to the ONU SRAM address (edge 3), estimate
      - 587 ps less skew
      - 909 - 240 - 55 - 27
-   * - Alloc-ID read to the tag compare and the M, 3M, 5M, 7M registers (edge 3), estimate
+   * - Alloc-ID read to the tag compare and the M register (edge 3), estimate
      - 642 ps less setup
      - 909 - 240 - 27
    * - divider stage, radix-8 digits of C and C - 2 (edges 4 to 6)

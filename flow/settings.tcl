@@ -3,7 +3,8 @@ set build $::env(FLOW_BUILD)
 set tech_build $::env(TECH_BUILD)
 set top ajaccio_bg
 set core_period_ps 909
-set thread_count 4
+# runs repeat exactly only at a fixed thread count
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # libraries by corner, lvt first
 set macros {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}

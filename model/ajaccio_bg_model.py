@@ -299,8 +299,10 @@ def alloc_row(alloc_id, onu_index, port_id, length, position=0, seq=0, valid=1):
     # the 12-bit frame position holds M - 1 only up to this length
     if not 64 <= length <= MAX_FRAME_BYTES:
         raise ModelError("frame length %d outside 64..%d" % (length, MAX_FRAME_BYTES))
+    modulus = (length + 3) // 4 + 2
     row = (valid << 127) | (alloc_id << 113) | (onu_index << 107) | (port_id << 91)
-    return row | (length << 77) | (position << 65) | (seq << 49)
+    row |= (length << 77) | (position << 65) | (seq << 49)
+    return row | (3 * modulus << 35) | (5 * modulus << 20) | (7 * modulus << 5)
 
 
 def alloc_row_fields(row):

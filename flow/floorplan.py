@@ -1,24 +1,36 @@
+import bisect
 import re
 
-# lane columns west to east as shares of the core width; the ring node and
-# configuration take the west end, the lookup logic the middle
-RING_COLUMN = (0.00, 0.08)
-LANE_COLUMNS = [(0.08, 0.24), (0.24, 0.40), (0.60, 0.76), (0.76, 0.92)]
-LOOKUP_COLUMN = (0.40, 0.60)
+import odb
+
+# columns west to east as shares of the core width: the ring node and
+# configuration, lanes 0 and 1, bank 0, the lookup channel between the two
+# banks' pin edges, bank 1, lanes 2 and 3
+RING_COLUMN = (0.00, 0.04)
+LANE_COLUMNS = [(0.04, 0.164), (0.164, 0.287), (0.713, 0.857), (0.857, 1.00)]
+LOOKUP_COLUMN = (0.338, 0.662)
 
 ALLOC_BANK = "fakeram_256x128"
 ONU_MEMORY = "fakeram_256x64"
 PROFILE_MEMORY = "fakeram7_128x64"
 STAGING_MEMORY = "fakeregfile_64x64"
 
-BANK_GAP = 20.0  # allocation pins and clk_core come down between the banks
-LOOKUP_CHANNEL = 12.0  # below the banks' pins, for the tag compare and hold buffers
-PROFILE_GAP = 10.0
+# bank 0 faces east and bank 1 west, both into the lookup channel
+BANK_ORIENTS = ("MY", "R0")
+ONU_ORIENT = "R0"
+PROFILE_ORIENT = "MY"
+STAGING_ORIENT = "R0"
+
+CLOCK_SLOT = 4.0  # clk_line and rst_line_n come up between the onu and profile memories
 STAGING_OFFSET = 0.6  # staging memory west edge, as a share of its lane column
 HALO = 2.0
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 PIN_PITCH_TRACKS = 4
+
+# macro signal pins are on M4, and the router reaches them only along its tracks
+PIN_LAYER = "M4"
+ACCESS_LAYER = "M5"
 
 PORT_DATA = re.compile(r"^port(\d)_data\[(\d+)\]$")
 
@@ -52,3 +64,32 @@ def macros_of(block, master_name):
         (inst for inst in block.getInsts() if inst.getMaster().getName() == master_name),
         key=lambda inst: inst.getName(),
     )
+
+
+def signal_pins(inst):
+    """Name, layer and centre in the block of every signal pin shape of a macro."""
+    transform = inst.getTransform()
+    for mterm in inst.getMaster().getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for shape in mpin.getGeometry():
+                layer = shape.getTechLayer()
+                if layer is None:
+                    continue
+                low = odb.Point(shape.xMin(), shape.yMin())
+                high = odb.Point(shape.xMax(), shape.yMax())
+                transform.apply(low)
+                transform.apply(high)
+                yield mterm.getName(), layer, (low.x() + high.x()) / 2, (low.y() + high.y()) / 2
+
+
+def track_offset(block, layer, x, y):
+    """Distance from the point to the layer's nearest track below it, across the tracks, and their pitch."""
+    grid = block.findTrackGrid(layer)
+    if layer.getDirection() == "HORIZONTAL":
+        tracks, position = grid.getGridY(), y
+    else:
+        tracks, position = grid.getGridX(), x
+    below = min(max(bisect.bisect_right(tracks, position) - 1, 0), len(tracks) - 2)
+    return position - tracks[below], tracks[below + 1] - tracks[below]

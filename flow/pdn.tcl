@@ -28,14 +28,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # the default V6 arrays stand closer than the deck's cut spacing allows
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# upright macros: M4 supply pins cross the M5 straps
-define_pdn_grid -name macro_upright -macro -orient {R0 R180 MX MY} -halo {2 2 2 2} -voltage_domains CORE -default
-add_pdn_connect -grid macro_upright -layers {M4 M5}
-
-# turned macros: the M4 pins run north-south beside the M5 straps, so they are
-# joined from the M6 straps by stacked vias
-define_pdn_grid -name macro_turned -macro -orient {R90 R270 MXR90 MYR90} -halo {2 2 2 2} -voltage_domains CORE -default
-add_pdn_connect -grid macro_turned -layers {M4 M6}
+# every macro stands upright, banks included, so the M4 supply pins run
+# east-west under the M5 straps
+define_pdn_grid -name macro -macro -orient {R0 R180 MX MY} -halo {2 2 2 2} -voltage_domains CORE -default
+add_pdn_connect -grid macro -layers {M4 M5}
 
 pdngen
 check_power_grid -net VDD

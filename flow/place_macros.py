@@ -13,29 +13,39 @@ design.readDb(source)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 core = block.getCoreArea()
-row = block.getRows()[0]
-site_width = row.getSite().getWidth()
-row_height = row.getSite().getHeight()
+pin_layer = tech.getDB().getTech().findLayer(plan.PIN_LAYER)
+access_layer = tech.getDB().getTech().findLayer(plan.ACCESS_LAYER)
 
 
 def um(value):
     return value / dbu
 
 
-def snap(value, origin, step, down=True):
-    steps = (value - origin) / step
-    return origin + step * (int(steps) if down else -int(-steps))
+def snap(offset, pitch, low, high, core_low, core_high):
+    for shift in sorted((-offset, pitch - offset), key=abs):
+        if core_low <= low + shift and high + shift <= core_high:
+            return int(round(shift))
+    sys.exit(f"place_macros: no track position inside the core for an edge at {um(low):.3f} um")
 
 
 def place(inst, x, y, orient):
-    """Put the lower-left corner of the turned macro at (x, y) um, on the site and row grid."""
+    """Put the lower-left corner of the oriented macro near (x, y) um, with its pins on the tracks."""
     inst.setOrient(orient)
     inst.setLocation(0, 0)
     box = inst.getBBox()
-    left = snap(int(x * dbu), core.xMin(), site_width)
-    bottom = snap(int(y * dbu), core.yMin(), row_height)
-    inst.setLocation(left - box.xMin(), bottom - box.yMin())
+    inst.setLocation(int(round(x * dbu)) - box.xMin(), int(round(y * dbu)) - box.yMin())
+
+    # the pin centres share one offset from the tracks, so the first pin sets the move
+    box = inst.getBBox()
+    _, _, pin_x, pin_y = next(plan.signal_pins(inst))
+    offset, pitch = plan.track_offset(block, pin_layer, pin_x, pin_y)
+    dy = snap(offset, pitch, box.yMin(), box.yMax(), core.yMin(), core.yMax())
+    offset, pitch = plan.track_offset(block, access_layer, pin_x, pin_y)
+    dx = snap(offset, pitch, box.xMin(), box.xMax(), core.xMin(), core.xMax())
+    location = inst.getLocation()
+    inst.setLocation(location[0] + dx, location[1] + dy)
     inst.setPlacementStatus("FIRM")
+
     box = inst.getBBox()
     print(f"{inst.getName():50s} {inst.getMaster().getName():18s} {orient:4s} "
           f"({um(box.xMin()):8.3f} {um(box.yMin()):7.3f}) ({um(box.xMax()):8.3f} {um(box.yMax()):7.3f})")
@@ -63,21 +73,17 @@ centre = um(core.xMin() + core.xMax()) / 2
 top = um(core.yMax())
 bottom = um(core.yMin())
 
-# alloc-id banks turned R90 along the north edge, pins facing south
-width, height = macro_size(banks[0], "R90")
-bank_bottom = top
+# alloc-id banks upright against the north edge, their pin edges bounding the lookup channel
 for way, bank in enumerate(banks):
-    x = centre - plan.BANK_GAP / 2 - width if way == 0 else centre + plan.BANK_GAP / 2
-    box = place(bank, x, snap(top - height, bottom, um(row_height), down=True), "R90")
-    bank_bottom = min(bank_bottom, um(box.yMin()))
+    orient = plan.BANK_ORIENTS[way]
+    width, height = macro_size(bank, orient)
+    x = column_x(plan.LOOKUP_COLUMN[0]) - width if way == 0 else column_x(plan.LOOKUP_COLUMN[1])
+    place(bank, x, top - height, orient)
 
-# onu and profile memories upright below the banks, pins facing west into the lookup logic
-width, height = macro_size(onu[0], "R0")
-onu_top = bank_bottom - plan.LOOKUP_CHANNEL
-onu_x = centre + plan.BANK_GAP / 4
-box = place(onu[0], onu_x, max(bottom, onu_top - height), "R0")
-width, height = macro_size(profile[0], "R0")
-place(profile[0], um(box.xMax()) + plan.PROFILE_GAP, um(box.yMax()) - height, "R0")
+# onu and profile memories back to back on the south edge of the channel
+width, height = macro_size(onu[0], plan.ONU_ORIENT)
+place(onu[0], centre - plan.CLOCK_SLOT / 2 - width, bottom, plan.ONU_ORIENT)
+place(profile[0], centre + plan.CLOCK_SLOT / 2, bottom, plan.PROFILE_ORIENT)
 
 # staging memories on the south edge, each in its lane's column beside its port pins
 lanes = {}
@@ -88,7 +94,7 @@ for inst in staging:
     lanes[lane] = inst
 for lane, inst in sorted(lanes.items()):
     low, high = plan.LANE_COLUMNS[lane]
-    place(inst, column_x(low) + plan.STAGING_OFFSET * (column_x(high) - column_x(low)), bottom, "R0")
+    place(inst, column_x(low) + plan.STAGING_OFFSET * (column_x(high) - column_x(low)), bottom, plan.STAGING_ORIENT)
 
 # keep-out around every macro for pin access; hold buffers go just beyond it
 halo = int(plan.HALO * dbu)

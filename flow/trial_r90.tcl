@@ -180,10 +180,10 @@ foreach iterm [$macro_inst getITerms] {
   }
 }
 set pin_box [[$macro_inst findITerm $probe] getBBox]
-puts [format "trial: pin %s (%.3f %.3f) (%.3f %.3f), shift %d sites, drop %d rows" $probe \
+set moved [expr {$pattern ne "" ? "moved $move_nm nm" : "shift $shift_sites sites, drop $drop_rows rows"}]
+puts [format "trial: pin %s (%.3f %.3f) (%.3f %.3f), %s" $probe \
   [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}] \
-  [expr {[$pin_box xMax] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu)}] \
-  $shift_sites $drop_rows]
+  [expr {[$pin_box xMax] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu)}] $moved]
 puts [format "trial: pin centres %s nm above an M4 track, %s nm east of an M5 track" \
   [join [lsort -integer -unique $m4_offsets] /] [join [lsort -integer -unique $m5_offsets] /]]
 

@@ -8,3 +8,4 @@ be_r90_pin_access,cts,-0.121,-2.033,-0.008,not run,not run,19704
 be_r90_pin_access,global_route,-0.167,-25.072,-0.047,0,not run,19704
 be_r90_pin_access,global_route_repair,-0.140,-3.114,0.006,not printed,not run,19815
 be_r90_pin_access,detailed_route,stopped,stopped,stopped,stopped,stopped (DRT-0073),not run
+floorplan_r0,place,-0.004,-0.006,-0.012,0,not run,18566

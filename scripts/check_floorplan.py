@@ -85,39 +85,39 @@ def check_macros(block):
     if counts != expected:
         fail(f"macros {counts}, expected {expected}")
 
-    # banks turned along the north edge at the centre, pins facing south
+    # banks upright against the north edge, pin edges facing each other across the lookup channel
+    dbu = block.getDbUnitsPerMicron()
     centre = (core.xMin() + core.xMax()) / 2
     banks = plan.macros_of(block, plan.ALLOC_BANK)
     for bank in banks:
         box = bank.getBBox()
-        if bank.getOrient() != "R90":
-            fail(f"{bank.getName()} is {bank.getOrient()}, not R90")
-        if core.yMax() - box.yMax() > block.getDbUnitsPerMicron():
+        if bank.getOrient() not in ("R0", "MY"):
+            fail(f"{bank.getName()} is {bank.getOrient()}, not R0 or MY")
+        if core.yMax() - box.yMax() > dbu:
             fail(f"{bank.getName()} is not on the north edge")
-        for iterm in bank.getITerms():
-            if iterm.getSigType() in ("POWER", "GROUND"):
-                continue
-            pin = iterm.getBBox()
-            if pin.yMin() - box.yMin() > block.getDbUnitsPerMicron():
-                fail(f"{bank.getName()}/{iterm.getMTerm().getName()} does not face south")
+        facing_east = (box.xMin() + box.xMax()) / 2 < centre
+        edge = box.xMax() if facing_east else box.xMin()
+        for name, _, x, _ in plan.signal_pins(bank):
+            if abs(x - edge) > dbu:
+                fail(f"{bank.getName()}/{name} does not face the lookup channel")
                 break
+    channel = None
     if len(banks) == 2:
         west, east = sorted((bank.getBBox() for bank in banks), key=lambda box: box.xMin())
-        gap_centre = (west.xMax() + east.xMin()) / 2
-        if abs(gap_centre - centre) > 2 * block.getDbUnitsPerMicron():
-            fail(f"banks centred {um(block, gap_centre - centre):.1f} um off the core centre")
+        channel = (west.xMax(), east.xMin())
+        if abs(sum(channel) / 2 - centre) > 2 * dbu:
+            fail(f"lookup channel centred {um(block, sum(channel) / 2 - centre):.1f} um off the core centre")
 
-    # onu and profile upright in the middle, below the banks
-    bank_bottom = min((bank.getBBox().yMin() for bank in banks), default=core.yMax())
+    # onu and profile upright in the channel, on the south edge
     for name in (plan.ONU_MEMORY, plan.PROFILE_MEMORY):
         for inst in plan.macros_of(block, name):
             box = inst.getBBox()
-            low = core.xMin() + plan.LOOKUP_COLUMN[0] * core.dx()
-            high = core.xMin() + 0.5 * (plan.LOOKUP_COLUMN[1] + plan.LANE_COLUMNS[2][1]) * core.dx()
-            if inst.getOrient() != "R0":
-                fail(f"{inst.getName()} is {inst.getOrient()}, not R0")
-            if box.yMax() > bank_bottom or not low <= box.xMin() <= high:
-                fail(f"{inst.getName()} is not in the middle below the banks")
+            if inst.getOrient() not in ("R0", "MY"):
+                fail(f"{inst.getName()} is {inst.getOrient()}, not R0 or MY")
+            if channel is None or not channel[0] + plan.HALO * dbu <= box.xMin() <= box.xMax() <= channel[1] - plan.HALO * dbu:
+                fail(f"{inst.getName()} is not in the lookup channel")
+            if box.yMin() - core.yMin() > dbu:
+                fail(f"{inst.getName()} is not on the south edge")
 
     # staging memories on the south edge, lane 0 west to lane 3 east, each in its column
     staging = {}
@@ -136,6 +136,30 @@ def check_macros(block):
         if not (low <= box.xMin() and box.xMax() <= high):
             fail(f"{inst.getName()} is outside lane {lane}'s column")
     return staging
+
+
+def check_pin_tracks(tech, block):
+    pin_layer = tech.getDB().getTech().findLayer(plan.PIN_LAYER)
+    access_layer = tech.getDB().getTech().findLayer(plan.ACCESS_LAYER)
+    for inst in block.getInsts():
+        if not inst.isBlock():
+            continue
+        pins = off_track = 0
+        access = set()
+        for name, layer, x, y in plan.signal_pins(inst):
+            pins += 1
+            offset, _ = plan.track_offset(block, layer, x, y)
+            if offset:
+                off_track += 1
+                if off_track == 1:
+                    fail(f"{inst.getName()}/{name} is {offset:.0f} nm off the {layer.getName()} tracks")
+            if layer == pin_layer:
+                access.add(plan.track_offset(block, access_layer, x, y)[0])
+        if off_track > 1:
+            fail(f"{inst.getName()}: {off_track} of {pins} signal pins off their tracks")
+        offsets = ", ".join(f"{offset:.0f}" for offset in sorted(access))
+        print(f"{inst.getName()} {inst.getOrient()}: {pins - off_track} of {pins} signal pins on their tracks, "
+              f"{plan.ACCESS_LAYER} offset {offsets} nm")
 
 
 def check_pins(block, staging):
@@ -225,6 +249,18 @@ def check_scan(block, stage):
         fail(f"{stage}: {plain} flops without scan, {scan} with")
 
 
+def check_supplies(block, stage):
+    open_pins = 0
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                open_pins += 1
+                if open_pins <= 5:
+                    fail(f"{stage}: {inst.getName()}/{iterm.getMTerm().getName()} is on no supply net")
+    if open_pins > 5:
+        fail(f"{stage}: {open_pins} supply pins on no net in all")
+
+
 def check_keepouts(block):
     dbu = block.getDbUnitsPerMicron()
     zones = []
@@ -247,15 +283,19 @@ floorplan_tech, floorplan = load(sys.argv[1])
 print(f"floorplan {sys.argv[1]}")
 check_utilization(floorplan)
 staging_columns = check_macros(floorplan)
+check_pin_tracks(floorplan_tech, floorplan)
 check_pins(floorplan, staging_columns)
 check_layers(floorplan_tech, floorplan)
 check_scan(floorplan, "floorplan")
+check_supplies(floorplan, "floorplan")
 if len(sys.argv) > 2:
     placed_tech, placed = load(sys.argv[2])
     print(f"placement {sys.argv[2]}")
     check_macros(placed)
+    check_pin_tracks(placed_tech, placed)
     check_layers(placed_tech, placed)
     check_scan(placed, "placement")
+    check_supplies(placed, "placement")
     check_keepouts(placed)
 
 if faults:

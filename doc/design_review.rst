@@ -15,7 +15,8 @@ results below. Flow and placement results are recorded with their runs.
    * - run
      - result
    * - bench, 12 cases, ``signoff run signoff/ajaccio_bg.toml --only lock,bench``
-     - 12 of 12 pass, alloc_msps 550.05, line_gbps 9.953
+     - 12 of 12 pass, alloc_msps 550.05, line_gbps 9.953, also with 3M, 5M and 7M in the
+       Alloc-ID row
    * - mutants (sign-off command)
      - 29 of 30 caught over all modules, 20 of 20 in control logic. The survivor holds bit 0 of
        the insertion index in ``bg_queue`` at 0 (the position that a continuation attaches
@@ -25,6 +26,15 @@ results below. Flow and placement results are recorded with their runs.
    * - reference model tests (``python3 model/test_model.py``)
      - 15 of 15 pass, including the loader statistics of the specification (section Alloc-ID
        table)
+   * - run trial_r90 (``make trial-r90``)
+     - One R90 bank routed alone stops in pin access (DRT-0073) at all 64 positions of the site
+       and row grid. An upright bank with its pins on the M4 tracks routes with no violation, and
+       24 nm off them it fails (DRT-0255).
+   * - run floorplan_r0 (``make trial-floorplan``, floorplan check, placement)
+     - Banks 0 and 1, the ONU and profile memories and lane 0's staging memory each route alone at
+       their positions with no violation. The floorplan check passes (52.4%, every macro pin on
+       its track) and fails on the R90 floorplan and on copies with a staging memory 24 nm up or a
+       bank facing away. Placement ends at -4.10 ps setup WNS with no overflow.
 
 Review of the plan
 ------------------
@@ -119,9 +129,12 @@ Review of the plan
      - Upright 84 um banks force a 337 x 84.24 um core, which the planned cells fill to only 41.6
        to 45.1%.
      - high
-     - R90 banks along the north edge and a core sized by 52%, after a trial that routes one R90
-       bank's pins clean.
-     - R90 pin-access trial, floorplan check
+     - The plan turned the banks R90, subject to a trial that routes one R90 bank's pins clean. The
+       trial failed, because no R90 bank pin can be reached. The banks stand upright against the
+       north edge with their pin edges facing the lookup channel. The synthesized cells are larger
+       than the plan's estimate, so the 52% core (371.52 x 92.88 um) is taller than the banks and
+       no utilization is lost.
+     - runs trial_r90 and floorplan_r0, floorplan check
    * - DR-13
      - One 25 fF macro clock pin on a register leaf raises its transition from 32 to 108 ps, above
        the 60 ps limit, and delays that leaf by 35 ps.
@@ -274,6 +287,25 @@ Changes after the plan
      - The ring inputs pass through the rewrite multiplexer straight into the ``ring_out_*``
        registers and are exempt from the rule of no logic in front of the input register.
      - basic (pass-through frames), ring port budget
+   * - C-12
+     - 3M, 5M and 7M in the Alloc-ID row (bits 48:35, 34:20 and 19:5), written by the loader. Their
+       first form was a sum of three terms from L at edge 3, and the path from the bank read into
+       the multiples of M missed setup by 140 ps after repair at global route (run
+       be_r90_pin_access). The block does not check the multiples, so a row loaded with wrong ones
+       gives wrong bursts for its Alloc-ID.
+     - high
+     - Fixed. Edge 3 forms only M, and the lookup writes the multiples back unchanged. Software
+       must write them with every row (interface description, section Memory layouts).
+     - bench 12 of 12, reference model tests, placement of run floorplan_r0 (no worst path at a
+       macro)
+   * - C-13
+     - Every macro placed with its M4 signal pins on the M4 and M5 tracks. Upright macros with their
+       pins 24 nm off the M4 tracks fail detailed routing with DRT-0255 (runs trial_r90 and
+       floorplan_r0), and the R90 floorplan had every upright macro 18 or 24 nm off them.
+     - high
+     - Fixed. Each macro moves from its planned corner by the smallest step that puts its pins on
+       the tracks, off the row grid. The floorplan check requires every signal pin on a track.
+     - trial-floorplan and floorplan check (run floorplan_r0)
 
 Findings from the model and later reading
 -----------------------------------------

@@ -4,8 +4,8 @@ ajaccio_bg integration notes
 ``ajaccio_bg`` is a hard block with a 4:1 outline, built on ASAP7 with a seven-layer stack. It uses
 every layer from M1 to M7 inside its outline, so no chip wiring may cross it, and its GDS holds no
 shape above M7. The size follows from the synthesized cell area (specification, section Floorplan)
-and is given by the LEF of each hand-off. The first placement run (place_first_pass, with lanes of
-4 bytes) had a core of 378.00 x 94.50 um, and the lanes now build 2 bytes a cycle.
+and is given by the LEF of each hand-off. In run floorplan_r0 the core is 371.52 x 92.88 um inside
+a margin of 1.08 um, an outline of 373.68 x 95.04 um.
 
 Abutment and pins
 -----------------
@@ -25,10 +25,11 @@ neighbour.
    * - north
      - M5
      - ``alloc_valid``, ``alloc_ready``, ``alloc_port[1:0]``, ``alloc_data[63:0]``,
-       ``alloc_credit[3:0]``, ``clk_core``, ``rst_core_n``, at the centre
+       ``alloc_credit[3:0]``, ``clk_core``, ``rst_core_n``, within about 7 um of the centre
    * - south
      - M5
-     - ``port0_data[63:0]`` to ``port3_data[63:0]`` west to east, ``clk_line``, ``rst_line_n``
+     - ``port0_data[63:0]`` to ``port3_data[63:0]`` west to east, bit 0 westmost, each in a group
+       of 12.1 um, ``clk_line`` and ``rst_line_n`` at the centre
    * - west
      - M4
      - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``,
@@ -36,6 +37,15 @@ neighbour.
    * - east
      - M4
      - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+
+In run floorplan_r0 bit 0 of the four port buses lies at x = 17.964, 64.044, 267.996 and
+321.516 um from the outline's lower left corner, and ``clk_core`` and ``clk_line`` at x = 186.876 um.
+
+Inside the outline the two Alloc-ID banks stand upright against the north edge, either side of the
+allocation pins with about 120 um between them. The ONU and profile memories stand on the south
+edge at the centre, either side of ``clk_line`` and ``rst_line_n``, and each staging memory stands
+on the south edge east of its port's pins. Their coordinates are in the specification (section
+Floorplan).
 
 Clocks and resets
 -----------------
@@ -89,6 +99,11 @@ Frames to the node are answered busy (8'h02) and not executed while the node's l
 in reset or still busy with the previous request, so software repeats them. The chip must give the
 node an id that no other node on the ring uses.
 
+Software that loads an Alloc-ID row writes 3M, 5M and 7M of the row's frame length L in bits
+48:35, 34:20 and 19:5, with M = ceil(L/4) + 2, besides the context fields (interface description,
+section Memory layouts). The block does not check them, and a row with wrong multiples gives wrong
+bursts for its Alloc-ID.
+
 Power
 -----
 
@@ -103,5 +118,6 @@ Hand-off views
 The Makefile builds the hand-off views from the routed database: GDS (nothing above M7), LEF with
 the pins and the M7 supply straps, Liberty for the ``func`` mode, the netlist, SPEF, and the SDC of
 the ``func`` and ``shift`` modes. Timing in these views that involves the SRAMs rests on their
-typical-only models, so it is an estimate. The scan chains are stitched inside the block, 16 chains
+typical-only models, so it is an estimate. The flow's tools take their thread count from
+``FLOW_THREADS`` (4 by default). The scan chains are stitched inside the block, 16 chains
 from ``scan_in`` to ``scan_out``, with the chain order given by the netlist.

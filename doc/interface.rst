@@ -498,11 +498,13 @@ Alloc-ID context (128 bits). Software places each Alloc-ID at the slot given by 
    * - 4:0
      - 0
 
-Software writes the three multiples of M with the row, and the lookup writes them back unchanged.
-They are the divider's own operands, so a row whose multiples disagree with L gives wrong frame
-positions and sequence counts for its Alloc-ID, which count as undefined bursts below.
-A loaded row with p of 1, 2 or M and above, or with L outside its range, gives undefined bursts.
-The largest L is 16,376 bytes because p holds M - 1 in 12 bits (F = 4,094, M = 4,096).
+Software computes M from the row's own L and writes 3M, 5M and 7M with every Alloc-ID row that it
+loads, and the lookup writes them back unchanged. They are the divider's operands and the block
+does not check them against L. For L = 1,518 bytes, M = 382 and the row holds 1,146, 1,910 and
+2,674. At the largest L, 7M = 28,672 still fits its 15 bits. A loaded row whose multiples disagree
+with its L, whose p is 1, 2 or M and above, or whose L is outside its range gives undefined bursts
+for its Alloc-ID. The largest L is 16,376 bytes because p holds M - 1 in 12 bits (F = 4,094,
+M = 4,096).
 
 ONU context (64 bits), at row {port, ONU index}:
 

@@ -132,9 +132,11 @@ entries (the port is selected first, because it is known at the clock edge) and 
 The slot is therefore registered before the read. Edge 3 carries the Alloc-ID read into two
 paths. The way is slot[6], registered at edge 1 and carried to edge 2, so the ONU address is the
 ONU index field of the selected row behind a 2:1 way mux, with no tag compare in front. The divisor
-M is one short add on L, and 3M, 5M and 7M are read from the row, where software writes them,
-because an add of three terms behind the macro's late output did not fit in the cycle. The
-tag compare goes to a register and removes the structure at edge 7 if it fails.
+M is one short add on L, and 3M, 5M and 7M are registered as read from the row, where software
+writes them (interface description, section Memory layouts). They were first formed at edge 3,
+each as a sum of three terms taken from L, and that path from the bank read missed setup by 140 ps
+after repair at global route, the worst path of the block (run be_r90_pin_access). The tag compare
+goes to a register and removes the structure at edge 7 if it fails.
 
 The divider works in radix 8 on both dividends, with all seven multiples compared in parallel at
 each digit. The smallest M is 18 (L = 64), so the quotient of a 16-bit grant has at most 12 bits,
@@ -486,26 +488,157 @@ macros and cells (with every flop as its scan twin) against the core area, and s
 
 The core area is (A_cells + 4,808.67) / 0.52 with height H = sqrt(area / 4) rounded to whole rows
 of 0.27 um and width 4H rounded to sites of 0.054 um, where A_cells is the synthesized cell area
-with every flip-flop counted as its scan twin. The floorplan takes A_cells from the netlist of each
-run. The plan estimated 7,000 to 8,000 um2, which gave a core of 301.32 x 75.33 to
-314.28 x 78.57 um. The first synthesis came out far larger, and the first placement run
-(place_first_pass, 4-byte lanes) had a core of 378.00 x 94.50 um.
+with every flip-flop counted as its scan twin. The core is surrounded by a margin of four rows
+(1.08 um). The floorplan takes A_cells from the netlist of each run. The plan estimated 7,000 to
+8,000 um2, which gave a core of 301.32 x 75.33 to 314.28 x 78.57 um. The netlist of run
+floorplan_r0 (81,548 cells) gives a core of 371.52 x 92.88 um, which holds about 13,100 um2 of
+cells at 52%, and the floorplan check measured 52.4% with the tap cells.
 
-The 256x128 banks are 84.0 um tall upright. At the planned size they were taller than the core and
-would have forced a core of 337 x 84.24 um, which 7,000 to 8,000 um2 of cells fill to only 41.6 to
-45.1%. The synthesized core is taller than the banks, but they stay R90 (84.0 x 16.72 um), side
-by side along the north edge at the centre with a 20 um gap for the allocation pins and
-``clk_core``, pins facing south into the lookup column. The R90 pin access is proved by a trial
-that routes the pins of one R90 bank clean, before the floorplan is used. If it fails, the banks
-are placed upright, which the synthesized core height allows.
+Bank orientation. The 256x128 banks are 84.0 um tall upright, and a 52% core is at least that tall
+once A_cells exceeds 84.0 x 84.0 x 4 x 0.52 - 4,808.67 = 9,868 um2. The plan's estimate fell
+below that. Upright banks would have forced a core of 337 x 84.24 um, which 7,000 to 8,000 um2 of
+cells fill to only 41.6 to 45.1%, so the plan turned the banks R90 and kept upright banks in a
+taller core as the fallback. The R90 banks cannot be routed. A trial that routed one R90 bank
+alone stopped in pin access (DRT-0073) at every one of the 64 positions that the site and row grid
+allows (run trial_r90), and the back end of the R90 floorplan stopped the same way (run
+be_r90_pin_access). The fallback's utilization miss did not arise, because the synthesized cells
+are far larger than the plan's estimate. The 52% core is already 92.88 um tall, and both banks
+stand upright against the north edge with the utilization target unchanged.
 
-West to east the core is cut into columns by share of its width: ring node and configuration
-(0 to 8%), lane 0 (8 to 24%), lane 1 (24 to 40%), lookup (40 to 60%), lane 2 (60 to 76%) and
-lane 3 (76 to 92%). The lookup column holds the ONU and profile SRAMs upright, pins west, below a
-12 um channel under the banks for the tag compare and hold buffers. Each staging macro sits on the
-south edge in its lane's column beside its port's 64 pins. Macros have a 2 um keep-out, and the
-channels leave room for about five hold buffers per macro input. Signals cross the macros on M5 to
-M7.
+Lookup channel. The lookup pipeline reads a bank at edge 2 and writes it at edge 9 through its 267
+signal pins, and every signal pin of the kit's macros lies on one vertical edge. Each bank
+therefore turns its pin edge towards the lookup logic: bank 0 (way 0) is mirrored (MY) with its
+pins east, bank 1 (way 1) stands R0 with its pins west, and the lookup channel lies between the two
+pin edges. A bank is 90% of the core height, so one placed inside the channel would cut the lookup
+logic in two, while as the channel's walls both banks face one region. The banks stand against the
+north edge because their address, enable and clock pins are in the top 6 um of the macro, next to
+the parser and hash logic under the allocation pins at the centre of the north edge. The read
+data pins fill the lower half of each bank, and the tag bits (``rd_out[127:113]``) end about
+46 um above the south edge.
+
+The ONU memory (R0, pins west) and the profile memory (MY, pins east) stand back to back on the
+south edge at the centre of the channel. The ONU address pins are 39 to 41 um up, level with the
+banks' tag pins, so the tag compare and way select of edge 3 lie between bank 0 and the ONU
+memory. A 4 um slot between the two memories is left free of cells, and ``clk_line`` and
+``rst_line_n`` enter through it. Above 45 um the channel is open from bank to bank.
+
+West to east the core is cut into columns by share of its width:
+
+.. list-table:: Columns
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - column
+     - share of the width
+     - width (um)
+   * - ring node and configuration
+     - 0 to 4%
+     - 14.9
+   * - lane 0
+     - 4 to 16.4%
+     - 46.1
+   * - lane 1
+     - 16.4 to 28.7%
+     - 45.7
+   * - bank 0
+     - 28.7 to 33.8%
+     - 18.9
+   * - lookup channel, between the pin edges
+     - 33.8 to 66.2%
+     - 120.4
+   * - bank 1
+     - 66.2 to 71.3%
+     - 18.9
+   * - lane 2
+     - 71.3 to 85.7%
+     - 53.5
+   * - lane 3
+     - 85.7 to 100%
+     - 53.1
+
+The channel is sized for the shared logic. It covers 11,180 um2, and about 9,400 um2 remain once
+the banks' keep-outs and the two memories with their keep-outs are taken out. The shared logic's
+5,125 um2 of cells (run place_lanes_2bytes) fill that to about 54%, and less where the ring node
+and configuration take their own column. The lanes fill their columns to about 43 to 50% (run
+floorplan_r0).
+
+Each staging memory stands R0 on the south edge, its west edge at 60% of its lane's column, with
+its pins facing west towards its port's 64 pins, which start 2 um inside the column. The line port
+reads the memory and drives those pins, so the read path stays inside the column.
+
+Hold buffers. Every macro has a 2 um keep-out, and the room for about five hold buffers
+(``HB1xp67``, 0.058 um2) per macro input lies just beyond it. A bank's 138 inputs need 40 um2 along
+the 44 um of its input pins, a strip under 2 um wide at the placement density. A staging memory's
+142 inputs need about 41 um2 along 18 um of pins, and the 13 um between the port pins and the
+memory hold them.
+
+Signals cross the macros on M5 to M7. M5 and M7 run north to south, so M6 is the one layer that
+crosses a bank from west to east, with about 1,190 free tracks per bank once the straps are taken
+out.
+
+Pins on the tracks. Every signal pin of the four macro types is a 24 x 24 nm M4 square, with its
+centre 12 nm plus a multiple of 48 nm above the macro's lower edge and 12 nm in from the pin
+edge. The M4 tracks lie at 12 nm plus multiples of 48 nm, and the M5 tracks likewise in x. The
+pins are thus on the M4 tracks only when the macro's lower edge is on a multiple of 48 nm, which on
+the 0.27 um rows from the 1.08 um margin is one row in eight. An upright macro with its pins 24 nm
+off the M4 tracks fails detailed routing with DRT-0255, while a 24 nm offset against the M5 tracks
+routes clean (runs trial_r90 and floorplan_r0). Each macro is therefore moved from its planned
+corner by the smallest step that puts its first pin's centre on an M4 track in y and on an M5
+track in x, inside the core. Macros are not held to the site and row grid, and their keep-outs
+cover the rows that they cut. The floorplan check requires every signal pin of every macro on a
+track of its own layer, the banks R0 or MY against the north edge with their pins facing the
+channel, the channel centred within 2 um, and the ONU and profile memories upright on the south
+edge inside the channel.
+
+.. list-table:: Macro positions (run floorplan_r0, core from (1.08, 1.08))
+   :header-rows: 1
+   :widths: 34 20 8 38
+
+   * - instance
+     - macro
+     - orient
+     - lower left to upper right (um)
+   * - ``g_alloc_way[0].u_sram.u_macro``
+     - ``fakeram_256x128``
+     - MY
+     - (109.928, 9.936) to (126.648, 93.936)
+   * - ``g_alloc_way[1].u_sram.u_macro``
+     - ``fakeram_256x128``
+     - R0
+     - (247.008, 9.936) to (263.728, 93.936)
+   * - ``u_sram_onu.u_macro``
+     - ``fakeram_256x64``
+     - R0
+     - (168.096, 1.104) to (184.816, 43.104)
+   * - ``u_sram_profile.u_macro``
+     - ``fakeram7_128x64``
+     - MY
+     - (188.840, 1.104) to (205.560, 22.704)
+   * - ``u_slice0/u_fifo/u_sram/u_macro``
+     - ``fakeregfile_64x64``
+     - R0
+     - (43.584, 1.104) to (51.944, 29.104)
+   * - ``u_slice1/u_fifo/u_sram/u_macro``
+     - ``fakeregfile_64x64``
+     - R0
+     - (89.424, 1.104) to (97.784, 29.104)
+   * - ``u_slice2/u_fifo/u_sram/u_macro``
+     - ``fakeregfile_64x64``
+     - R0
+     - (298.080, 1.104) to (306.440, 29.104)
+   * - ``u_slice3/u_fifo/u_sram/u_macro``
+     - ``fakeregfile_64x64``
+     - R0
+     - (351.360, 1.104) to (359.720, 29.104)
+
+``make trial-floorplan`` routes a macro alone at its position and orientation in the block's
+outline, with a flip-flop on every signal pin. Banks 0 and 1, the ONU and profile memories and
+lane 0's staging memory each passed with no violation and every net routed (run floorplan_r0). The
+staging memories of lanes 1 to 3 have the same orientation and track offsets but were not routed
+alone. No stage after placement has run on this floorplan, so the banks' pins have been routed only
+in these trials. Placement on it ends at -4.10 ps setup WNS, -6.44 ps TNS and -11.91 ps hold WNS
+before hold repair, with no global-route overflow and 18,566 um2 of cells (run floorplan_r0). None
+of the worst setup paths starts or ends at a macro.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -516,11 +649,12 @@ M7.
      - pins
    * - north
      - M5
-     - ``alloc_*`` (72) between the banks, ``clk_core``, ``rst_core_n``
+     - ``alloc_*`` (72), ``clk_core`` and ``rst_core_n`` at the centre, inside the lookup channel
    * - south
      - M5
-     - ``port0_data`` to ``port3_data`` west to east, each under its lane, ``clk_line`` and
-       ``rst_line_n`` at the centre
+     - ``port0_data`` to ``port3_data`` west to east, each from 2 um inside its lane's column,
+       west of its staging memory, ``clk_line`` and ``rst_line_n`` at the centre, in the slot
+       between the ONU and profile memories
    * - west
      - M4
      - ``ring_*`` (18), ``clk_ring``, ``rst_ring_n``
@@ -530,6 +664,9 @@ M7.
    * - top
      - M7
      - VDD and VSS straps
+
+Signal pins are four tracks apart (0.192 um). In run floorplan_r0 the 74 north pins span 14.2 um
+at the centre of the 120 um channel, and each port's 64 pins span 12.1 um.
 
 Power grid
 ----------
@@ -579,10 +716,12 @@ analysis with the activity of the workload run.
      - 27
      - 38.6
 
-Macro supply pins are on M4. Upright macros are joined from the M5 straps. On the R90 banks the M4
-pins run north to south beside the M5 straps, so they are joined from the M6 straps by stacked
-vias. The track shares and the drop are recorded by the project's own grid script and by the
-sign-off run.
+Macro supply pins are on M4. Every macro stands upright, so its M4 supply pins run west to east
+under the M5 straps, and one macro grid joins them from the M5 straps by V4 vias within the 2 um
+keep-out. In run floorplan_r0 every macro's supply pins received vias (327 to 330 per net on a
+bank, 18 to 38 on a staging memory) and the grid check found every shape connected on VDD and VSS.
+The track shares and the drop are recorded by the project's own grid script and by the sign-off
+run.
 
 Timing
 ------

@@ -51,9 +51,35 @@ set_input_delay {*}$outside -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
-# scan_en is 0 here, so the chains carry no data from scan_in or to scan_out
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# scan ports with their chain's clock, as in shift mode; scan_en is 0 here, so the
+# conditional SI checks of the scan flops are off and these budgets time no path
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12}
+set line_chains {13 14}
+set ring_chains {15}
+
+set outside [at_mean_arrival clk_core]
+set inputs [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
+set outputs [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
+set_input_delay {*}$outside -max 380 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 400 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+set outside [at_mean_arrival clk_line]
+set inputs [get_ports [lmap chain $line_chains {string cat scan_in\[$chain\]}]]
+set outputs [get_ports [lmap chain $line_chains {string cat scan_out\[$chain\]}]]
+set_input_delay {*}$outside -max 2900 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 2900 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+set outside [at_mean_arrival clk_ring]
+set inputs [get_ports [lmap chain $ring_chains {string cat scan_in\[$chain\]}]]
+set outputs [get_ports [lmap chain $ring_chains {string cat scan_out\[$chain\]}]]
+set_input_delay {*}$outside -max 5000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 5000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
 
 # the reset inputs are asynchronous and only clear the reset synchronizers,
 # so they are bounded to one core cycle with no hold relation

@@ -41,3 +41,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the scan ports carry no data in func (scan_en is 0); their budgets follow the core's
+# allocation link and are at least as tight as the SDC's
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0

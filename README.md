@@ -10,10 +10,11 @@ doc/specification.rst, its ports and registers in doc/interface.rst.
 
 ![placed block](doc/images/ajaccio_bg_placed.png)
 
-The placed block (378 x 94 um die, north up): the two Alloc-ID banks turned R90 along the north
-edge, the ONU and profile memories in the centre, the four staging memories on the south edge
-beside their ports, cell density in grey and signal pins in red. Picture made by
-scripts/layout_picture.py from run place_lanes_2bytes.
+The placed block (373.68 x 95.04 um die, north up): the two Alloc-ID banks stand against the
+north edge with the lookup logic between their pin edges, the ONU and profile memories sit in that
+channel on the south edge, and the four staging memories stand on the south edge beside their
+ports. Cell density is grey, macros green, signal pins red. Picture made by
+scripts/layout_picture.py from run floorplan_r0.
 
 ## Status
 
@@ -22,17 +23,17 @@ the full sign-off run have not been run yet, so timing, power, IR drop, DRC and 
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup WNS -12.2 ps, TNS -80 ps after placement, ideal clocks | place_lanes_2bytes |
-| hold at FF, 8 ps uncertainty | -15.9 ps after placement, before hold repair | place_lanes_2bytes |
+| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup WNS -4.1 ps, TNS -6.4 ps after placement, ideal clocks | floorplan_r0 |
+| hold at FF, 8 ps uncertainty | -11.9 ps after placement, before hold repair | floorplan_r0 |
 | allocation structures accepted, at least 550 per us | 550.05 | bench, workload |
 | port burst data rate, at least 9.95 Gb/s | 9.953 | bench, workload |
 | allocation structure to its lane, at most 12 cycles | 12 (10 after acceptance, plus the phase wait) | RTL assertion, tests/unit |
-| SLVT at most 25% of cells | 16.9% | scripts/check_vt.py |
-| outline 4:1, 52% starting utilization | 369.36 x 92.34 um core, 52.5% at the floorplan | scripts/check_floorplan.py |
-| grid at most 15% of M5 and M6 tracks, 25% of M7 | 8.9%, 9.0%, 13.1% | scripts/check_grid.py |
+| SLVT at most 25% of cells | 16.3% of the synthesized cells | scripts/check_vt.py |
+| outline 4:1, 52% starting utilization | 371.52 x 92.88 um core, 52.4% at the floorplan | scripts/check_floorplan.py |
+| grid at most 15% of M5 and M6 tracks, 25% of M7 | 9.8%, 8.9%, 13.3% | scripts/check_grid.py |
 | static IR drop 3% per rail | not run | |
 | GDS with no shape above M7 | not built | |
-| planned size about 50,000 cells (sign-off bar 100,000) | 80,315 | place_lanes_2bytes |
+| planned size about 50,000 cells (sign-off bar 100,000) | 81,548 after synthesis | floorplan_r0 |
 | bench, coverage, mutants | 12 of 12 runs, coverage passed, 29 of 30 and 20 of 20 mutants | signoff --only |
 | design review findings | table in doc/design_review.rst | |
 

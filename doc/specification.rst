@@ -827,3 +827,11 @@ for power, and prints two figures.
    * - ``line_gbps``
      - lowest over the ports of the burst data rate on the port outputs across back-to-back bursts
      - 9.95 or more (64 bits at 155.52 MHz is 9.953 Gb/s)
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d5c9e2c, the last change that the placement and clock-tree runs
+called for (the Alloc-ID row with 3M, 5M and 7M, which removed the block's worst path). A later
+change to rtl/ needs a reason from a timing or sign-off report, a design review finding or a
+failing test, and the reason goes into its commit message and the design review table.

@@ -20,15 +20,18 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
 
-# repair on global-route parasitics, and the moved cells routed again
-repair_design
-repair_timing -setup -hold -hold_margin 10 -skip_last_gasp
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_route_congestion_repair.rpt
-estimate_parasitics -global_routing
-check_placement -verbose
-report_stage 5_2_global_route_repair
+# repair on global-route parasitics, and the moved cells routed again; ROUTE_REPAIR=0 skips it
+# for a first pass that only has to reach the GDS
+if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+  repair_design
+  repair_timing -setup -hold -hold_margin 10 -skip_last_gasp
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  check_placement -verbose
+  report_stage 5_2_global_route_repair
+}
 
 # the kit's technology carries no antenna rules, so this is expected to find nothing
 set antennas [check_antennas -report_file $build/reports/5_route_antenna_global.rpt]

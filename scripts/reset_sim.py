@@ -7,7 +7,6 @@ usage: reset_sim.py NETLIST [--out FOLDER] [--timeout SECONDS]
 import argparse
 import os
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -119,21 +118,9 @@ binary = os.path.join(args.out, "reset.vvp")
 log = os.path.join(args.out, "reset.log")
 print(f"reset_sim: resets low for {RELEASE_PS / 1000:.1f} ns, outputs checked from cycle {SETTLE_CYCLES + 1} "
       f"of their clock after release until {(RUN_PS - RELEASE_PS) / 1000:.0f} ns after it")
-try:
-    compile_run = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "reset_tb", bench_path, cells,
-                                  *models, args.netlist], capture_output=True, text=True, timeout=args.timeout)
-    if compile_run.returncode != 0:
-        print(compile_run.stdout + compile_run.stderr[-4000:])
-        stop("iverilog could not compile the bench")
-    with open(log, "w") as handle:
-        run = subprocess.run(["vvp", "-n", binary], stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
-except subprocess.TimeoutExpired:
-    stop(f"time-out after {args.timeout} s")
-except FileNotFoundError as error:
-    stop(f"{error.filename} is not installed")
-with open(log) as handle:
-    text = handle.read()
+returncode, text = sim_cells.simulate("reset_tb", [bench_path, cells, *models, args.netlist], binary, log,
+                                      args.timeout, stop)
 print("".join(line + "\n" for line in text.splitlines() if line.startswith(("UNKNOWN", "clk_", "RESET"))), end="")
-if run.returncode != 0 or "RESET SIM PASS" not in text:
+if returncode != 0 or "RESET SIM PASS" not in text:
     stop(f"see {log}")
 print("reset_sim: pass")

@@ -8,7 +8,6 @@ CHAINS is the chain description that flow/scan_stitch.py writes beside the place
 import argparse
 import os
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -200,21 +199,9 @@ log = os.path.join(args.out, "scan_shift.log")
 print(f"scan_shift_sim: {len(chains)} chains, longest {longest}, {cycles} shift cycles")
 for number, (domain, length, _) in sorted(chains.items()):
     print(f"chain {number:2d} {domain:8s} {length:5d} flops")
-try:
-    compile_run = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", bench_path, cells,
-                                  *models, args.netlist], capture_output=True, text=True, timeout=args.timeout)
-    if compile_run.returncode != 0:
-        print(compile_run.stdout + compile_run.stderr[-4000:])
-        stop("iverilog could not compile the bench")
-    with open(log, "w") as handle:
-        run = subprocess.run(["vvp", "-n", binary], stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
-except subprocess.TimeoutExpired:
-    stop(f"time-out after {args.timeout} s")
-except FileNotFoundError as error:
-    stop(f"{error.filename} is not installed")
-with open(log) as handle:
-    text = handle.read()
+returncode, text = sim_cells.simulate("scan_shift_tb", [bench_path, cells, *models, args.netlist], binary, log,
+                                      args.timeout, stop)
 print("".join(line + "\n" for line in text.splitlines() if line.startswith(("MISMATCH", "compared", "SCAN"))), end="")
-if run.returncode != 0 or "SCAN SHIFT PASS" not in text:
+if returncode != 0 or "SCAN SHIFT PASS" not in text:
     stop(f"see {log}")
 print("scan_shift_sim: pass")

@@ -2,6 +2,7 @@
 
 import os
 import re
+import subprocess
 
 KIT_FILES = ["asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
              "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
@@ -44,3 +45,21 @@ def prepare(folder):
         for flavour in FLAVOURS:
             handle.write(body.replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}") + "\n")
     return path
+
+
+def simulate(top, sources, binary, log, timeout, stop):
+    """Compile with iverilog, run with vvp into the log, and return (return code, log text)."""
+    try:
+        compile_run = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", top, *sources],
+                                     capture_output=True, text=True, timeout=timeout)
+        if compile_run.returncode != 0:
+            print(compile_run.stdout + compile_run.stderr[-4000:])
+            stop("iverilog could not compile the bench")
+        with open(log, "w") as handle:
+            run = subprocess.run(["vvp", "-n", binary], stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        stop(f"time-out after {timeout} s")
+    except FileNotFoundError as error:
+        stop(f"{error.filename} is not installed")
+    with open(log) as handle:
+        return run.returncode, handle.read()

@@ -1,10 +1,13 @@
 include = "signoff/ajaccio_bg.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -9,3 +9,7 @@ be_r90_pin_access,global_route,-0.167,-25.072,-0.047,0,not run,19704
 be_r90_pin_access,global_route_repair,-0.140,-3.114,0.006,not printed,not run,19815
 be_r90_pin_access,detailed_route,stopped,stopped,stopped,stopped,stopped (DRT-0073),not run
 floorplan_r0,place,-0.004,-0.006,-0.012,0,not run,18566
+route_first_pass,cts_tree,-0.111,-2.652,-0.085,not run,not run,19353
+route_first_pass,cts,-0.056,-0.427,-0.071,not run,not run,20266
+route_first_pass,global_route,-0.116,-4.567,-0.068,0,not run,20266
+route_first_pass,global_route_repair,-0.087,-0.943,0.003,0,not run,20805

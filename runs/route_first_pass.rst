@@ -47,3 +47,15 @@ used 25.3% of the resources with no overflow on any layer::
 
 The worst setup paths at global route run from the allocation input register into the memory
 command data (``s0_port[0]`` to ``acc_wdata[*]``, -116 ps), which the repair brought to -87 ps.
+
+Detailed routing
+----------------
+
+Detailed routing started at 05:58 on build/flow_run2 (no repair at global route) and at 06:22 on
+build/flow_run1 (with it). Neither had finished when these figures were recorded, so the pass
+has no router marker count, no final database, no GDS and no sign-off run. The router's log is
+written in blocks, so its iteration counts were not visible while it ran.
+
+Not run in this pass: fill, the final database and netlist, the GDS and its layer check, the
+scan shift simulation of a final netlist, and the whole sign-off run (timing with extracted
+parasitics, power, IR drop, DRC, LVS, equivalence and crossings).

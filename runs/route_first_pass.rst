@@ -52,9 +52,18 @@ Detailed routing
 ----------------
 
 Detailed routing started at 05:58 on build/flow_run2 (no repair at global route) and at 06:22 on
-build/flow_run1 (with it). Neither had finished when these figures were recorded, so the pass
-has no router marker count, no final database, no GDS and no sign-off run. The router's log is
-written in blocks, so its iteration counts were not visible while it ran.
+build/flow_run1 (with it). Neither had finished when these figures were recorded (07:04), so the
+pass has no final router marker count, no final database, no GDS and no sign-off run. The router
+was converging on both copies::
+
+    build/flow_run2: [INFO DRT-0199]   Number of violations = 32026.   (0th iteration)
+                     [INFO DRT-0199]   Number of violations = 5147.    (1st optimization iteration)
+    build/flow_run1: [INFO DRT-0199]   Number of violations = 32834.
+                     [INFO DRT-0199]   Number of violations = 5414.
+
+Most markers after the first optimization iteration were corner spacing on M3 (732) and end-of-line
+and metal spacing on M2, with cut spacing on V3 and V4, none above M6. The router's log is written
+in blocks, so later iterations were not visible while it ran.
 
 Not run in this pass: fill, the final database and netlist, the GDS and its layer check, the
 scan shift simulation of a final netlist, and the whole sign-off run (timing with extracted

@@ -1,0 +1,43 @@
+source flow/settings.tcl
+source flow/report.tcl
+set_thread_count $thread_count
+read_db $build/4_cts.odb
+source flow/load.tcl
+source $tech_build/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* ASYNC*}
+
+# global route, nothing above M7
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer 0.25
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+
+# repair on global-route parasitics, and the moved cells routed again; ROUTE_REPAIR=0 skips it
+# for a first pass that only has to reach the GDS
+if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+  repair_design
+  repair_timing -setup -hold -hold_margin 10 -skip_last_gasp
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  check_placement -verbose
+  report_stage 5_2_global_route_repair
+}
+
+# the kit's technology carries no antenna rules, so this is expected to find nothing
+set antennas [check_antennas -report_file $build/reports/5_route_antenna_global.rpt]
+if {$antennas} {
+  repair_antennas -jumper_only -iterations 3
+  check_antennas -report_file $build/reports/5_route_antenna_repair.rpt
+}
+
+write_db $build/5_1_grt.odb

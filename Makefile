@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ajaccio_bg.toml
 
-.PHONY: all cases test-model test-unit bench bench-full early ci ci-function ci-flow signoff model picture
+.PHONY: final-checks all cases test-model test-unit bench bench-full early ci ci-function ci-flow signoff model picture
 
 all: place
 
@@ -45,8 +45,21 @@ ci-flow: $(FLOW_BUILD)/3_2_scan.odb
 	$(PYTHON_EXE) scripts/check_vt.py $(FLOW_BUILD)/1_synth.v
 	$(PYTHON_EXE) scripts/reset_sim.py $(FLOW_BUILD)/1_synth.v --out $(FLOW_BUILD)/reset_sim
 
+# the whole sign-off run, recorded in runs/signoff.csv, then the project's own checks of what it
+# does not measure; both run, and either failing fails the target
 signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+	status=0; $(SIGNOFF) run $(CONFIG) -j 8 --record --out build/signoff/full || status=1; \
+	$(MAKE) final-checks || status=1; exit $$status
+
+# scan shift through every chain and the four-state reset on the final netlist, utilization and
+# grid tracks of the floorplan, the floorplan and scan rules, and the SLVT share after repair
+final-checks: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) scripts/scan_shift_sim.py $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/3_2_scan.chains --out $(FLOW_BUILD)/scan_sim_final
+	$(PYTHON_EXE) scripts/reset_sim.py $(FLOW_BUILD)/6_final.v --out $(FLOW_BUILD)/reset_sim_final
+	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/3_place.odb
+	$(OPENROAD) -python scripts/check_scan.py $(FLOW_BUILD)/6_final.odb $(SHIFT_SDC)
+	$(OPENROAD) -python scripts/check_grid.py $(FLOW_BUILD)/2_floorplan.odb
+	$(PYTHON_EXE) scripts/check_vt.py $(FLOW_BUILD)/6_final.v
 
 picture: $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD) -python scripts/layout_picture.py $< doc/images/ajaccio_bg_placed.png

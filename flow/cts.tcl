@@ -16,6 +16,76 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# a clock gate whose registers spread over a wide area gets a deep tree of its
+# own below it, and every other branch is then padded to its depth. Gates with
+# more than 48 registers are cloned, one clone for each group of at most 32
+# registers found by halving the group along its longer side, and each clone
+# stands at its group's centre with the original's clock, enable and test inputs.
+proc register_groups {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lsort -integer -index 0 [lmap iterm $iterms {
+    list [lindex [[$iterm getInst] getLocation] $axis] $iterm
+  }]]
+  set half [expr {[llength $keyed] / 2}]
+  return [concat [register_groups [lmap entry [lrange $keyed 0 [expr {$half - 1}]] { lindex $entry 1 }] $limit] \
+                 [register_groups [lmap entry [lrange $keyed $half end] { lindex $entry 1 }] $limit]]
+}
+
+set gate_clones 0
+set cloned_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set sinks [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $sinks] <= 48} continue
+  incr cloned_gates
+  set index 0
+  foreach group [register_groups $sinks 32] {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    if {$index == 0} {
+      $inst setLocation $x $y
+      incr index
+      continue
+    }
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$index"]
+    foreach pin {CLK ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$clone findITerm $pin] connect $net
+      }
+    }
+    set net [odb::dbNet_create $block "[$output getName]_clone$index"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr index
+    incr gate_clones
+  }
+}
+puts "cts: $cloned_gates clock gates cloned into $gate_clones more"
+detailed_placement
+check_placement -verbose
+
 # macro clock pins leave their nets until the tree is built, so that the
 # builder neither puts the macros on a tree of their own nor a 25 fF pin on a leaf
 set macro_clocks {}

@@ -14,3 +14,5 @@ route_first_pass,cts,-0.056,-0.427,-0.071,not run,not run,20266
 route_first_pass,global_route,-0.116,-4.567,-0.068,0,not run,20266
 route_first_pass,global_route_repair,-0.087,-0.943,0.003,0,not run,20805
 route_first_pass,detailed_route_iteration_1,not run,not run,not run,0,5147 (run still converging),20266
+cts_gate_clones,cts_tree,-0.224,-6.353,-0.062,not run,not run,19429
+cts_gate_clones,cts,-0.043,-0.311,-0.047,not run,not run,20294

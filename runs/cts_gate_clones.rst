@@ -8,8 +8,8 @@ route_first_pass on the same database.
 What the first tree showed
 --------------------------
 
-A script (not committed; it walked each register's clock pin back to the
-port in the tree of route_first_pass) counted the stages and the delay
+scripts/clock_depth.tcl (it walks each register's clock pin back to the
+port) counted, in the tree of route_first_pass, the stages and the delay
 buffers that the builder added for latency balancing on each register's
 clock path. clk_core registers sat 11 to 17 stages deep, at 450 to 550 ps at
 the slow corner (mean 498.8 ps). Registers with no balancing buffer on their

@@ -54,3 +54,25 @@ input_ns = [0.0, 0.38]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# clock-domain crossings (specification, section "Clocks and resets")
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_req", "ring_ack", "u_slice*.u_fifo.read_gray", "u_slice*.u_fifo.write_gray"]
+reason = "four-phase ring request and acknowledge, and the staging FIFOs' Gray-coded pointers, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_line_n", "rst_ring_n"]
+reason = "each domain's reset is asserted asynchronously and released through its own two-flop release chain; a crossing reset clears from both domains' pins"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_addr", "ring_wdata", "ring_write"]
+reason = "the ring holds its command until acknowledged; the core captures it through the clock gate that the synchronised request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_rdata"]
+reason = "the core holds the read word until the ring drops its request; the ring loads it when its synchronised acknowledge is seen"

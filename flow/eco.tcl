@@ -13,7 +13,15 @@ set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* ASYNC*}
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
 
-# timing of the routed block on its extracted parasitics, each corner reading them
+# the router's own global routes, rebuilt on the routed block: the incremental global
+# route of the repair starts from them (the guides kept in the database after detailed
+# routing do not reach every pin, RSZ-0074), and nets the repair touches are estimated on them
+set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer 0.25
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_3_eco_grt_congestion.rpt
+estimate_parasitics -global_routing
+
+# timing of the routed block on its extracted parasitics, each corner reading them;
+# these replace the estimates on every net the repair leaves alone
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_3_eco_routed.spef

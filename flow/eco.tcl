@@ -14,11 +14,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* ASY
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
 
 # the router's own global routes, rebuilt on the routed block: the incremental global
-# route of the repair starts from them (the guides kept in the database after detailed
-# routing do not reach every pin, RSZ-0074), and nets the repair touches are estimated on them
+# route of the repair starts from them. Nets the repair touches are estimated from their
+# placement, not from these routes: on the routed block the resizer cannot build a tree from
+# them (RSZ-0074 on acc_strobe's net, found route to 1 pins, expected 3; EST-0026 on scan
+# enable nets)
 set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer 0.25
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_3_eco_grt_congestion.rpt
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 
 # timing of the routed block on its extracted parasitics, each corner reading them;
 # these replace the estimates on every net the repair leaves alone

@@ -13,13 +13,10 @@ set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* ASYNC*}
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
 
-# the router's own global routes, rebuilt on the routed block: the incremental global
-# route of the repair starts from them. Nets the repair touches are estimated from their
-# placement, not from these routes: on the routed block the resizer cannot build a tree from
-# them (RSZ-0074 on acc_strobe's net, found route to 1 pins, expected 3; EST-0026 on scan
-# enable nets)
-set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer 0.25
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_3_eco_grt_congestion.rpt
+# nets the repair touches are estimated from their placement: trees built from global routes
+# fail on the routed block (RSZ-0074 on acc_strobe's net, found route to 1 pins, expected 3,
+# whether the routes are the kept guides or rebuilt), so the incremental global route starts
+# only after the repair and routes its new and changed nets
 estimate_parasitics -placement
 
 # timing of the routed block on its extracted parasitics, each corner reading them;
@@ -48,8 +45,8 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [net_pins $net]
 }
 
-global_route -start_incremental
 repair_timing -setup -hold -hold_margin 5 -skip_last_gasp
+global_route -start_incremental
 
 # new and resized cells are legalized around the others, which stay where they are
 set locked {}

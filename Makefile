@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ajaccio_bg.toml
 
-.PHONY: final-checks all cases test-model test-unit bench bench-full early ci ci-function ci-flow signoff model picture
+.PHONY: final-checks all cases test-model test-unit bench bench-full early ci ci-function ci-flow signoff model picture picture-routed
 
 all: place
 
@@ -63,3 +63,6 @@ final-checks: $(FLOW_BUILD)/6_final.odb
 
 picture: $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD) -python scripts/layout_picture.py $< doc/images/ajaccio_bg_placed.png
+
+picture-routed: $(FLOW_BUILD)/6_final.gds
+	klayout -zz -r scripts/gds_picture.py -rd gds=$< -rd png=doc/images/ajaccio_bg_routed.png -rd width=1200

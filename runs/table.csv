@@ -16,3 +16,14 @@ route_first_pass,global_route_repair,-0.087,-0.943,0.003,0,not run,20805
 route_first_pass,detailed_route_iteration_1,not run,not run,not run,0,5147 (run still converging),20266
 cts_gate_clones,cts_tree,-0.224,-6.353,-0.062,not run,not run,19429
 cts_gate_clones,cts,-0.043,-0.311,-0.047,not run,not run,20294
+full_pass_a,cts_tree,-0.082,-1.530,-0.072,not run,not run,19568
+full_pass_a,cts,-0.034,-0.280,-0.059,not run,not run,20536
+full_pass_a,global_route,-0.183,-40.629,-0.064,0,not run,20536
+full_pass_a,global_route_repair,-0.082,-0.977,-0.019,0,not run,21000
+full_pass_a,final,-0.075,-0.781,-0.012,0,0,21000
+full_pass_b,cts_tree,-0.323,-4.499,-0.079,not run,not run,19633
+full_pass_b,cts,-0.065,-0.651,-0.060,not run,not run,20530
+full_pass_b,global_route,-0.182,-28.224,-0.063,0,not run,20530
+full_pass_b,global_route_repair,-0.100,-0.868,-0.011,0,not run,20963
+full_pass_b,detailed_route_extracted,-0.111,-0.891,-0.011,0,0,20963
+full_pass_b,eco,stopped (RSZ-0074),stopped,stopped,stopped,stopped,not run

@@ -8,48 +8,51 @@ outputs. It is one flat block on ASAP7 cut to seven metal layers (M1 to M7), wit
 clock, about 80,000 cells and eight SRAM macros. The design is described in
 doc/specification.rst, its ports and registers in doc/interface.rst.
 
-![placed block](doc/images/ajaccio_bg_placed.png)
+![routed block](doc/images/ajaccio_bg_routed.png)
 
-The placed block (373.68 x 95.04 um die, north up): the two Alloc-ID banks stand against the
-north edge with the lookup logic between their pin edges, the ONU and profile memories sit in that
-channel on the south edge, and the four staging memories stand on the south edge beside their
-ports. Cell density is grey, macros green, signal pins red. Picture made by
-scripts/layout_picture.py from run floorplan_r0.
+The routed block (373.68 x 95.04 um die, north up) from the GDS of run full_pass_a, routing
+layers M2 (blue) to M7 (teal). The two Alloc-ID banks stand against the north edge and the four
+staging memories on the south edge beside their ports. Picture made by scripts/gds_picture.py.
 
 ## Status
 
-The block is not signed off. Closed: the specification and its review, the reference model and
-Murphi model, the whole RTL (frozen at commit d5c9e2c), the testbench with coverage and mutants,
-the seven-layer technology set-up, the constraints of both modes, and the flow through
-placement and scan stitching on the upright floorplan, all held by `make ci`. Open: the clock
-tree costs 12,429 hold buffers and leaves setup 87 ps short after repair at global route; detailed
-routing of the first pass had not finished when these figures were taken, so there is no final
-database, GDS, DRC, LVS, power or IR figure and no whole sign-off run yet.
+The block is not signed off. A clean checkout went through every stage to the GDS (run
+full_pass_a, commit 7e6bcbd, whose flow is the one at the head) and the whole sign-off run was
+made on it. Closed: the specification and its review, the reference model and Murphi model, the
+RTL (frozen at commit d5c9e2c), the testbench with coverage and mutants, the seven-layer
+technology set-up, both modes' constraints, placement, scan, clock tree, routing with no router
+violation, the GDS with nothing above M7, and the sign-off checks lvs, drc, routing, ir, power,
+equiv, rtl, gatesim, crossings, macros, corners, sdc and exceptions. Open, each with its figure
+in signoff/pending: setup and hold slack, clock pin slew at TT, data slew and four unbuffered
+input ports (runs/full_pass.rst). The post-route ECO stage could not run on this OpenROAD and
+was taken out of the flow.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup WNS -4.1 ps after placement (ideal clocks); -87 ps after the tree and repair at global route | floorplan_r0, route_first_pass |
-| hold at FF, 8 ps uncertainty | +3 ps after repair at global route | route_first_pass |
+| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup WNS -74.9 ps, 16 endpoints, TNS 0.78 ns (sign-off, extracted) | full_pass_a |
+| hold at FF, 8 ps uncertainty | -11.6 ps on 4 scan inputs (sign-off, extracted) | full_pass_a |
+| clock pin slew at most 60 ps at TT | 190.9 ps, 289 of 18,751 pins over | full_pass_a |
+| data slew at most 320 ps | 552 ps at SS, 24 pins over | full_pass_a |
 | allocation structures accepted, at least 550 per us | 550.05 | bench, workload |
 | port burst data rate, at least 9.95 Gb/s | 9.953 | bench, workload |
 | allocation structure to its lane, at most 12 cycles | 12 (10 after acceptance, plus the phase wait) | RTL assertion, tests/unit |
-| SLVT at most 25% of cells | 16.3% of the synthesized cells | scripts/check_vt.py |
+| SLVT at most 25% of cells | 16.3% of the synthesized cells, 14.0% of the final cells with fill | full_pass_a, scripts/check_vt.py |
 | outline 4:1, 52% starting utilization | 371.52 x 92.88 um core, 52.4% at the floorplan | scripts/check_floorplan.py |
 | grid at most 15% of M5 and M6 tracks, 25% of M7 | 9.8%, 8.9%, 13.3% | scripts/check_grid.py |
-| static IR drop 3% per rail | not run | |
-| GDS with no shape above M7 | not built | |
-| planned size about 50,000 cells (sign-off bar 100,000) | 81,548 after synthesis | floorplan_r0 |
-| scan shift through every chain, four-state reset | pass on the placed netlist, pass on the synthesized netlist | make scan-sim, make reset-sim |
-| bench, coverage, mutants | 12 of 12 runs, coverage passed, 29 of 30 and 20 of 20 mutants | make ci |
+| static IR drop 3% per rail | ir check passed | full_pass_a |
+| GDS with no shape above M7 | pass | full_pass_a, scripts/check_gds_layers.py |
+| power | 75.6 mW (sign-off estimate, macros from their Liberty only) | full_pass_a |
+| planned size about 50,000 cells (sign-off bar 100,000) | 81,548 after synthesis | full_pass_a |
+| scan shift through every chain, four-state reset | pass, 16 chains, 4,749 scan_out bits; pass | final netlist of full_pass_a |
+| bench, coverage, mutants | 17 of 17 bench items, coverage passed, mutants passed | full_pass_a sign-off |
 | design review findings | table in doc/design_review.rst | |
 
-The placement, bench, coverage, mutant and check figures come from commit c1fd5d3 (the RTL of
-d5c9e2c); `make ci` passed on a clean checkout of it in 23 minutes. The clock-tree and
-global-route figures come from the RTL before d5c9e2c on the same floorplan
-(runs/route_first_pass.rst).
+The sign-off figures come from the whole sign-off run on full_pass_a's results (commit 7e6bcbd
+for the flow, d5c9e2c for the RTL), recorded in runs/signoff.csv.
 
 Other open items: the cell count is well above the plan's estimate; the design review's row DR-18
-(a continuation whose head was dropped at the queue attaches behind the last inserted entry).
+(a continuation whose head was dropped at the queue attaches behind the last inserted entry);
+repair after the clock tree costs about 13,000 hold buffers.
 
 ## Tools
 
@@ -65,7 +68,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (apt packag
 | `make cases` | regenerates tests/cases from the reference model |
 | `make bench` | `signoff run signoff/ajaccio_bg.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, grid, scan swap, scan stitch and placement into build/flow |
-| `make gds`, `make signoff` | clock tree, routing, final database and GDS, then the whole sign-off run |
+| `make gds` | clock tree, global route and its repair (`make grt`), detailed routing, final database and GDS |
+| `make signoff` | `make gds`, then the whole sign-off run recorded in runs/signoff.csv, then `make final-checks` |
+| `make final-checks` | scan shift, four-state reset, floorplan, scan, grid and SLVT checks on the final netlist |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
 | `make check-floorplan` | utilization, outline, macros, pins, grid tracks, routing layers and SLVT share |
 | `make model` | the Murphi model of the context update (outside CI) |

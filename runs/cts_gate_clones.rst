@@ -66,3 +66,7 @@ rest, as it did in route_first_pass.
 Decision: kept. The sign-off check `equiv` handles cloned clock gates as
 enables (signoff help logic, equiv); whether it proves this netlist is known
 only from the whole sign-off run.
+
+On the frozen RTL the cloning did not hold up: full_pass_b, built with it, was 31 ps worse than
+full_pass_a after the tree and 36 ps worse routed, with about as many hold buffers, so it was
+taken out of flow/cts.tcl (runs/full_pass.rst).

@@ -486,13 +486,17 @@ macros and cells (with every flop as its scan twin) against the core area, and s
      -
      - 4,808.67
 
-The core area is (A_cells + 4,808.67) / 0.52 with height H = sqrt(area / 4) rounded to whole rows
-of 0.27 um and width 4H rounded to sites of 0.054 um, where A_cells is the synthesized cell area
-with every flip-flop counted as its scan twin. The core is surrounded by a margin of four rows
-(1.08 um). The floorplan takes A_cells from the netlist of each run. The plan estimated 7,000 to
-8,000 um2, which gave a core of 301.32 x 75.33 to 314.28 x 78.57 um. The netlist of run
-floorplan_r0 (81,548 cells) gives a core of 371.52 x 92.88 um, which holds about 13,100 um2 of
-cells at 52%, and the floorplan check measured 52.4% with the tap cells.
+The outline is fixed at the one of the RTL freeze: a die of 373.68 x 95.04 um (35,514.5 um2),
+with a core of 371.52 x 92.88 um (6,880 sites of 0.054 um by 344 rows of 0.27 um) inside a margin
+of four rows (1.08 um). It was sized from the frozen netlist of run floorplan_r0 (81,548 cells) as
+(A_cells + 4,808.67) / 0.52 with height H = sqrt(area / 4) rounded to whole rows and width 4H
+rounded to sites, where A_cells is the synthesized cell area with every flip-flop counted as its
+scan twin; that core holds about 13,100 um2 of cells at 52%, and the floorplan check measured
+52.4% with the tap cells. The floorplan stage no longer derives the outline from the netlist of
+each run, so that changes of synthesis or repair settings do not move it; it prints the starting
+utilization, and the floorplan check holds both the outline and 52 +- 2% utilization. The plan
+estimated 7,000 to 8,000 um2 of cells, which would have given a core of 301.32 x 75.33 to
+314.28 x 78.57 um.
 
 Bank orientation. The 256x128 banks are 84.0 um tall upright, and a 52% core is at least that tall
 once A_cells exceeds 84.0 x 84.0 x 4 x 0.52 - 4,808.67 = 9,868 um2. The plan's estimate fell

@@ -24,6 +24,9 @@ STAGING_ORIENT = "R0"
 CLOCK_SLOT = 4.0  # clk_line and rst_line_n come up between the onu and profile memories
 STAGING_OFFSET = 0.6  # staging memory west edge, as a share of its lane column
 HALO = 2.0
+# outline of the RTL freeze, held fixed (specification, floorplan): die and core in um
+DIE = (373.68, 95.04)
+CORE = (1.08, 1.08, 372.6, 93.96)
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 PIN_PITCH_TRACKS = 4

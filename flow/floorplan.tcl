@@ -12,10 +12,12 @@ read_verilog $build/1_synth.v
 link_design $top
 read_sdc $::env(FLOW_SDC)
 
-# core sized for the starting utilization, with every flop already counted as
-# its scan twin because the swap follows in this stage
-set utilization 0.52
-set aspect 0.25
+# the outline of the RTL freeze, held fixed so that synthesis and repair settings no longer
+# move it: core 371.52 x 92.88 um (6,880 sites of 0.054 um by 344 rows of 0.27 um),
+# die 373.68 x 95.04 um with four rows of margin. It was sized at freeze for 52% starting
+# utilization, every flop counted as its scan twin; the utilization is still printed here
+set core_width 371.52
+set core_height 92.88
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,11 +33,9 @@ foreach lib [$db getLibs] {
   if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_height [expr {round(sqrt($area / $utilization * $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height / $aspect / $site_width) * $site_width}]
 set margin [expr {4 * $row_height}]
-puts [format "floorplan: instances %.1f um2, core %.3f x %.3f um" $area $core_width $core_height]
+puts [format "floorplan: instances %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+  $area $core_width $core_height [expr {100.0 * $area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

@@ -57,6 +57,15 @@ def check_utilization(block):
           f"target {100 * plan.UTILIZATION:.0f} +- {100 * plan.UTILIZATION_TOLERANCE:.0f})")
     if not low <= utilization <= high:
         fail(f"utilization {100 * utilization:.1f}% outside {100 * low:.0f} to {100 * high:.0f}%")
+    die = block.getDieArea()
+    die_um = (um(block, die.dx()), um(block, die.dy()))
+    core_um = tuple(um(block, v) for v in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
+    print(f"die {die_um[0]:.2f} x {die_um[1]:.2f} um ({die_um[0] * die_um[1]:.1f} um2), "
+          f"core {core_um[0]:.2f},{core_um[1]:.2f} to {core_um[2]:.2f},{core_um[3]:.2f}")
+    if (die.xMin(), die.yMin()) != (0, 0) or any(abs(a - b) > 1e-3 for a, b in zip(die_um, plan.DIE)):
+        fail(f"die {die_um[0]:.2f} x {die_um[1]:.2f} um is not the fixed outline {plan.DIE[0]} x {plan.DIE[1]} um")
+    if any(abs(a - b) > 1e-3 for a, b in zip(core_um, plan.CORE)):
+        fail(f"core {core_um} is not the fixed core {plan.CORE}")
     aspect = core.dx() / core.dy()
     print(f"core {um(block, core.dx()):.2f} x {um(block, core.dy()):.2f} um, aspect {aspect:.2f}:1")
     if abs(aspect - 4.0) > 0.05:

@@ -20,6 +20,7 @@ test-model:
 
 test-unit:
 	tests/unit/run_lookup_latency.sh
+	tests/unit/run_check_vt.sh
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench

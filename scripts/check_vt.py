@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells in a netlist (.v) or a database (.odb)."""
+"""SLVT share of the logic cells in a netlist (.v) or a database (.odb).
+
+Tap, fill and decap cells carry no logic and are left out of the count; clock, repair and
+hold buffers count as logic.
+"""
 
 import argparse
 import collections
@@ -11,12 +15,14 @@ import sys
 LIMIT_PCT = 25.0
 CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(L|R|SL))\s+\S+\s*\(", re.M)
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def count_netlist(path):
     with open(path) as handle:
         text = handle.read()
-    return collections.Counter(FLAVOURS[match.group(2)] for match in CELL.finditer(text))
+    return collections.Counter(FLAVOURS[match.group(2)] for match in CELL.finditer(text)
+                               if not PHYSICAL.match(match.group(1)))
 
 
 def count_database(path):
@@ -27,7 +33,7 @@ def count_database(path):
     counts = collections.Counter()
     for inst in database.getChip().getBlock().getInsts():
         match = re.search(r"_ASAP7_75t_(L|R|SL)$", inst.getMaster().getName())
-        if match:
+        if match and not PHYSICAL.match(inst.getMaster().getName()):
             counts[FLAVOURS[match.group(1)]] += 1
     return counts
 
@@ -56,7 +62,7 @@ def main():
     share = 100.0 * counts["SLVT"] / total
     detail = ", ".join(f"{name} {counts[name]}" for name in ("LVT", "RVT", "SLVT"))
     verdict = "pass" if share <= args.limit else "FAIL"
-    print(f"check_vt: {verdict} SLVT {share:.1f}% of {total} cells (limit {args.limit:g}%): {detail}")
+    print(f"check_vt: {verdict} SLVT {share:.1f}% of {total} logic cells (limit {args.limit:g}%): {detail}")
     return 0 if verdict == "pass" else 1
 
 

@@ -324,11 +324,13 @@ Findings from the model and later reading
        at the queue (CNT_WINDOW, CNT_FULL or CNT_PHASE) and the continuation is inserted, it follows
        the port's most recently inserted entry, which can end another ONU's burst.
      - low
-     - Open. Neither the lookup nor the queue tracks a head dropped at the queue. Proposed: the
-       queue drops a continuation whose head it dropped, with the head's counter. Compliant traffic
-       does not reach the case.
-     - errors (a head dropped at the window, then its continuation at the front of an empty queue,
-       dropped late). No case lets the continuation attach behind another burst's entry.
+     - Closed. The queue keeps the counter that took the port's last head (three flops per port)
+       and drops each continuation of a head that it dropped, counted with the head. Specified in
+       the specification (section Time base and ordering) and the interface description (section
+       Drops), and modelled in the reference model.
+     - errors (a head of ONU 1 dropped at the window while a burst of ONU 0 is queued, then its
+       continuation). The RTL before the fix appends the continuation to the ONU 0 burst and fails
+       this case at its trailer.
    * - DR-19
      - Found by the Murphi model with each rule removed in turn: a history of two entries, a history
        kept across a ring load, a ring access that starts with a structure at edge 1 or 2, and a

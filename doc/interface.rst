@@ -204,6 +204,10 @@ continues after the frames it would have carried.
      - queue full (only when the credit rule is broken)
      - CNT_FULL
      - advanced
+   * - queue
+     - continuation, with ``phase_valid`` 1, of a head that the queue dropped
+     - the head's
+     - advanced
    * - lane
      - continuation at the front of the queue while no burst is in progress
      - CNT_LATE
@@ -232,7 +236,8 @@ Queue and lane
 Each port queue holds 8 entries. A head is inserted behind every queued entry whose current signed
 distance (A - pos, mapped to -6,112 to 32,767) is at most its own, so heads with equal arrival keep
 their acceptance order. A continuation is inserted right behind the port's most recently inserted
-entry if that entry is still queued, else at the front.
+entry if that entry is still queued, else at the front. A continuation whose head the queue dropped
+is dropped as well (section Drops).
 
 In every unit slot outside a burst the lane looks at the front entry:
 
@@ -623,8 +628,8 @@ Concurrent requests
    * - lead window edges
      - Within 24 units of either edge the head is inserted or dropped (CNT_WINDOW), free.
    * - continuation whose head was dropped at the queue
-     - The continuation follows the port's most recently inserted entry if that entry is still
-       queued, which can belong to another burst. Compliant traffic cannot produce this case.
+     - The continuation is dropped and counted with its head's counter (CNT_WINDOW, CNT_PHASE or
+       CNT_FULL), or in CNT_PHASE if ``phase_valid`` is 0 when it arrives. Its credit is returned.
    * - each reset alone
      - As in section Resets. A transfer or ring access in the first cycle after a release follows
        the ordinary rules.

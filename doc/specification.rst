@@ -376,6 +376,14 @@ Upper edge, 32,768 units. The queue orders entries by signed distance A - pos ma
 32,767, so that distances fit a 16-bit signed compare. An entry thus has 6,112 units (19.6 us) to
 become late while it waits behind a burst in progress before its distance would wrap.
 
+Continuations of a dropped head. The queue keeps which counter, if any, took the port's last head
+(three flops per port, rewritten by every head that reaches the queue). A continuation that
+arrives while it is set is dropped and counted with its head. The framer sees the whole burst lost
+under one cause, and no part of it is attached to another burst. Inserting the continuation
+instead would put it behind the port's most recently inserted entry, which can end another ONU's
+burst (ajaccio_bg design review, finding DR-18). Leaving it for the lane to drop as late would count
+a window or phase fault as a late structure, and would still attach it whenever an entry is queued.
+
 Framer lead. The framer sees the line position X of the port output, not pos. An offer at X
 reaches the queue when pos is about X + 16 + 3.4 units (FIFO fill and pipeline), so the lead
 A - X is d plus about 20 units. The FIFO fill and the synchronizers make pos uncertain by a few

@@ -461,6 +461,7 @@ class Lane:
         self.queue = []
         self.burst = None
         self.last_inserted = None
+        self.head_drop = None
         self.fetch_entry = None
         self.counters = {CNT_WINDOW: 0, CNT_PHASE: 0, CNT_FULL: 0, CNT_LATE: 0, CNT_BURSTS: 0}
         self.reset_span = None
@@ -573,19 +574,24 @@ class Lane:
     def insert(self, entry, time):
         self.advance(time)
         counters = self.counters
+        drop = None
         if not self.valid:
-            counters[CNT_PHASE] += 1
-            self.credit(time)
-            return
-        if entry.first:
+            drop = CNT_PHASE
+        elif entry.first:
             distance = (entry.arrival - self.pos) % FRAME_UNITS
             if not WINDOW_MIN <= distance < WINDOW_MAX:
                 self.system.drops.append((self.port, entry.serial, "window", self.pos, entry.arrival))
-                counters[CNT_WINDOW] += 1
-                self.credit(time)
-                return
-        if len(self.queue) >= QUEUE_DEPTH:
-            counters[CNT_FULL] += 1
+                drop = CNT_WINDOW
+        elif self.head_drop is not None:
+            # the burst of a head dropped here is dropped whole, under the head's counter
+            self.system.drops.append((self.port, entry.serial, "head", self.pos, None))
+            drop = self.head_drop
+        if drop is None and len(self.queue) >= QUEUE_DEPTH:
+            drop = CNT_FULL
+        if entry.first:
+            self.head_drop = drop
+        if drop is not None:
+            counters[drop] += 1
             self.credit(time)
             return
         if entry.first:

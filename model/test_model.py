@@ -263,6 +263,25 @@ def test_window_edges():
         assert lane.counters[m.CNT_WINDOW] == (0 if accepted else 1)
 
 
+def test_continuation_of_dropped_head():
+    system = m.System(m.SCENARIOS[0])
+    system.profile_memory.update({m.profile_address(0, 0, 0, w): v for w, v in enumerate((0, 1 << 40, 5))})
+    lane = system.lanes[0]
+    lane.set_phase(1000, 0.0)
+    queued = m.Entry(1, 0, True, lane.pos + 900, 1, 0, 0, 5, 6, 64, 0, 0, 10)
+    dropped = m.Entry(2, 0, True, lane.pos - 2000, 2, 1, 0, 7, 8, 64, 0, 0, 10)
+    continuation = m.Entry(3, 0, False, dropped.arrival, 2, 1, 0, 7, 8, 64, 0, 0, 10)
+    for entry in (queued, dropped, continuation):
+        lane.insert(entry, 0.0)
+    assert [e.serial for e in lane.queue] == [1]
+    assert lane.counters[m.CNT_WINDOW] == 2
+    head = m.Entry(4, 0, True, lane.pos + 1500, 2, 1, 0, 7, 8, 64, 0, 0, 10)
+    continuation = m.Entry(5, 0, False, head.arrival, 2, 1, 0, 7, 8, 64, 0, 0, 10)
+    lane.insert(head, 0.0)
+    lane.insert(continuation, 0.0)
+    assert [e.serial for e in lane.queue] == [1, 4, 5]
+
+
 def test_queue_order_across_wrap():
     system = m.System(m.SCENARIOS[0])
     system.profile_memory.update({m.profile_address(0, 0, 0, w): v for w, v in enumerate((0, 1 << 40, 5))})

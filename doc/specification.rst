@@ -825,6 +825,24 @@ errors, same_alloc, ring_load, wrap, credits, table and short_reset. The workloa
 four ports busy with back-to-back bursts and the allocation link at full rate, gives the activity
 for power, and prints two figures.
 
+Every unit of every port word is compared with the bursts of the reference model. After each
+PHASE write of value V, the first non-zero word of a port is mapped to a lane position, which must
+lie within 24 units of V + 2N, N line cycles after the write was answered (interface description,
+section Lead window), and must be even, because bits 63:32 carry the even position (section Port
+outputs and burst format). Every later word is checked at its exact position from there, so each
+burst start S = A - 2P - 2 is checked exactly against the others. In ``make bench`` on the DR-18 fix
+every mapping lay 20 or 22 units behind V + 2N.
+
+The testbench does not check the following:
+
+- pos itself, which is internal. The port output is held to V + 2N within 24 units, which takes
+  the 16 units that pos runs ahead of the port output as exact, since the interface gives no bound
+  for them.
+- the absolute arrival position A to better than that bound. A shift common to every burst of a
+  port since its last PHASE write (for example an EQREF applied a few units off on every ONU)
+  passes while the mapping stays within 24 units, because only positions relative to the first
+  burst are exact.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 57 25

@@ -12,8 +12,9 @@ module ajaccio_bg_tb;
   // output byte of a ring frame appears this many ring cycles after the cycle it was driven in
   localparam int RING_DELAY = 1;
 
-  // line words may sit this far (units) from the position the PHASE write and the elapsed line clocks predict
-  localparam int OFFSET_LIMIT = 64;
+  // line words may sit this far (units) from the position the PHASE write and the elapsed line clocks predict,
+  // the bound of the interface description (section Lead window)
+  localparam int OFFSET_LIMIT = 24;
 
   localparam int RING_RETRIES = 200;
   localparam int MAX_ERRORS = 10;
@@ -522,6 +523,9 @@ module ajaccio_bg_tb;
     if (best_distance > OFFSET_LIMIT || best_distance < -OFFSET_LIMIT) begin
       fail($sformatf("port %0d first burst at position %0d is %0d units from the PHASE estimate %0d", port,
                      burst_start[best_burst], best_distance, estimate));
+    end
+    if (best_position % 2 != 0) begin
+      fail($sformatf("port %0d line word %0d starts at the odd lane position %0d", port, line_count, best_position));
     end
 
     for (int b = 0; b < burst_port.size(); b++) begin

@@ -306,6 +306,17 @@ Changes after the plan
      - Fixed. Each macro moves from its planned corner by the smallest step that puts its pins on
        the tracks, off the row grid. The floorplan check requires every signal pin on a track.
      - trial-floorplan and floorplan check (run floorplan_r0)
+   * - C-14
+     - Access strobe and select in copies. In run full_pass_a the worst setup path (-74.9 ps at SS)
+       starts at the register behind ``acc_strobe`` (the ACCESS state of ``bg_config``) and passes
+       a buffer with 64 loads. That state bit strobed all 512 DISP entries and the SRAMs and
+       selected the hash inputs.
+     - medium
+     - Twelve registers, each equal to the state decode and kept apart in synthesis: one strobe per
+       group of 64 DISP entries, one for the SRAMs, and one select for each hash input mux. After
+       synthesis the strobe copies drive 1 to 5 gates each and the selects 3 to 28. RTL assertions
+       hold every copy equal to the state decode. Placed timing not yet run.
+     - RTL assertions in every bench run, bench 12 of 12, table (DISP writes in all eight groups)
 
 Findings from the model and later reading
 -----------------------------------------

@@ -807,6 +807,14 @@ def case_table():
         used = [hash_parts(alloc_ids[0], salt)[0], hash_parts(alloc_ids[-1], salt)[0]]
         for h1 in sorted(set(used + [31, 77])):
             read_disp(case, port, h1)
+    case.comment("port 2: an unused displacement entry in each half written and read back")
+    used = {hash_parts(alloc_id, case.sim.salt[2])[0] for alloc_id in plans[2]}
+    for half in (0, 64):
+        h1 = next(h for h in range(half, half + 64) if h not in used)
+        disp = list(case.sim.disp[2])
+        disp[h1] = 0x55 ^ half
+        case.load_disp(2, disp)
+        read_disp(case, 2, h1)
     start_ports(case, [(0, 3000), (1, 13000), (2, 23000), (3, 33000)])
 
     case.comment("one burst per onu, sixteen alloc-ids each, all ports in step")

@@ -338,7 +338,7 @@ Findings from the model and later reading
      - Closed. The queue keeps the counter that took the port's last head (three flops per port)
        and drops each continuation of a head that it dropped, counted with the head. Specified in
        the specification (section Time base and ordering) and the interface description (section
-       Drops), and modelled in the reference model.
+       Drops), and modelled in the reference model. Fixed in commit d706907.
      - errors (a head of ONU 1 dropped at the window while a burst of ONU 0 is queued, then its
        continuation). The RTL before the fix appends the continuation to the ONU 0 burst and fails
        this case at its trailer.

@@ -861,7 +861,11 @@ The testbench does not check the following:
 RTL freeze
 ----------
 
-The RTL is frozen at commit d5c9e2c, the last change that the placement and clock-tree runs
-called for (the Alloc-ID row with 3M, 5M and 7M, which removed the block's worst path). A later
-change to rtl/ needs a reason from a timing or sign-off report, a design review finding or a
-failing test, and the reason goes into its commit message and the design review table.
+The RTL is frozen at commit 9e80b5f. The freeze at d5c9e2c (the Alloc-ID row with 3M, 5M and 7M,
+which removed the block's worst path) was lifted for three changes: the queue drops a
+continuation whose head it dropped (design review finding DR-18), ``bg_queue`` asserts that a
+continuation never attaches behind position 7 (the reasoning behind a surviving mutant), and the
+access strobe and select are made in register copies (worst setup path of run full_pass_a,
+change C-14). A later change to rtl/ needs a reason from a timing or sign-off report, a design
+review finding or a failing test, and the reason goes into its commit message and the design
+review table.

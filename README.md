@@ -19,7 +19,9 @@ staging memories on the south edge beside their ports. Picture made by scripts/g
 The block is not signed off. A clean checkout went through every stage to the GDS (run
 full_pass_a, commit 7e6bcbd, whose flow is the one at the head) and the whole sign-off run was
 made on it. Closed: the specification and its review, the reference model and Murphi model, the
-RTL (frozen at commit d5c9e2c), the testbench with coverage and mutants, the seven-layer
+RTL (frozen at commit 9e80b5f, reopened after d5c9e2c for design review finding DR-18, an
+assertion behind a surviving mutant and register copies of the access strobe for run full_pass_a's
+worst setup path), the testbench with coverage and mutants, the seven-layer
 technology set-up, both modes' constraints, placement, scan, clock tree, routing with no router
 violation, the GDS with nothing above M7, and the sign-off checks lvs, drc, routing, ir, power,
 equiv, rtl, gatesim, crossings, macros, corners, sdc and exceptions. Open, each with its figure
@@ -50,9 +52,11 @@ was taken out of the flow.
 The sign-off figures come from the whole sign-off run on full_pass_a's results (commit 7e6bcbd
 for the flow, d5c9e2c for the RTL), recorded in runs/signoff.csv.
 
-Other open items: the cell count is well above the plan's estimate; the design review's row DR-18
-(a continuation whose head was dropped at the queue attaches behind the last inserted entry);
-repair after the clock tree costs about 13,000 hold buffers.
+The figures of full_pass_a predate the RTL at 9e80b5f. Placement, timing and the sign-off checks
+equiv and rtl have not been run on it.
+
+Other open items: the cell count is well above the plan's estimate; repair after the clock tree
+costs about 13,000 hold buffers.
 
 ## Tools
 
@@ -66,7 +70,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (apt packag
 |---|---|
 | `make ci` | the test command: model tests, lookup latency bench, sign-off of lock, design, bench, coverage and mutants, the flow through global placement and scan stitching, the early sign-off check, the floorplan, scan, grid and SLVT checks and the four-state reset simulation |
 | `make cases` | regenerates tests/cases from the reference model |
-| `make bench` | `signoff run signoff/ajaccio_bg.toml --only lock,design,bench` |
+| `make bench` | `signoff run signoff/ajaccio_bg.toml --only lock,design,bench`: the twelve cases, every port unit against the reference model's bursts and the first burst after each PHASE write within 24 units of its position (what is not checked is listed in the specification, section Verification figures) |
 | `make place` | synthesis, floorplan, grid, scan swap, scan stitch and placement into build/flow |
 | `make gds` | clock tree, global route and its repair (`make grt`), detailed routing, final database and GDS |
 | `make signoff` | `make gds`, then the whole sign-off run recorded in runs/signoff.csv, then `make final-checks` |

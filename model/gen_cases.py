@@ -815,6 +815,18 @@ def case_table():
         disp[h1] = 0x55 ^ half
         case.load_disp(2, disp)
         read_disp(case, 2, h1)
+    case.comment("every strobe group: a staging word shaped as a displacement write, then an entry rewritten "
+                 "with its own value, each followed by a read of the group")
+    for group in range(8):
+        port, h1 = divmod(64 * group + 15, 128)
+        case.write(REG_STAGE, 0x70000000 | (port << 7) | h1)
+        read_disp(case, port, h1)
+        case.write(REG_STAGE, case.sim.disp[port][h1])
+        case.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_DISP, (port << 7) | h1))
+        disp = case.sim.disp[port]
+        base = h1 - 15
+        other = next((e for e in range(base, base + 64) if disp[e] != disp[h1]), h1 + 35)
+        read_disp(case, port, other)
     start_ports(case, [(0, 3000), (1, 13000), (2, 23000), (3, 33000)])
 
     case.comment("one burst per onu, sixteen alloc-ids each, all ports in step")

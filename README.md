@@ -46,7 +46,7 @@ was taken out of the flow.
 | power | 75.6 mW (sign-off estimate, macros from their Liberty only) | full_pass_a |
 | planned size about 50,000 cells (sign-off bar 100,000) | 81,548 after synthesis | full_pass_a |
 | scan shift through every chain, four-state reset | pass, 16 chains, 4,749 scan_out bits; pass | final netlist of full_pass_a |
-| bench, coverage, mutants | 17 of 17 bench items, coverage passed, mutants passed | full_pass_a sign-off |
+| bench, coverage, mutants | 17 of 17 bench items, lines 98.2%, branches 97.4%, mutants 29 of 30 and 18 of 20 (three survivors, in the design review) | `make bench-full` at 931e597 |
 | design review findings | table in doc/design_review.rst | |
 
 The sign-off figures come from the whole sign-off run on full_pass_a's results (commit 7e6bcbd

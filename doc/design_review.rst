@@ -17,14 +17,16 @@ results below. Flow and placement results are recorded with their runs.
    * - bench, 12 cases, ``signoff run signoff/ajaccio_bg.toml --only lock,bench``
      - 12 of 12 pass, alloc_msps 550.05, line_gbps 9.953, also with 3M, 5M and 7M in the
        Alloc-ID row
-   * - mutants (sign-off command)
-     - 29 of 30 caught over all modules, 20 of 20 in control logic. The survivor holds bit 0 of
-       the insertion index in ``bg_queue`` at 0 (the position that a continuation attaches
-       behind), and no case has caught it yet.
-   * - coverage (sign-off command)
-     - passed
+   * - mutants (``make bench-full``, commit 931e597)
+     - 29 of 30 caught over all modules, 18 of 20 in control logic. Survivors: bit 0 of the
+       insertion index in ``bg_queue`` held at 0 (the position that a continuation attaches
+       behind, reasoned unreachable and held by RTL assertions in every run), the address
+       compare of DISP entry 114 stuck at 1, and the head_full term of ``drop_full`` stuck at 1,
+       which only a head dropped at a full queue exposes and no case breaks the credit rule for.
+   * - coverage (``make bench-full``, commit 931e597)
+     - lines 1,223 of 1,245 (98.2%), branches 444 of 456 (97.4%)
    * - reference model tests (``python3 model/test_model.py``)
-     - 15 of 15 pass, including the loader statistics of the specification (section Alloc-ID
+     - 16 of 16 pass, including the loader statistics of the specification (section Alloc-ID
        table)
    * - run trial_r90 (``make trial-r90``)
      - One R90 bank routed alone stops in pin access (DRT-0073) at all 64 positions of the site
@@ -306,6 +308,17 @@ Changes after the plan
      - Fixed. Each macro moves from its planned corner by the smallest step that puts its pins on
        the tracks, off the row grid. The floorplan check requires every signal pin on a track.
      - trial-floorplan and floorplan check (run floorplan_r0)
+   * - C-14
+     - Access strobe and select in copies. In run full_pass_a the worst setup path (-74.9 ps at SS)
+       starts at the register behind ``acc_strobe`` (the ACCESS state of ``bg_config``) and passes
+       a buffer with 64 loads. That state bit strobed all 512 DISP entries and the SRAMs and
+       selected the hash inputs.
+     - medium
+     - Twelve registers, each equal to the state decode and kept apart in synthesis: one strobe per
+       group of 64 DISP entries, one for the SRAMs, and one select for each hash input mux. After
+       synthesis the strobe copies drive 1 to 5 gates each and the selects 3 to 28. RTL assertions
+       hold every copy equal to the state decode. Placed timing not yet run.
+     - RTL assertions in every bench run, bench 12 of 12, table (DISP writes in all eight groups)
 
 Findings from the model and later reading
 -----------------------------------------
@@ -324,11 +337,13 @@ Findings from the model and later reading
        at the queue (CNT_WINDOW, CNT_FULL or CNT_PHASE) and the continuation is inserted, it follows
        the port's most recently inserted entry, which can end another ONU's burst.
      - low
-     - Open. Neither the lookup nor the queue tracks a head dropped at the queue. Proposed: the
-       queue drops a continuation whose head it dropped, with the head's counter. Compliant traffic
-       does not reach the case.
-     - errors (a head dropped at the window, then its continuation at the front of an empty queue,
-       dropped late). No case lets the continuation attach behind another burst's entry.
+     - Closed. The queue keeps the counter that took the port's last head (three flops per port)
+       and drops each continuation of a head that it dropped, counted with the head. Specified in
+       the specification (section Time base and ordering) and the interface description (section
+       Drops), and modelled in the reference model. Fixed in commit d706907.
+     - errors (a head of ONU 1 dropped at the window while a burst of ONU 0 is queued, then its
+       continuation). The RTL before the fix appends the continuation to the ONU 0 burst and fails
+       this case at its trailer.
    * - DR-19
      - Found by the Murphi model with each rule removed in turn: a history of two entries, a history
        kept across a ring load, a ring access that starts with a structure at edge 1 or 2, and a

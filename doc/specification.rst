@@ -376,6 +376,14 @@ Upper edge, 32,768 units. The queue orders entries by signed distance A - pos ma
 32,767, so that distances fit a 16-bit signed compare. An entry thus has 6,112 units (19.6 us) to
 become late while it waits behind a burst in progress before its distance would wrap.
 
+Continuations of a dropped head. The queue keeps which counter, if any, took the port's last head
+(three flops per port, rewritten by every head that reaches the queue). A continuation that
+arrives while it is set is dropped and counted with its head. The framer sees the whole burst lost
+under one cause, and no part of it is attached to another burst. Inserting the continuation
+instead would put it behind the port's most recently inserted entry, which can end another ONU's
+burst (ajaccio_bg design review, finding DR-18). Leaving it for the lane to drop as late would count
+a window or phase fault as a late structure, and would still attach it whenever an entry is queued.
+
 Framer lead. The framer sees the line position X of the port output, not pos. An offer at X
 reaches the queue when pos is about X + 16 + 3.4 units (FIFO fill and pipeline), so the lead
 A - X is d plus about 20 units. The FIFO fill and the synchronizers make pos uncertain by a few
@@ -817,6 +825,24 @@ errors, same_alloc, ring_load, wrap, credits, table and short_reset. The workloa
 four ports busy with back-to-back bursts and the allocation link at full rate, gives the activity
 for power, and prints two figures.
 
+Every unit of every port word is compared with the bursts of the reference model. After each
+PHASE write of value V, the first non-zero word of a port is mapped to a lane position, which must
+lie within 24 units of V + 2N, N line cycles after the write was answered (interface description,
+section Lead window), and must be even, because bits 63:32 carry the even position (section Port
+outputs and burst format). Every later word is checked at its exact position from there, so each
+burst start S = A - 2P - 2 is checked exactly against the others. In ``make bench`` on the DR-18 fix
+every mapping lay 20 or 22 units behind V + 2N.
+
+The testbench does not check the following:
+
+- pos itself, which is internal. The port output is held to V + 2N within 24 units, which takes
+  the 16 units that pos runs ahead of the port output as exact, since the interface gives no bound
+  for them.
+- the absolute arrival position A to better than that bound. A shift common to every burst of a
+  port since its last PHASE write (for example an EQREF applied a few units off on every ONU)
+  passes while the mapping stays within 24 units, because only positions relative to the first
+  burst are exact.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 57 25
@@ -835,7 +861,11 @@ for power, and prints two figures.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d5c9e2c, the last change that the placement and clock-tree runs
-called for (the Alloc-ID row with 3M, 5M and 7M, which removed the block's worst path). A later
-change to rtl/ needs a reason from a timing or sign-off report, a design review finding or a
-failing test, and the reason goes into its commit message and the design review table.
+The RTL is frozen at commit 9e80b5f. The freeze at d5c9e2c (the Alloc-ID row with 3M, 5M and 7M,
+which removed the block's worst path) was lifted for three changes: the queue drops a
+continuation whose head it dropped (design review finding DR-18), ``bg_queue`` asserts that a
+continuation never attaches behind position 7 (the reasoning behind a surviving mutant), and the
+access strobe and select are made in register copies (worst setup path of run full_pass_a,
+change C-14). A later change to rtl/ needs a reason from a timing or sign-off report, a design
+review finding or a failing test, and the reason goes into its commit message and the design
+review table.

@@ -519,6 +519,7 @@ def case_errors():
         case.onus[(port, 2)] = (0, 0)
     case.load_alloc(0, 0x500, 1, 0x0777, 64)
     case.load_alloc(0, 0x580, 2, 0x0778, 64)
+    case.load_alloc(1, 0x501, 1, 0x0787, 64)
     case.stage_words(alloc_row(0x600, 0, 0x0779, 64, valid=0), 4)
     case.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_ALLOC, slot_of(0x600, 0, [0] * 128)))
     start_ports(case, [(0, 6000), (1, 16000), (2, 26000)])
@@ -542,17 +543,20 @@ def case_errors():
     case.alloc(0, structure(second, CONTINUE, 30))
     case.comment("first structure on port 2 is a continuation")
     case.alloc(2, structure(ids[2][0], CONTINUE, 30))
-    case.comment("heads outside the window, each with a continuation dropped late")
+    case.comment("heads outside the window, each with a continuation dropped with it")
     case.alloc(1, case.head(1, 0, ids[1][0], case.pos(1) - 2000, 40))
     case.alloc(1, structure(ids[1][1], CONTINUE, 40))
     case.alloc(1, case.head(1, 0, ids[1][0], case.pos(1) + 33500, 40))
     case.alloc(1, structure(ids[1][2], CONTINUE, 40))
+    case.comment("a head of onu 1 dropped at the window while a burst of onu 0 is queued, and its continuation")
+    case.alloc(1, case.head(1, 0, ids[1][0], case.pos(1) + 1500, 40))
+    case.alloc(1, case.head(1, 1, 0x501, case.pos(1) - 3000, 30))
+    case.alloc(1, structure(0x501, CONTINUE, 30))
     case.comment("a continuation queued at the front, ahead of a head, is dropped late on its own")
     sync_past(case, 0, last_end(case, 0))
     case.alloc(0, case.head(0, 0, first, case.pos(0) + 2200, 40))
     case.alloc(0, case.head(0, 0, third, case.pos(0) + 700, 20))
     sync_past(case, 0, last_end(case, 0, 1000))
-    case.alloc(0, case.head(0, 0, second, case.pos(0) - 2000, 40))
     case.alloc(0, structure(third, CONTINUE, 40))
     case.comment("a memory command with no valid operation sets err bit 1 and leaves the displacement entry")
     case.write(REG_STAGE, 0x55)
@@ -803,6 +807,26 @@ def case_table():
         used = [hash_parts(alloc_ids[0], salt)[0], hash_parts(alloc_ids[-1], salt)[0]]
         for h1 in sorted(set(used + [31, 77])):
             read_disp(case, port, h1)
+    case.comment("port 2: an unused displacement entry in each half written and read back")
+    used = {hash_parts(alloc_id, case.sim.salt[2])[0] for alloc_id in plans[2]}
+    for half in (0, 64):
+        h1 = next(h for h in range(half, half + 64) if h not in used)
+        disp = list(case.sim.disp[2])
+        disp[h1] = 0x55 ^ half
+        case.load_disp(2, disp)
+        read_disp(case, 2, h1)
+    case.comment("every strobe group: a staging word shaped as a displacement write, then an entry rewritten "
+                 "with its own value, each followed by a read of the group")
+    for group in range(8):
+        port, h1 = divmod(64 * group + 15, 128)
+        case.write(REG_STAGE, 0x70000000 | (port << 7) | h1)
+        read_disp(case, port, h1)
+        case.write(REG_STAGE, case.sim.disp[port][h1])
+        case.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_DISP, (port << 7) | h1))
+        disp = case.sim.disp[port]
+        base = h1 - 15
+        other = next((e for e in range(base, base + 64) if disp[e] != disp[h1]), h1 + 35)
+        read_disp(case, port, other)
     start_ports(case, [(0, 3000), (1, 13000), (2, 23000), (3, 33000)])
 
     case.comment("one burst per onu, sixteen alloc-ids each, all ports in step")

@@ -12,7 +12,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* ASYNC*}
-set clock_buffer BUFx12_ASAP7_75t_L
+# SLVT clock buffers: the same tree in LVT sat 60 ps later on average at SS (469 against
+# 410 ps), and the 5% derate past the common point grows with the latency (run cts_tree_variants)
+set clock_buffer BUFx12_ASAP7_75t_SL
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -32,6 +34,77 @@ puts "cts: [llength $macro_clocks] macro clock pins held out of the tree"
 # tree, without the builder's dummy loads, for which it finds no master (CTS-0118)
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# every register must hang from a leaf whose sinks lie close together: a clock net
+# whose register sinks span more than 24 um (half perimeter) is cut in halves across
+# its longer extent until each group fits, and each group gets the driver or a copy of it at
+# its centre, fed from the driver's own input. The builder left 47
+# leaves of 35 to 119 um below the upper buffers of small gated subtrees and of
+# clk_ring (run full_pass_a), whose register clock pins then broke the slew limit.
+proc span {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc split_by_span {points limit} {
+  if {[llength $points] < 2 || [span $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_by_span [lrange $sorted $half end] $limit]
+}
+
+set leaf_limit [expr {24 * $dbu}]
+set split_nets 0
+set leaf_copies 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  if {[llength $points] < 2 || [span $points] <= $leaf_limit} continue
+  set source [[[$driver getInst] findITerm A] getNet]
+  set master [[$driver getInst] getMaster]
+  set groups [split_by_span $points $leaf_limit]
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach point $group {
+      incr x [lindex $point 1]
+      incr y [lindex $point 2]
+    }
+    if {$group eq [lindex $groups 0]} {
+      [$driver getInst] setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      continue
+    }
+    set copy [odb::dbInst_create $block $master clkleaf_$leaf_copies]
+    $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clkleaf_net_$leaf_copies]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect $source
+    [$copy findITerm Y] connect $output
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr leaf_copies
+  }
+  incr split_nets
+}
+puts "cts: $split_nets leaf nets over 24 um split, $leaf_copies driver copies"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup

@@ -18,8 +18,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_cts_tree
 
-# setup at the slow corner and hold at the fast one, with the macros' typical views in both
-repair_timing -setup -hold -hold_margin 10 -skip_last_gasp
+# setup at the slow corner and hold at the fast one, with the macros' typical views in both.
+# The hold margin of 5 ps on top of the SDC's 8 ps uncertainty is what the block keeps for
+# flat timing at the top, which reads hold a few ps worse than the block alone; a margin of
+# 10 put 10,215 scan inputs and 1,149 data inputs under repair after the tree, against
+# 3,854 and 642 with slack below zero (run cts_tree_variants)
+set_max_fanout 32 [current_design]
+repair_timing -setup -hold -hold_margin 5 -skip_last_gasp
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

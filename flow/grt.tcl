@@ -23,8 +23,10 @@ report_stage 5_1_global_route
 # repair on global-route parasitics, and the moved cells routed again; ROUTE_REPAIR=0 skips it
 # for a first pass that only has to reach the GDS
 if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
-  repair_design
-  repair_timing -setup -hold -hold_margin 10 -skip_last_gasp
+  # slew and load held a fifth under the limits, as at placement, since detailed routing adds to both
+  set_max_fanout 32 [current_design]
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -hold -hold_margin 5 -skip_last_gasp
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/5_route_congestion_repair.rpt

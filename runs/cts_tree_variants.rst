@@ -1,0 +1,92 @@
+Clock tree variants on the frozen outline
+=========================================
+
+Each variant ran flow/cts.tcl and flow/cts_repair.tcl at 4 threads on one placed database
+(RTL at d5c9e2c, outline fixed at 373.68 x 95.04 um). Variants A to C used the placement of
+the first try at commit f434b42 (fanout limit 24); D and E used the placement with the limit of 32
+and the scan_en tree (commit 9b56a5b's place.tcl), whose own setup slack with ideal clocks was
+-28.6 ps (run place_fanout). Figures are the flow's stage lines (slow corner setup, fast
+corner hold, placement parasitics, M5 clock wires) and the stage's own counts. The mean is the
+mean clk_core latency at the register clock pins at SS from the port-register balance step.
+
+Variants
+--------
+
+====  =====================================================================================
+A     the builder as in full_pass_a (sink clustering on, BUFx12 LVT), then leaf nets whose
+      register sinks span more than 24 um split by copying their driver per group
+B     as A with the builder's clusters held to 16 sinks and 24 um
+C     as B with every clock gate whose registers span more than 30 um (or exceed 32) copied
+      per group of registers, placed at the group's centre, before the tree
+D     as B on the second placement
+E     as D with SLVT clock buffers (BUFx12_ASAP7_75t_SL)
+F     E's tree, then three rounds of leaf balance (flow/trial_leaf_balance.tcl): a leaf more
+      than 20 ps after the mean is fed from one level higher, one more than 20 ps before it
+      gets another SLVT buffer in front
+====  =====================================================================================
+
+Figures
+-------
+
+=======  =========  ===========  ===========  ==========  ==========  ============  ===========
+variant  mean (ps)  tree setup   tree hold    cts setup   cts hold    hold buffers  leaf splits
+=======  =========  ===========  ===========  ==========  ==========  ============  ===========
+A        458.4      -112.8       -87.5        -59.0       -74.0       13,180        294 (488)
+B        458.0      -106.3       -96.6        -75.0       -82.0       13,558        328 (577)
+C        413.0      -457.2       -92.9        -88.0       -79.0       11,966        94 (188)
+D        469.4      -137.1       -110.9
+E        409.6      -98.7        -104.0       -29.0       -90.0       12,059        328 (577)
+F        419.8
+=======  =========  ===========  ===========  ==========  ==========  ============  ===========
+
+Slack in ps. Leaf splits count the nets split and, in brackets, the driver copies added.
+
+Variant A's worst setup path after the tree is full_pass_a's, ``acc_strobe`` to ``acc_wdata``.
+Its launch register hangs on the builder's separate tree for the ungated registers, which sits
+behind five balancing buffers at the port, and reaches its clock pin at 556 ps through 13
+stages; the capture register sits behind a clock gate on the other branch of the port's first
+fan-out and is clocked at 441 ps. There is no common path, so the 5% derate acts on both
+latencies in full. The report_clock_skew lines of A give register latencies from 415 to 570 ps
+at SS. scripts/clock_depth.tcl counted 10 to 15 stages between the port and the registers.
+
+Clustering the builder's leaves tighter (B) did not shorten the tree and left 16 ps more setup
+after repair. Copying the wide clock gates (C) cut the mean latency by 45 ps and the hold
+buffers by 9%, but every copy takes its gate's enable, so the enable nets reach several gates:
+the worst path after the tree was a reset release register into 19 copies of
+``u_slice1/u_queue/u_gate_front`` at -457 ps, and repair left setup 29 ps worse than A. That is
+why gate cloning lost on the frozen RTL in full_pass_b too.
+
+SLVT clock buffers (E against D) took 60 ps off the mean latency at SS and 38 ps off the worst
+setup after the tree. They went into the flow with A's builder settings and the leaf split.
+
+Leaf balance (F) did not converge. Of 3,042 clk_core leaves, 421 sat more than 20 ps after the
+mean and 433 more than 20 ps before it. After three rounds the early ones fell to 63, but the
+late ones stayed at 345 and the latest leaf went from +89 to +360 ps, because a leaf fed from one
+level higher hangs on a longer net whose driver then carries more load::
+
+    balance: clk_core mean 409.6 ps, 3042 leaves, offsets -49.0 to 89.4 ps, over +20: 421, under -20: 433
+    balance: clk_core mean 419.8 ps, 3042 leaves, offsets -65.3 to 360.5 ps, over +20: 345, under -20: 63
+
+It was stopped before repair.
+
+Hold buffers
+------------
+
+scripts/hold_slack.tcl on variant B after the tree (find_timing_paths at FF, one path
+per endpoint, slack under 20 ps) gave where hold repair works::
+
+    slack below 0       3,854 scan inputs (SI)    642 data inputs    624 macro inputs
+    slack 0 to 10 ps    6,361 scan inputs           507 data inputs     41 macro inputs
+
+Repair of B's tree with a hold margin of 5 ps instead of 10 found 7,998 endpoints under the
+margin instead of 12,027, but still inserted 12,930 buffers against 13,558. The buffer count
+follows the scan links between registers on different branches, whose skew of up to 150 ps
+needs several buffers each, not the margin. The margin went to 5 ps, the part that the block
+keeps for flat timing at the top, and ordering each chain after the tree so that neighbours
+share a leaf is the fix that remains for the count.
+
+Not run
+-------
+
+No variant went past the tree and its repair. A designed top structure (large buffers from the
+clock pin to the clock gates and the free leaves, both built to the same depth) was not built.

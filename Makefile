@@ -8,6 +8,7 @@ CONFIG := signoff/ajaccio_bg.toml
 all: place
 
 include Makefile.flow
+include mk/views.mk
 -include mk/model.mk
 include mk/trial.mk
 include mk/checks.mk

@@ -115,9 +115,39 @@ the pins. The block grid uses at most 25% of the M7 tracks and 15% of the M5 and
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the routed database: GDS (nothing above M7), LEF with
-the pins and the M7 supply straps, Liberty for the ``func`` mode, the netlist, SPEF, and the SDC of
-the ``func`` and ``shift`` modes. Timing in these views that involves the SRAMs rests on their
-typical-only models, so it is an estimate. The flow's tools take their thread count from
-``FLOW_THREADS`` (4 by default). The scan chains are stitched inside the block, 16 chains
+``make views`` writes the hand-off views of the final database into build/flow/views and reads
+each one back with a tool that takes it. The summary of what was read is in
+build/flow/reports/views.rpt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``ajaccio_bg.gds``
+     - the final GDS with nothing above M7; the SRAM cells are empty, since their views ship no
+       layout
+   * - ``ajaccio_bg.v``
+     - the final netlist as the final stage writes it, without supply ports
+   * - ``ajaccio_bg.spef``
+     - parasitics extracted from the final database with the kit's rule file, which has one
+       corner, so the file serves both timing corners
+   * - ``ajaccio_bg.lef``
+     - the abstract: outline, signal pins on their edge and layer, ``VDD`` and ``VSS`` as the M7
+       straps, and every layer from M1 to M7 obstructed but for a gap of the layer's spacing
+       around each pin shape
+   * - ``ajaccio_bg_slow.lib``, ``ajaccio_bg_fast.lib``
+     - timing model of the ``func`` mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), with
+       ``VDD`` and ``VSS`` as supply pins
+   * - ``ajaccio_bg_func.sdc``, ``ajaccio_bg_shift.sdc``
+     - each mode's constraints as read on the final database, with the reference register of
+       every port budget named, so they read without the sign-off tool
+
+The timing models are written from the ``func`` constraints without their driving cell, because
+the model generator would add the clock port's driver to every arc. The chip's own driver takes
+its place. Each corner is written in a session of its own, since with both corners loaded the
+fast model takes the slow clock-to-output and hides the hold margin. Timing in these views that
+involves the SRAMs rests on their typical-only models, so it is an estimate. The flow's tools take
+their thread count from ``FLOW_THREADS``. The scan chains are stitched inside the block, 16 chains
 from ``scan_in`` to ``scan_out``, with the chain order given by the netlist.

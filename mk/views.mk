@@ -1,0 +1,81 @@
+VIEWS := $(FLOW_BUILD)/views
+VIEWS_WORK := $(FLOW_BUILD)/views_work
+VIEWS_DB ?= $(FLOW_BUILD)/6_final.odb
+VIEWS_NETLIST ?= $(FLOW_BUILD)/6_final.v
+VIEWS_SPEF ?= $(FLOW_BUILD)/6_final.spef
+VIEWS_GDS ?= $(FLOW_BUILD)/6_final.gds
+VIEWS_UNANNOTATED ?= 0
+STA ?= sta -no_init -threads $(FLOW_THREADS) -exit
+export VIEWS_DB VIEWS_UNANNOTATED
+VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
+
+VIEW_FILES := $(addprefix $(VIEWS)/ajaccio_bg,.gds .v .spef .lef _slow.lib _fast.lib _func.sdc _shift.sdc)
+MODE_SDC_func := $(FLOW_SDC)
+MODE_SDC_shift := $(SHIFT_SDC)
+
+.PHONY: views
+
+$(STAMPS)/views_lef: FORCE
+	@$(STAMP) $@ flow/views_lef.py
+
+$(STAMPS)/views_sdc: FORCE
+	@$(STAMP) $@ flow/views_sdc.tcl flow/load.tcl $(FLOW_SCRIPTS) $(FLOW_SDC) $(SHIFT_SDC)
+
+$(STAMPS)/views_model: FORCE
+	@$(STAMP) $@ flow/views_model.tcl $(FLOW_SCRIPTS)
+
+# the final stage writes its netlist and SPEF beside the database
+$(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb ;
+
+$(VIEWS)/ajaccio_bg.gds: $(VIEWS_GDS)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/ajaccio_bg.v: $(VIEWS_NETLIST)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# one extraction rule file serves both corners, so one SPEF serves both
+$(VIEWS)/ajaccio_bg.spef: $(VIEWS_SPEF)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/ajaccio_bg.lef: $(VIEWS_DB) $(STAMPS)/views_lef
+	mkdir -p $(VIEWS) $(VIEWS_WORK) $(FLOW_BUILD)/logs
+	$(OPENROAD) -python flow/views_lef.py $(VIEWS_DB) $(VIEWS_WORK)/ajaccio_bg_abstract.lef $@ > $(FLOW_BUILD)/logs/views_lef.log
+
+$(VIEWS)/ajaccio_bg_%.sdc: $(VIEWS_DB) $(STAMPS)/views_sdc $(FLOW_BUILD)/lib/.unpacked
+	mkdir -p $(VIEWS) $(FLOW_BUILD)/logs
+	VIEWS_MODE_SDC=$(MODE_SDC_$*) VIEWS_SDC=$@ \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/views_sdc_$*.log flow/views_sdc.tcl > /dev/null
+
+# the functional constraints less the ports' driving cell, for the timing models
+$(VIEWS_WORK)/ajaccio_bg_model.sdc: $(FLOW_SDC)
+	mkdir -p $(VIEWS_WORK)
+	grep -q '^set_driving_cell ' $<
+	sed '/^set_driving_cell /d' $< > $@
+	! grep -q 'set_driving_cell' $@
+
+$(VIEWS)/ajaccio_bg_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_WORK)/ajaccio_bg_model.sdc $(STAMPS)/views_model $(FLOW_BUILD)/lib/.unpacked
+	mkdir -p $(VIEWS) $(FLOW_BUILD)/logs
+	VIEWS_CORNER=$* VIEWS_LIB=$@ VIEWS_MODEL_SDC=$(VIEWS_WORK)/ajaccio_bg_model.sdc VIEWS_SPEF=$(VIEWS_SPEF) \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/views_lib_$*.log flow/views_model.tcl > /dev/null
+
+# each view read by a tool that takes it; every check runs, and any failing fails the target
+views: $(VIEW_FILES) $(TECH_BUILD)/asap7_tech_m7.lef
+	@mkdir -p $(FLOW_BUILD)/reports $(VIEWS_WORK)
+	@status=0; \
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS)/ajaccio_bg.gds ajaccio_bg > $(FLOW_BUILD)/logs/views_gds.log 2>&1 || status=1; \
+	$(VIEWS_ENV) $(OPENROAD) -log $(FLOW_BUILD)/logs/views_block.log scripts/check_views_block.tcl > /dev/null 2>&1 || status=1; \
+	for mode in func shift; do \
+	  $(VIEWS_ENV) VIEWS_MODE=$$mode $(STA) scripts/check_views_sta.tcl > $(FLOW_BUILD)/logs/views_$$mode.log 2>&1 || status=1; \
+	done; \
+	{ echo "views of $(VIEWS_DB) ($$(sha256sum < $(VIEWS_DB) | cut -c1-16))"; \
+	  for file in $(VIEW_FILES); do echo "$$(sha256sum < $$file | cut -c1-16) $$(stat -c %s $$file) $$file"; done; \
+	  for check in gds block func shift; do \
+	    echo "$$check: $(FLOW_BUILD)/logs/views_$$check.log"; \
+	    grep -E '^(views|check_gds_layers): ' $(FLOW_BUILD)/logs/views_$$check.log | sed 's/^views: /  /; s/^check_gds_layers: /  /'; \
+	    grep -qE '^(views: .*pass$$|check_gds_layers: pass)' $(FLOW_BUILD)/logs/views_$$check.log || echo "  no pass"; \
+	  done; } > $(FLOW_BUILD)/reports/views.rpt; \
+	cat $(FLOW_BUILD)/reports/views.rpt; \
+	exit $$status

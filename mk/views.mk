@@ -13,7 +13,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/ajaccio_bg,.gds .v .spef .lef _slow.lib _fast
 MODE_SDC_func := $(FLOW_SDC)
 MODE_SDC_shift := $(SHIFT_SDC)
 
-.PHONY: views
+.PHONY: views views-faults
 
 $(STAMPS)/views_lef: FORCE
 	@$(STAMP) $@ flow/views_lef.py
@@ -61,14 +61,19 @@ $(VIEWS)/ajaccio_bg_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_WORK)/ajaccio_bg_mo
 	VIEWS_CORNER=$* VIEWS_LIB=$@ VIEWS_MODEL_SDC=$(VIEWS_WORK)/ajaccio_bg_model.sdc VIEWS_SPEF=$(VIEWS_SPEF) \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/views_lib_$*.log flow/views_model.tcl > /dev/null
 
-# each view read by a tool that takes it; every check runs, and any failing fails the target
+# each view read by a tool that takes it
+check_gds = $(PYTHON_EXE) scripts/check_gds_layers.py $(1)/ajaccio_bg.gds ajaccio_bg
+check_block = VIEWS_DIR=$(1) VIEWS_WORK=$(VIEWS_WORK) $(OPENROAD) scripts/check_views_block.tcl
+check_mode = VIEWS_DIR=$(1) VIEWS_MODE=$(2) $(STA) scripts/check_views_sta.tcl
+
+# every check runs, and any failing fails the target
 views: $(VIEW_FILES) $(TECH_BUILD)/asap7_tech_m7.lef
-	@mkdir -p $(FLOW_BUILD)/reports $(VIEWS_WORK)
+	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs $(VIEWS_WORK)
 	@status=0; \
-	$(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS)/ajaccio_bg.gds ajaccio_bg > $(FLOW_BUILD)/logs/views_gds.log 2>&1 || status=1; \
-	$(VIEWS_ENV) $(OPENROAD) -log $(FLOW_BUILD)/logs/views_block.log scripts/check_views_block.tcl > /dev/null 2>&1 || status=1; \
+	$(call check_gds,$(VIEWS)) > $(FLOW_BUILD)/logs/views_gds.log 2>&1 || status=1; \
+	$(call check_block,$(VIEWS)) > $(FLOW_BUILD)/logs/views_block.log 2>&1 || status=1; \
 	for mode in func shift; do \
-	  $(VIEWS_ENV) VIEWS_MODE=$$mode $(STA) scripts/check_views_sta.tcl > $(FLOW_BUILD)/logs/views_$$mode.log 2>&1 || status=1; \
+	  $(call check_mode,$(VIEWS),$$mode) > $(FLOW_BUILD)/logs/views_$$mode.log 2>&1 || status=1; \
 	done; \
 	{ echo "views of $(VIEWS_DB) ($$(sha256sum < $(VIEWS_DB) | cut -c1-16))"; \
 	  for file in $(VIEW_FILES); do echo "$$(sha256sum < $$file | cut -c1-16) $$(stat -c %s $$file) $$file"; done; \
@@ -79,3 +84,33 @@ views: $(VIEW_FILES) $(TECH_BUILD)/asap7_tech_m7.lef
 	  done; } > $(FLOW_BUILD)/reports/views.rpt; \
 	cat $(FLOW_BUILD)/reports/views.rpt; \
 	exit $$status
+
+# planted faults, each a spoilt copy of one view that its check must refuse: the file cut
+# in half, the SPEF cut at the net nearest its middle, or a port that the netlist does not have
+VIEW_FAULTS := \
+  'lef|block|ajaccio_bg.lef|half' \
+  'lib|block|ajaccio_bg_fast.lib|half' \
+  'sdc|func|ajaccio_bg_func.sdc|port' \
+  'spef|shift|ajaccio_bg.spef|half' \
+  'spef_nets|func|ajaccio_bg.spef|nets' \
+  'gds|gds|ajaccio_bg.gds|half'
+
+views-faults: $(VIEW_FILES)
+	@for fault in $(VIEW_FAULTS); do \
+	  IFS='|' read -r name check file edit <<< "$$fault"; \
+	  copy=$(VIEWS_WORK)/faults/$$name; rm -rf $$copy; mkdir -p $$copy; \
+	  for view in $(VIEW_FILES); do ln -s $$(realpath $$view) $$copy/; done; \
+	  rm $$copy/$$file; \
+	  size=$$(stat -c %s $(VIEWS)/$$file); \
+	  if [ $$edit = half ]; then head -c $$(( size / 2 )) $(VIEWS)/$$file > $$copy/$$file; \
+	  elif [ $$edit = nets ]; then awk -v limit=$$(( size / 2 )) '/^\*D_NET/ && total > limit { exit } { total += length($$0) + 1; print }' \
+	    $(VIEWS)/$$file > $$copy/$$file; \
+	  else sed 's/\[get_ports {alloc_data\[0\]}\]/[get_ports {alloc_data[64]}]/' $(VIEWS)/$$file > $$copy/$$file; fi; \
+	  if cmp -s $(VIEWS)/$$file $$copy/$$file; then echo "fault $$name: edit did not apply"; exit 1; fi; \
+	  case $$check in \
+	    gds) $(call check_gds,$$copy) ;; \
+	    block) $(call check_block,$$copy) ;; \
+	    *) $(call check_mode,$$copy,$$check) ;; \
+	  esac > $$copy.log 2>&1 && { echo "fault $$name: NOT FOUND, see $$copy.log"; exit 1; }; \
+	  echo "fault $$name: found ($$(grep -m1 -E 'FAIL|Error|ERROR' $$copy.log | cut -c1-120))"; \
+	done

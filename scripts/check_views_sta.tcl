@@ -55,10 +55,16 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
 set unloaded {}
 set loaded {}
 foreach name [split [string trim $listed] \n] {
-  set pin [get_pins [string trim $name]]
-  set net [get_nets -of_objects $pin]
-  set loads [expr {[llength [get_pins -quiet -of_objects $net]] - 1 + [llength [get_ports -quiet -of_objects $net]]}]
-  if {$loads > 0} { lappend loaded [get_full_name $pin] } else { lappend unloaded [get_full_name $pin] }
+  set name [string trim $name]
+  if {[get_pins -quiet $name] ne ""} {
+    set net [get_nets -of_objects [get_pins $name]]
+    set loads [expr {[llength [get_pins -of_objects $net]] - 1 + [llength [get_ports -quiet -of_objects $net]]}]
+  } else {
+    # an input port drives the net of its own name
+    set net [get_nets $name]
+    set loads [llength [get_pins -of_objects $net]]
+  }
+  if {$loads > 0} { lappend loaded $name } else { lappend unloaded $name }
 }
 if {[llength $loaded] + [llength $unloaded] != $count} {
   error "parasitic annotation report lists [expr {[llength $loaded] + [llength $unloaded]}] of $count unannotated drivers"

@@ -7,7 +7,8 @@ source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_MODE_SDC)
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $::env(VIEWS_SDC).all
+set written $::env(VIEWS_WORK)/[file tail $::env(VIEWS_SDC)]
+write_sdc -no_timestamp $written
 
 # the supply ports take the loads of [get_ports *] here, but a netlist has no
 # supply ports, so their lines are left out
@@ -15,7 +16,7 @@ set supplies {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} { lappend supplies [$bterm getName] }
 }
-set source [open $::env(VIEWS_SDC).all]
+set source [open $written]
 set target [open $::env(VIEWS_SDC) w]
 set dropped 0
 while {[gets $source line] >= 0} {

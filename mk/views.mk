@@ -7,7 +7,6 @@ VIEWS_GDS ?= $(FLOW_BUILD)/6_final.gds
 VIEWS_UNANNOTATED ?= 0
 STA ?= sta -no_init -threads $(FLOW_THREADS) -exit
 export VIEWS_DB VIEWS_UNANNOTATED
-VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
 
 VIEW_FILES := $(addprefix $(VIEWS)/ajaccio_bg,.gds .v .spef .lef _slow.lib _fast.lib _func.sdc _shift.sdc)
 MODE_SDC_func := $(FLOW_SDC)
@@ -45,8 +44,8 @@ $(VIEWS)/ajaccio_bg.lef: $(VIEWS_DB) $(STAMPS)/views_lef
 	$(OPENROAD) -python flow/views_lef.py $(VIEWS_DB) $(VIEWS_WORK)/ajaccio_bg_abstract.lef $@ > $(FLOW_BUILD)/logs/views_lef.log
 
 $(VIEWS)/ajaccio_bg_%.sdc: $(VIEWS_DB) $(STAMPS)/views_sdc $(FLOW_BUILD)/lib/.unpacked
-	mkdir -p $(VIEWS) $(FLOW_BUILD)/logs
-	VIEWS_MODE_SDC=$(MODE_SDC_$*) VIEWS_SDC=$@ \
+	mkdir -p $(VIEWS) $(VIEWS_WORK) $(FLOW_BUILD)/logs
+	VIEWS_MODE_SDC=$(MODE_SDC_$*) VIEWS_SDC=$@ VIEWS_WORK=$(VIEWS_WORK) \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/views_sdc_$*.log flow/views_sdc.tcl > /dev/null
 
 # the functional constraints less the ports' driving cell, for the timing models

@@ -10,8 +10,9 @@ The closing run on 6_final.odb will replace them.
 Run views_place
 ---------------
 
-The target ran at commit b0a7492 with four threads on the placed database of the rebuild at
-commit f434b42. The placed stage writes no SPEF and no GDS, so stand-ins were given on the
+The target ran with four threads on the placed database of the rebuild at commit f434b42,
+last at commit c387560 (``make views``) and b0a7492 (``make views-faults``), whose view writers
+and checks give the same files and results. The placed stage writes no SPEF and no GDS, so stand-ins were given on the
 command line::
 
     make views views-faults FLOW_THREADS=4 VIEWS_DB=.../3_place.odb VIEWS_NETLIST=.../3_place.v \

@@ -20,8 +20,8 @@ command line::
 
 The SPEF came from ``estimate_parasitics -placement -spef_file`` on the placed database with the
 flow's RC values. Its slow-corner file served both timing corners. The GDS was streamed from the
-placed database's DEF by flow/stream_gds.py with the same arguments as ``make gds``. Writing the
-eight views took 9 min 53 s and reading them back 1 min 48 s.
+placed database's DEF by flow/stream_gds.py with the same arguments as ``make gds``. Writing and
+reading the eight views took 9 min 53 s, of which the checks took 1 min 48 s.
 
 What was read
 -------------

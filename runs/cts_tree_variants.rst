@@ -34,7 +34,7 @@ variant  mean (ps)  tree setup   tree hold    cts setup   cts hold    hold buffe
 A        458.4      -112.8       -87.5        -59.0       -74.0       13,180        294 (488)
 B        458.0      -106.3       -96.6        -75.0       -82.0       13,558        328 (577)
 C        413.0      -457.2       -92.9        -88.0       -79.0       11,966        94 (188)
-D        469.4      -137.1       -110.9
+D        469.4      -137.1       -110.9       -75.0       -96.0       13,258        328 (577)
 E        409.6      -98.7        -104.0       -29.0       -90.0       12,059        328 (577)
 F        419.8
 =======  =========  ===========  ===========  ==========  ==========  ============  ===========
@@ -56,8 +56,8 @@ the worst path after the tree was a reset release register into 19 copies of
 ``u_slice1/u_queue/u_gate_front`` at -457 ps, and repair left setup 29 ps worse than A. That is
 why gate cloning lost on the frozen RTL in full_pass_b too.
 
-SLVT clock buffers (E against D) took 60 ps off the mean latency at SS and 38 ps off the worst
-setup after the tree. They went into the flow with A's builder settings and the leaf split.
+SLVT clock buffers (E against D) took 60 ps off the mean latency at SS, 38 ps off the worst
+setup after the tree and 46 ps after its repair, and 1,199 hold buffers. They went into the flow with A's builder settings and the leaf split.
 
 Leaf balance (F) did not converge. Of 3,042 clk_core leaves, 421 sat more than 20 ps after the
 mean and 433 more than 20 ps before it. After three rounds the early ones fell to 63, but the

@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ajaccio_bg.toml
 
-.PHONY: final-checks all cases test-model test-unit bench bench-full early ci ci-function ci-flow signoff model picture picture-routed
+.PHONY: doc-tables final-checks all cases test-model test-unit bench bench-full early ci ci-function ci-flow signoff model picture picture-routed
 
 all: place
 
@@ -66,3 +66,9 @@ picture: $(FLOW_BUILD)/3_place.odb
 
 picture-routed: $(FLOW_BUILD)/6_final.gds
 	klayout -zz -r scripts/gds_picture.py -rd gds=$< -rd png=doc/images/ajaccio_bg_routed.png -rd width=1200
+
+# pin, supply-pin, macro and grid tables of doc/integration.rst and doc/power_grid.rst, from the
+# floorplan, which fixes the pins and the grid
+doc-tables: $(FLOW_BUILD)/2_floorplan.odb
+	$(OPENROAD) -python scripts/pin_table.py $< doc/generated/pins.inc
+	$(OPENROAD) -python scripts/grid_table.py $< flow/pdn.tcl doc/generated/grid.inc

@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ajaccio_bg.toml
 
-.PHONY: doc-tables final-checks all cases test-model test-unit bench bench-full early ci ci-function ci-flow signoff model picture picture-routed
+.PHONY: doc-tables handoff-figures final-checks all cases test-model test-unit bench bench-full early ci ci-function ci-flow signoff model picture picture-routed
 
 all: place
 
@@ -72,3 +72,10 @@ picture-routed: $(FLOW_BUILD)/6_final.gds
 doc-tables: $(FLOW_BUILD)/2_floorplan.odb
 	$(OPENROAD) -python scripts/pin_table.py $< doc/generated/pins.inc
 	$(OPENROAD) -python scripts/grid_table.py $< flow/pdn.tcl doc/generated/grid.inc
+
+# the closing run's figures for the same documents, from the whole sign-off run, and its drop picture
+SIGNOFF_OUT ?= build/signoff/full
+
+handoff-figures:
+	$(PYTHON_EXE) scripts/handoff_figures.py $(SIGNOFF_OUT) --build $(FLOW_BUILD)
+	$(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT)/ir doc/images/ajaccio_bg_ir.png

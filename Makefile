@@ -70,7 +70,7 @@ picture-routed: $(FLOW_BUILD)/6_final.gds
 # pin, supply-pin, macro and grid tables of doc/integration.rst and doc/power_grid.rst, from the
 # floorplan, which fixes the pins and the grid
 doc-tables: $(FLOW_BUILD)/2_floorplan.odb
-	$(OPENROAD) -python scripts/pin_table.py $< doc/generated/pins.inc
+	$(OPENROAD) -python scripts/pin_table.py $< doc/generated
 	$(OPENROAD) -python scripts/grid_table.py $< flow/pdn.tcl doc/generated/grid.inc
 
 # the closing run's figures for the same documents, from the whole sign-off run, and its drop picture

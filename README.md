@@ -74,6 +74,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (apt packag
 | `make scan-sim`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
 | `make check-floorplan` | utilization, outline, macros, pins, grid tracks, routing layers and SLVT share |
 | `make model` | the Murphi model of the context update (outside CI) |
+| `make doc-tables` | pin, supply-pin, macro and grid tables of the integration notes and the power grid record, from the floorplan |
+| `make handoff-figures` | the closing run's drop, power, clock and scan figures for those documents, and the drop picture, from `build/signoff/full` |
 
 `build/` holds every result and is never committed.
 
@@ -90,5 +92,5 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (apt packag
 | flow/ | synthesis, floorplan, grid, scan, placement, clock-tree, routing and GDS stages |
 | scripts/ | the project's own checks and the layout picture |
 | signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, design review, integration notes |
+| doc/ | specification, interface, design review, integration notes, power grid and static drop |
 | runs/ | run table and records |

@@ -15,6 +15,7 @@ CHAIN_LINE = re.compile(r"^chain (\d+) (\S+) (\d+)$")
 STAGE_LINE = re.compile(r"^stage \S+: setup wns .*$")
 POWER_PARTS = ("internal", "switching", "leakage", "clock", "sequential", "combinational", "macro", "pad")
 ESTIMATE = "estimate, the SRAMs have typical-only Liberty models"
+SUPPLY_V = 0.70
 
 
 def table(title, header, rows, widths):
@@ -64,7 +65,7 @@ def power_table(report, missing):
     if "power_mw" not in figures:
         missing.append("figure power_mw")
         return ""
-    rows = [["total", f"{figures['power_mw']:.2f}"]]
+    rows = [["total", f"{figures['power_mw']:.2f}"], [f"supply current at {SUPPLY_V:.2f} V (mA)", f"{figures['power_mw'] / SUPPLY_V:.1f}"]]
     rows += [[part, f"{figures[f'{part}_power_mw']:.2f}"] for part in POWER_PARTS if f"{part}_power_mw" in figures]
     if "workload_ns" in figures:
         rows.append(["workload length", f"{figures['workload_ns']:.0f} ns"])

@@ -13,6 +13,7 @@ ARRIVAL = re.compile(r"^clock_arrival_(.+)_([^_]+)_([^_]+)_ns$")
 PORT_SKEW_TEXT = re.compile(r"^([-\d.eE+]+) ?ns \(at most ([\d.eE+]+)\), (\S+) at ([-\d.eE+]+), mean ([-\d.eE+]+); (\d+) of (\d+) port registers over$")
 CHAIN_LINE = re.compile(r"^chain (\d+) (\S+) (\d+)$")
 STAGE_LINE = re.compile(r"^stage \S+: setup wns .*$")
+SKEW_END = re.compile(r"\b(setup|hold) skew\b|No launch/capture paths found")
 POWER_PARTS = ("internal", "switching", "leakage", "clock", "sequential", "combinational", "macro", "pad")
 ESTIMATE = "estimate, the SRAMs have typical-only Liberty models"
 SUPPLY_V = 0.70
@@ -142,9 +143,12 @@ def flow_lines(build, missing):
     stage = [line for line in lines if STAGE_LINE.match(line)]
     skew = []
     for index, line in enumerate(lines):
-        if line.startswith("Clock "):
-            block = lines[index:index + 8]
-            skew += [entry for entry in block if entry.strip()] + [""]
+        if not line.startswith("Clock "):
+            continue
+        block = lines[index:index + 12]
+        ends = [place for place, entry in enumerate(block) if SKEW_END.search(entry)]
+        if ends:
+            skew += [entry for entry in block[:ends[0] + 1] if entry.strip()] + [""]
     if not stage:
         missing.append(f"stage line in {path}")
     if not skew:

@@ -1,5 +1,6 @@
 # openroad -exit scripts/strap_end_drop.tcl, with FLOW_BUILD, TECH_BUILD, FLOW_SDC set and DROP_DB naming a placed database
-# static drop of VDD and VSS fed along the whole M7 straps and fed only at their ends
+# static drop of VDD and VSS fed along the whole M7 straps and fed only at their ends; the voltage
+# files go to FLOW_BUILD/drop_straps and drop_ends, for scripts/ir_map.py
 source flow/settings.tcl
 set_thread_count $thread_count
 read_db $::env(DROP_DB)
@@ -21,8 +22,9 @@ foreach net {VDD VSS} {
 }
 
 # fed along every strap, as sign-off feeds the block
+file mkdir $::env(FLOW_BUILD)/drop_straps $::env(FLOW_BUILD)/drop_ends
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner slow -voltage_file $::env(FLOW_BUILD)/drop_${net}_straps.csv
+  analyze_power_grid -net $net -corner slow -voltage_file $::env(FLOW_BUILD)/drop_straps/$net.voltage.csv
 }
 
 # fed only at the two ends of every strap: each pin shrinks to a square of the strap's width at each end
@@ -42,5 +44,5 @@ foreach net {VDD VSS} {
     }
     $end_pin setPlacementStatus FIRM
   }
-  analyze_power_grid -net $net -corner slow -voltage_file $::env(FLOW_BUILD)/drop_${net}_ends.csv
+  analyze_power_grid -net $net -corner slow -voltage_file $::env(FLOW_BUILD)/drop_ends/$net.voltage.csv
 }

@@ -48,10 +48,10 @@ ci-flow: $(FLOW_BUILD)/3_2_scan.odb
 	$(PYTHON_EXE) scripts/reset_sim.py $(FLOW_BUILD)/1_synth.v --out $(FLOW_BUILD)/reset_sim
 
 # the whole sign-off run, recorded in runs/signoff.csv, then the project's own checks of what it
-# does not measure; both run, and either failing fails the target
+# does not measure and the hand-off views; all run, and any failing fails the target
 signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 	status=0; $(SIGNOFF) run $(CONFIG) -j 8 --record --out build/signoff/full || status=1; \
-	$(MAKE) final-checks || status=1; exit $$status
+	$(MAKE) final-checks || status=1; $(MAKE) views || status=1; exit $$status
 
 # scan shift through every chain and the four-state reset on the final netlist, utilization and
 # grid tracks of the floorplan, the floorplan and scan rules, and the SLVT share after repair

@@ -75,7 +75,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (apt packag
 | `make gds` | clock tree, global route and its repair (`make grt`), detailed routing, final database and GDS |
 | `make views` | hand-off views of the final database in build/flow/views (GDS, netlist, SPEF, abstract LEF, Liberty at the slow and fast corners, SDC of `func` and `shift`), each read back by a tool that takes it, with the summary in build/flow/reports/views.rpt |
 | `make views-faults` | six spoilt copies of the views (cut files, a missing port), each of which its check must refuse |
-| `make signoff` | `make gds`, then the whole sign-off run recorded in runs/signoff.csv, then `make final-checks` |
+| `make signoff` | `make gds`, then the whole sign-off run recorded in runs/signoff.csv, `make final-checks` and `make views` |
 | `make final-checks` | scan shift, four-state reset, floorplan, scan, grid and SLVT checks on the final netlist |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
 | `make check-floorplan` | utilization, outline, macros, pins, grid tracks, routing layers and SLVT share |

@@ -243,8 +243,7 @@ puts "eco: [llength $swaps] cells swapped, listed in $build/reports/${stage}_swa
 # a swap must have kept the cell's outline and pins
 foreach swap $swaps {
   lassign $swap round check name from to
-  set inst [$block findInst $name]
-  set master [$inst getMaster]
+  set master [[sta::sta_to_db_inst [get_cells $name]] getMaster]
   set old [[ord::get_db] findMaster $from]
   if {[$master getWidth] != [$old getWidth] || [$master getHeight] != [$old getHeight]
       || [lsort [lmap term [$master getMTerms] { $term getName }]] ne [lsort [lmap term [$old getMTerms] { $term getName }]]} {

@@ -25,17 +25,16 @@ foreach net [$block getNets] {
     break
   }
 }
-proc load_parasitics {spef} {
-  global platform
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+proc read_parasitics {spef} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
 set spef $build/${stage}_routed.spef
 if {$routed} {
-  load_parasitics $spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_parasitics $spef
 } else {
   puts "eco: $source.odb has no detailed routes, timed on placement estimates"
   estimate_parasitics -placement
@@ -219,8 +218,7 @@ while {$round < 20} {
   lassign [try_swaps hold $round slower] hold_kept hold_tried hold_failing
   if {$routed} {
     set before [timing_state]
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    read_parasitics $spef
     puts [format "eco round %d: parasitics read again, setup wns/tns and hold wns/tns moved by %s ps" $round \
       [join [lmap old $before new [timing_state] { format %.2f [expr {$new - $old}] }] /]]
   }
@@ -253,9 +251,11 @@ foreach swap $swaps {
 
 write_db $build/$stage.odb
 
-# timing of the result on parasitics extracted afresh; neither check may end worse than it began
+# Timing of the result on parasitics annotated afresh: the SPEF again, since the
+# wiring is unchanged (final extracts it anew), or new placement estimates.
+# Neither check may end worse than it began.
 if {$routed} {
-  load_parasitics $build/$stage.spef
+  read_parasitics $spef
 } else {
   estimate_parasitics -placement
 }

@@ -78,15 +78,17 @@ Rounds repeat until one keeps no swap, twenty at most. Each round prints one lin
 
 The swaps go to ``reports/5_3_eco_swaps.rpt`` (round, check, instance, old and new cell, wns and
 tns gain). The stage then checks that each swapped cell kept its outline and pin names, writes
-``5_3_eco.odb``, extracts the result afresh, prints its stage line, and stops with an error if
+``5_3_eco.odb``, reads the SPEF again for every net (the wiring is unchanged, and
+``flow/final.tcl`` extracts the result anew), prints its stage line, and stops with an error if
 setup or hold wns or tns at their corners ends worse than at the start.
 
 A swap in the timer drops the wire of the nets on the cell's inputs. On placement estimates, a
 trial that swapped an inverter and swapped it back left its input net at zero wire delay
 (1.26 to 1.07 fF, hold slack -11.9 to -12.8 ps, the same after ``sta::delays_invalid``).
 Estimating the cell's nets again after each swap made the swap back exact. Whether the same
-happens on SPEF parasitics was not seen, which is why each round reads the SPEF again and the
-result is extracted afresh.
+happens on SPEF parasitics was not seen, which is why each round, and the stage's last timing,
+read the SPEF again. Within a round, swaps are then judged with the inputs of earlier swapped
+cells possibly unwired in the timer.
 
 Runs
 ----
@@ -116,18 +118,27 @@ took 7.5 minutes and stopped at the twenty-round limit, still gaining about 1 ps
 round, since each round moves a cell by one flavour only. Hold before the tree says little about
 the routed block, where the first pass left four failing endpoints.
 
+After these runs the final timing was changed from a second extraction to a second reading of
+the start's SPEF; a one-round run of the changed script on the same input repeated round 1 exactly
+(setup -39.0 ps, hold -11.1 ps, 141 swaps) and passed its final check.
+
 Determinism was checked by a second run of the same input at 4 threads: its swap list is
 byte-identical to the first (``cmp``), and so are its twenty round lines, apart from the seconds.
 
 The final check was seen to fail on a bad input: a copy of the script ran one round and then
 moved every cell on the worst setup paths to ``_R`` before the fresh timing, and the stage stopped
-with RESULT_C
+with::
+
+    eco: setup wns -53.7 to -534.9 ps, tns -643.9 to -6772.9 ps (slow); hold wns -11.9 to -11.1 ps, ...
+    Error: eco_bad.tcl, 275 eco: timing after the swaps is worse than before them
 
 Not checked
 -----------
 
 - The stage has not run on a routed database: extraction, the per-round SPEF reading and the
-  run time at 80,000 cells with a built tree are untried. With a propagated clock on the unbuilt
+  run time at 80,000 cells with a built tree are untried. A copy forced onto the extracted branch
+  on ``3_place.odb`` ran the extraction and stopped at the SPEF, since an unrouted block has none
+  (``RCX-0107``), so only the commands up to there are known to parse. With a propagated clock on the unbuilt
   tree of ``3_place.odb``, swapping a flop took about 50 s of timing, against 0.2 s for a
   combinational cell, so flop swaps may dominate the routed run.
 - The ``_L``/``_R``/``_SL`` layouts share outline and pins, which the stage checks, but implant

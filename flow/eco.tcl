@@ -184,6 +184,7 @@ proc try_swaps {check round direction} {
   set own_before [check_state $check]
   set other_before [check_state $other]
   foreach name $cells {
+    if {[clock seconds] > $::limit} break
     set inst [get_cells $name]
     set master [get_name [$inst liberty_cell]]
     foreach alternative [next_masters $master $direction [expr {[lsearch -exact $endpoints $name] >= 0}]] {
@@ -208,10 +209,16 @@ proc try_swaps {check round direction} {
   return [list $kept $tried $failing]
 }
 
-# rounds until one keeps no swap, twenty at most
+# rounds until one keeps no swap, twenty at most, and none begun after the time limit
+# (ECO_MINUTES, 40 by default), since a flop swap on the routed block re-times its clock
 set start [timing_state]
+set limit [expr {[clock seconds] + 60 * ([info exists ::env(ECO_MINUTES)] ? $::env(ECO_MINUTES) : 40)}]
 set round 0
 while {$round < 20} {
+  if {[clock seconds] > $limit} {
+    puts "eco: time limit reached before round [expr {$round + 1}]"
+    break
+  }
   incr round
   set started [clock seconds]
   lassign [try_swaps setup $round faster] setup_kept setup_tried setup_failing
@@ -249,22 +256,29 @@ foreach swap $swaps {
   }
 }
 
-write_db $build/$stage.odb
-
 # Timing of the result on parasitics annotated afresh: the SPEF again, since the
 # wiring is unchanged (final extracts it anew), or new placement estimates.
-# Neither check may end worse than it began.
+# Where either check ends worse than it began, every swap is undone and the
+# block goes on as routed.
 if {$routed} {
   read_parasitics $spef
 } else {
   estimate_parasitics -placement
 }
-report_stage $stage
 lassign $start setup_wns setup_tns hold_wns hold_tns
 lassign [timing_state] new_setup_wns new_setup_tns new_hold_wns new_hold_tns
 puts [format "eco: setup wns %.1f to %.1f ps, tns %.1f to %.1f ps (slow); hold wns %.1f to %.1f ps, tns %.1f to %.1f ps (fast)" \
   $setup_wns $new_setup_wns $setup_tns $new_setup_tns $hold_wns $new_hold_wns $hold_tns $new_hold_tns]
 if {$new_setup_wns < $setup_wns - $resolution || $new_setup_tns < $setup_tns - $resolution
     || $new_hold_wns < $hold_wns - $resolution || $new_hold_tns < $hold_tns - $resolution} {
-  error "eco: timing after the swaps is worse than before them"
+  puts "eco: timing after the swaps is worse than before them, all [llength $swaps] swaps undone"
+  foreach swap [lreverse $swaps] {
+    lassign $swap round check name from to
+    swap [get_cells $name] $from
+  }
+  if {$routed} {
+    read_parasitics $spef
+  }
 }
+report_stage $stage
+write_db $build/$stage.odb

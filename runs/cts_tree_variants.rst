@@ -20,6 +20,8 @@ C     as B with every clock gate whose registers span more than 30 um (or exceed
       per group of registers, placed at the group's centre, before the tree
 D     as B on the second placement
 E     as D with SLVT clock buffers (BUFx12_ASAP7_75t_SL)
+G     E's tree with each scan chain reordered after it (flow/scan_reorder.py), so that the
+      registers on one clock leaf follow each other in the chain
 F     E's tree, then three rounds of leaf balance (flow/trial_leaf_balance.tcl): a leaf more
       than 20 ps after the mean is fed from one level higher, one more than 20 ps before it
       gets another SLVT buffer in front
@@ -37,6 +39,7 @@ C        413.0      -457.2       -92.9        -88.0       -79.0       11,966    
 D        469.4      -137.1       -110.9       -75.0       -96.0       13,258        328 (577)
 E        409.6      -98.7        -104.0       -29.0       -90.0       12,059        328 (577)
 F        419.8
+G        409.6      -98.7        -103.1       -25.0       -8.0        5,570         328 (577)
 =======  =========  ===========  ===========  ==========  ==========  ============  ===========
 
 Slack in ps. Leaf splits count the nets split and, in brackets, the driver copies added.
@@ -79,14 +82,20 @@ per endpoint, slack under 20 ps) gave where hold repair works::
     slack 0 to 10 ps    6,361 scan inputs           507 data inputs     41 macro inputs
 
 Repair of B's tree with a hold margin of 5 ps instead of 10 found 7,998 endpoints under the
-margin instead of 12,027, but still inserted 12,930 buffers against 13,558. The buffer count
-follows the scan links between registers on different branches, whose skew of up to 150 ps
-needs several buffers each, not the margin. The margin went to 5 ps, the part that the block
-keeps for flat timing at the top, and ordering each chain after the tree so that neighbours
-share a leaf is the fix that remains for the count.
+margin instead of 12,027, but still inserted 12,930 buffers against 13,558 (setup -75 ps, hold
+-16 ps after repair). The buffer count follows the scan links between registers on different
+branches, whose skew of up to 150 ps needs several buffers each, not the margin. The margin went
+to 5 ps, the part that the block keeps for flat timing at the top.
+
+Ordering each chain after the tree so that neighbours share a leaf (G) moved 16,761 scan inputs
+and removed 32 buffers that had served only scan links. Repair then found 3,552 endpoints with
+hold violations instead of 10,724 and inserted 5,570 hold buffers instead of 12,059, and left
+hold at -8 ps instead of -90 ps, with setup 4 ps better. The scan structure check passed on the
+reordered database (16 chains, no inversion besides QN). The reorder came after the closing
+run had started, so that run does not have it.
 
 Not run
 -------
 
-No variant went past the tree and its repair. A designed top structure (large buffers from the
+No variant went past the tree and its repair. The shift simulation was not run on G's netlist. A designed top structure (large buffers from the
 clock pin to the clock gates and the free leaves, both built to the same depth) was not built.

@@ -27,3 +27,18 @@ full_pass_b,global_route,-0.182,-28.224,-0.063,0,not run,20530
 full_pass_b,global_route_repair,-0.100,-0.868,-0.011,0,not run,20963
 full_pass_b,detailed_route_extracted,-0.111,-0.891,-0.011,0,0,20963
 full_pass_b,eco,stopped (RSZ-0074),stopped,stopped,stopped,stopped,not run
+cts_tree_variant_A,cts_tree,-0.113,-5.539,-0.087,not run,not run,19809
+cts_tree_variant_A,cts,-0.059,-0.596,-0.074,not run,not run,20782
+cts_tree_variant_B,cts_tree,-0.106,-5.671,-0.097,not run,not run,19798
+cts_tree_variant_B,cts,-0.075,-1.288,-0.082,not run,not run,20793
+cts_tree_variant_C,cts_tree,-0.457,-62.869,-0.093,not run,not run,20419
+cts_tree_variant_C,cts,-0.088,-0.848,-0.079,not run,not run,21309
+cts_tree_variant_D,cts_tree,-0.137,-36.646,-0.111,not run,not run,19481
+cts_tree_variant_D,cts,-0.075,-2.639,-0.096,not run,not run,20459
+cts_tree_variant_E,cts_tree,-0.099,-16.854,-0.104,not run,not run,19480
+cts_tree_variant_E,cts,-0.029,-0.292,-0.090,not run,not run,20369
+cts_tree_variant_G,cts_tree,-0.099,-17.943,-0.103,not run,not run,19474
+cts_tree_variant_G,cts,-0.025,-0.308,-0.008,not run,not run,20004
+cts_tree_variant_B_margin5,cts,-0.075,-0.775,-0.016,not run,not run,20748
+place_fanout_24,place,-0.054,-0.646,-0.012,not run,not run,18571
+place_fanout_32,place,-0.029,-0.210,-0.012,not run,not run,18538

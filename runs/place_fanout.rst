@@ -7,7 +7,7 @@ differed only in ``set_max_fanout``. 4 threads, slow corner setup and fast corne
 clocks, from the stage's own report lines.
 
 =====  ==========  ========  =========  ======================  ==========
-limit  setup (ps)  tns (ns)  hold (ps)  fanout buffers          area (um2)
+limit  setup (ps)  tns (ns)  hold (ps)  repair_design buffers   area (um2)
 =====  ==========  ========  =========  ======================  ==========
 24     -53.7       -0.646    -11.9      1,258 in 682 nets       18,571
 32     -28.6       -0.210    -11.9      758 in 453 nets         18,538

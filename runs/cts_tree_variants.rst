@@ -91,11 +91,15 @@ Ordering each chain after the tree so that neighbours share a leaf (G) moved 16,
 and removed 32 buffers that had served only scan links. Repair then found 3,552 endpoints with
 hold violations instead of 10,724 and inserted 5,570 hold buffers instead of 12,059, and left
 hold at -8 ps instead of -90 ps, with setup 4 ps better. The scan structure check passed on the
-reordered database (16 chains, no inversion besides QN). The reorder came after the closing
+reordered database (16 chains, no inversion besides QN), and the shift simulation passed on its
+netlist after repair with the new chain description::
+
+    compared 4749 scan_out bits over 1468 cycles, 0 mismatches; 18739 flops compared after each
+    of the last 11 edges, 0 mismatches The reorder came after the closing
 run had started, so that run does not have it.
 
 Not run
 -------
 
-No variant went past the tree and its repair. The shift simulation was not run on G's netlist. A designed top structure (large buffers from the
+No variant went past the tree and its repair. A designed top structure (large buffers from the
 clock pin to the clock gates and the free leaves, both built to the same depth) was not built.

@@ -1,0 +1,284 @@
+source flow/settings.tcl
+source flow/report.tcl
+set_thread_count $thread_count
+
+# the routed block; ECO_SOURCE names an earlier database for trials, which is
+# then timed on placement estimates and leaves its results under its own name
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+set stage [expr {$source eq "5_route" ? "5_3_eco" : "5_3_eco_$source"}]
+read_db $build/$source.odb
+source flow/load.tcl
+source $tech_build/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_propagated_clock [all_clocks]
+
+# parasitics, each corner reading the extracted ones
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+proc read_parasitics {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+set spef $build/${stage}_routed.spef
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_parasitics $spef
+} else {
+  puts "eco: $source.odb has no detailed routes, timed on placement estimates"
+  estimate_parasitics -placement
+}
+report_stage ${stage}_start
+
+# Vt flavours of one cell share footprint, pins and wiring, so a swap needs no
+# new routing. Flavours from the slowest to the fastest.
+set flavours {R L SL}
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+
+proc flavour_of {master} {
+  if {[regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} {
+    return [list $base $flavour]
+  }
+  return {}
+}
+
+# cells from the slow corner's libraries, which the netlist is linked to; the
+# fast corner's copies of a cell are found from these, while a cell taken from
+# a fast library would be timed as fast at both corners
+set lib_cells {}
+foreach cell [get_lib_cells *_SS_*/*_ASAP7_75t_*] {
+  dict set lib_cells [get_name $cell] $cell
+}
+
+# A swap drops the wire of the nets on the cell's inputs from the timer (in a
+# trial on placement estimates, the pin's wire delay went to zero and stayed so
+# after the swap back), so each swap estimates the cell's nets again, and on
+# extracted parasitics every round ends by reading them again.
+proc renew_parasitics {inst} {
+  global routed
+  if {$routed} return
+  foreach pin [get_pins -of_objects $inst] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+proc swap {inst master} {
+  global lib_cells
+  replace_cell $inst [dict get $lib_cells $master]
+  renew_parasitics $inst
+}
+
+# wns and tns of one check at its corner: setup at the slow, hold at the fast
+proc check_state {check} {
+  global slow fast
+  if {$check eq "setup"} {
+    list [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
+  } else {
+    list [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]
+  }
+}
+
+proc timing_state {} {
+  concat [check_state setup] [check_state hold]
+}
+
+# path ends live until the next search, so callers take names from them at once
+proc failing_paths {check} {
+  if {$check eq "setup"} {
+    find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack
+  } else {
+    find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack
+  }
+}
+
+# cells along each failing path, worst path first: the capturing flop, the data
+# path back to the launching flop, and the flop itself. The path's pins run from
+# its end, and the clock network behind the launching flop stays as it is, like
+# clock gates, which drive clock nets.
+proc path_cells {path_ends} {
+  set cells {}
+  foreach path_end $path_ends {
+    set pins [[$path_end path] pins]
+    foreach pin $pins {
+      if {[$pin is_top_level_port] || [get_property $pin is_register_clock]} break
+      if {![$pin is_driver] && $pin ne [lindex $pins 0]} continue
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      set cell [$inst liberty_cell]
+      if {$cell eq "NULL" || [lsearch -exact $cells $name] >= 0} continue
+      set master [get_name $cell]
+      if {[string match ICG* $master] || [flavour_of $master] eq ""} continue
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+
+# the flavour one step faster or slower; the capturing flop also tries the
+# other way, since its setup and hold times move with it
+proc next_masters {master direction is_endpoint} {
+  global flavours lib_cells
+  lassign [flavour_of $master] base flavour
+  set index [lsearch -exact $flavours $flavour]
+  set steps [expr {$direction eq "faster" ? {1 -1} : {-1 1}}]
+  if {!$is_endpoint} {
+    set steps [lrange $steps 0 0]
+  }
+  set masters {}
+  foreach step $steps {
+    set other [lindex $flavours [expr {$index + $step}]]
+    if {$other eq "" || $index + $step < 0} continue
+    if {[dict exists $lib_cells $base$other]} {
+      lappend masters $base$other
+    }
+  }
+  return $masters
+}
+
+# A swap stays only if it gains on its own check and leaves the other no
+# worse: hold wns and tns at the fast corner after a setup swap, setup wns and
+# tns at the slow corner after a hold swap. The other check is timed only for
+# swaps that gain, since each timing update costs up to seconds.
+set resolution 0.001
+proc gains {before after} {
+  global resolution
+  lassign $before wns tns
+  lassign $after new_wns new_tns
+  expr {($new_wns - $wns > $resolution || $new_tns - $tns > $resolution)
+    && $new_wns - $wns > -$resolution && $new_tns - $tns > -$resolution}
+}
+proc no_worse {before after} {
+  global resolution
+  lassign $before wns tns
+  lassign $after new_wns new_tns
+  expr {$new_tns - $tns > -$resolution && $new_wns - min($wns, 0) > -$resolution}
+}
+
+# the worst endpoints of each check give the cells tried in a round
+set paths_per_round 100
+set swaps {}
+proc try_swaps {check round direction} {
+  global swaps lib_cells
+  set path_ends [failing_paths $check]
+  set failing [llength $path_ends]
+  set path_ends [lrange $path_ends 0 [expr {$::paths_per_round - 1}]]
+  set endpoints [lmap path_end $path_ends { get_full_name [[$path_end pin] instance] }]
+  set cells [path_cells $path_ends]
+  set kept 0
+  set tried 0
+  set other [expr {$check eq "setup" ? "hold" : "setup"}]
+  set own_before [check_state $check]
+  set other_before [check_state $other]
+  foreach name $cells {
+    if {[clock seconds] > $::limit} break
+    set inst [get_cells $name]
+    set master [get_name [$inst liberty_cell]]
+    foreach alternative [next_masters $master $direction [expr {[lsearch -exact $endpoints $name] >= 0}]] {
+      swap $inst $alternative
+      incr tried
+      set own_after [check_state $check]
+      if {[gains $own_before $own_after]} {
+        set other_after [check_state $other]
+        if {[no_worse $other_before $other_after]} {
+          lappend swaps [list $round $check $name $master $alternative \
+            [format %.2f [expr {[lindex $own_after 0] - [lindex $own_before 0]}]] \
+            [format %.2f [expr {[lindex $own_after 1] - [lindex $own_before 1]}]]]
+          set own_before $own_after
+          set other_before $other_after
+          incr kept
+          break
+        }
+      }
+      swap $inst $master
+    }
+  }
+  return [list $kept $tried $failing]
+}
+
+# rounds until one keeps no swap, twenty at most, and none begun after the time limit
+# (ECO_MINUTES, 40 by default), since a flop swap on the routed block re-times its clock
+set start [timing_state]
+set limit [expr {[clock seconds] + 60 * ([info exists ::env(ECO_MINUTES)] ? $::env(ECO_MINUTES) : 40)}]
+set round 0
+while {$round < 20} {
+  if {[clock seconds] > $limit} {
+    puts "eco: time limit reached before round [expr {$round + 1}]"
+    break
+  }
+  incr round
+  set started [clock seconds]
+  lassign [try_swaps setup $round faster] setup_kept setup_tried setup_failing
+  lassign [try_swaps hold $round slower] hold_kept hold_tried hold_failing
+  if {$routed} {
+    set before [timing_state]
+    read_parasitics $spef
+    puts [format "eco round %d: parasitics read again, setup wns/tns and hold wns/tns moved by %s ps" $round \
+      [join [lmap old $before new [timing_state] { format %.2f [expr {$new - $old}] }] /]]
+  }
+  lassign [timing_state] setup_wns setup_tns hold_wns hold_tns
+  puts [format "eco round %d: setup wns %.1f ps, tns %.1f ps, %d failing (slow); hold wns %.1f ps, tns %.1f ps, %d failing (fast); %d setup and %d hold swaps kept of %d tried, %d s" \
+    $round $setup_wns $setup_tns [llength [failing_paths setup]] $hold_wns $hold_tns [llength [failing_paths hold]] \
+    $setup_kept $hold_kept [expr {$setup_tried + $hold_tried}] [expr {[clock seconds] - $started}]]
+  if {$setup_kept + $hold_kept == 0} break
+}
+
+# the list of swaps, in the order they were kept
+set handle [open $build/reports/${stage}_swaps.rpt w]
+puts $handle "round check instance from to wns_gain_ps tns_gain_ps"
+foreach swap $swaps {
+  puts $handle [join $swap " "]
+}
+close $handle
+puts "eco: [llength $swaps] cells swapped, listed in $build/reports/${stage}_swaps.rpt"
+
+# a swap must have kept the cell's outline and pins
+foreach swap $swaps {
+  lassign $swap round check name from to
+  set master [[sta::sta_to_db_inst [get_cells $name]] getMaster]
+  set old [[ord::get_db] findMaster $from]
+  if {[$master getWidth] != [$old getWidth] || [$master getHeight] != [$old getHeight]
+      || [lsort [lmap term [$master getMTerms] { $term getName }]] ne [lsort [lmap term [$old getMTerms] { $term getName }]]} {
+    error "eco: $name changed its outline or pins from $from to [$master getName]"
+  }
+}
+
+# Timing of the result on parasitics annotated afresh: the SPEF again, since the
+# wiring is unchanged (final extracts it anew), or new placement estimates.
+# Where either check ends worse than it began, every swap is undone and the
+# block goes on as routed.
+if {$routed} {
+  read_parasitics $spef
+} else {
+  estimate_parasitics -placement
+}
+lassign $start setup_wns setup_tns hold_wns hold_tns
+lassign [timing_state] new_setup_wns new_setup_tns new_hold_wns new_hold_tns
+puts [format "eco: setup wns %.1f to %.1f ps, tns %.1f to %.1f ps (slow); hold wns %.1f to %.1f ps, tns %.1f to %.1f ps (fast)" \
+  $setup_wns $new_setup_wns $setup_tns $new_setup_tns $hold_wns $new_hold_wns $hold_tns $new_hold_tns]
+if {$new_setup_wns < $setup_wns - $resolution || $new_setup_tns < $setup_tns - $resolution
+    || $new_hold_wns < $hold_wns - $resolution || $new_hold_tns < $hold_tns - $resolution} {
+  puts "eco: timing after the swaps is worse than before them, all [llength $swaps] swaps undone"
+  foreach swap [lreverse $swaps] {
+    lassign $swap round check name from to
+    swap [get_cells $name] $from
+  }
+  if {$routed} {
+    read_parasitics $spef
+  }
+}
+report_stage $stage
+write_db $build/$stage.odb

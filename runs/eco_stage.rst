@@ -132,11 +132,31 @@ with::
     eco: setup wns -53.7 to -534.9 ps, tns -643.9 to -6772.9 ps (slow); hold wns -11.9 to -11.1 ps, ...
     Error: eco_bad.tcl, 275 eco: timing after the swaps is worse than before them
 
+The final check no longer stops the flow: where either check ends worse than it began, the stage
+undoes its swaps in reverse order and writes the routed block as it came. It also begins no round
+and tries no cell after a time limit (``ECO_MINUTES``, 40 by default).
+
+On a built clock tree
+---------------------
+
+With the limit and the undo in place, the stage ran with ``ECO_SOURCE=4_cts`` on the clock tree
+database of the closing run (placement estimates, propagated clocks, 4 threads)::
+
+    stage 5_3_eco_4_cts_start: setup wns -0.066 ns, tns -0.569 ns (slow); hold wns -0.002 ns (fast)
+    eco round 1: setup wns -57.1 ps, tns -345.3 ps, 9 failing (slow); hold wns 0.6 ps, ...; 23 setup and 4 hold swaps kept of 126 tried, 66 s
+    eco round 2: setup wns -45.3 ps, tns -262.3 ps, 8 failing (slow); ...; 2 setup and 0 hold swaps kept of 15 tried, 21 s
+    eco round 5: setup wns -45.3 ps, tns -261.1 ps, 8 failing (slow); ...; 0 setup and 0 hold swaps kept of 10 tried, 17 s
+    stage 5_3_eco_4_cts: setup wns -0.045 ns, tns -0.261 ns (slow); hold wns 0.001 ns (fast), 0.008 ns (slow)
+
+Flop swaps on the built tree took seconds, not the 50 s seen on the unbuilt one. After round 2 the
+eight failing paths hold no cell that a faster flavour helps, so swaps alone take about 20 ps off
+this block's worst setup path and no more.
+
 Not checked
 -----------
 
-- The stage has not run on a routed database: extraction, the per-round SPEF reading and the
-  run time at 80,000 cells with a built tree are untried. A copy forced onto the extracted branch
+- Until the closing run, the stage had not run on a routed database: extraction and the
+  per-round SPEF reading were untried. A copy forced onto the extracted branch
   on ``3_place.odb`` ran the extraction and stopped at the SPEF, since an unrouted block has none
   (``RCX-0107``), so only the commands up to there are known to parse. With a propagated clock on the unbuilt
   tree of ``3_place.odb``, swapping a flop took about 50 s of timing, against 0.2 s for a

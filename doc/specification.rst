@@ -459,6 +459,32 @@ see the request low after the reset instead. It locked the link when a ring rese
 core clock was stopped, because the ring side accepted a frame before the core clock ran again and
 that request never went low.
 
+Clock tree
+----------
+
+``clk_core`` reaches 18,212 scan flip-flops, 646 clock gates and the clock pins of the eight SRAM
+macros in a strip of 372 x 93 um. The tree's target follows from what its latency costs. Past the
+common point of two registers, the 5% derate on both clock paths takes about a tenth of their
+latency from setup and from hold, so a latency of 400 ps costs about 40 ps of the 909 ps period
+and of every hold check between branches, against about 25 ps at 250 ps.
+
+The target is a mean insertion delay of at most 300 ps at SS in seven stages: the port, four
+levels of SLVT ``BUFx12`` that carry the clock along the strip to about 1,500 taps with a fan-out
+of six to eight, then a clock gate or a leaf buffer, and the registers. A stage of ``BUFx12_SL``
+with 10 to 15 fF of wire and pins takes 22 to 30 ps at SS, and the longest of the four trunk
+levels crosses about 100 um of M5, so the trunk takes about 150 ps, a clock gate or a leaf about
+40 ps, and the port about 45 ps. Gated and free registers sit at the same depth, each leaf's
+registers lie within 24 um (half perimeter), and a clock gate whose registers spread further is
+placed next to them or split.
+
+The flow meets only part of this. It builds the tree with OpenROAD's builder, splits every leaf
+net wider than 24 um by copying its driver, and uses SLVT clock buffers. In the closing run the
+registers sit at a mean of 403 ps at SS, 10 to 15 stages deep as counted on the same builder's
+tree in run cts_tree_variants, because the builder puts the
+ungated registers on a tree of their own behind up to seven balancing buffers and builds three to
+four stages below every wide clock gate. Ordering the scan chains by leaf after the tree was tried on one
+tree only (run cts_tree_variants). The designed trunk has not been built.
+
 Floorplan
 ---------
 

@@ -98,6 +98,30 @@ netlist after repair with the new chain description::
     of the last 11 edges, 0 mismatches The reorder came after the closing
 run had started, so that run does not have it.
 
+Chain reorder through global route
+----------------------------------
+
+The reorder was then run on the closing run's own placement (RTL at 9e80b5f, flow of commit
+5b160f3, 4 threads) through the tree, its repair and global route with repair, beside the closing
+run (flow of 9b56a5b, 8 threads), which has no reorder. The reorder moved 16,720 scan inputs and
+removed 9 buffers::
+
+    =====================  ============================  ============================
+    stage                  closing run                   with the reorder
+    =====================  ============================  ============================
+    4_cts_tree             setup -89 ps, hold -76 ps     setup -89 ps, hold -70 ps
+    4_cts                  setup -66 ps, hold -2 ps      setup -66 ps, hold 0 ps
+    hold buffers (tree)    10,858                        5,093
+    5_1_global_route       setup -114 ps, hold -11 ps    setup -128 ps, hold -6 ps
+    hold buffers (route)   813                           233
+    5_2 repair             setup -104 ps, hold +4 ps     setup -102 ps, hold +5 ps
+    cells, area            99,226, 20,270 um2            92,899, 19,808 um2
+    global route wire      806,251 um                    838,532 um
+    =====================  ============================  ============================
+
+The reorder halves the hold buffers and takes 2.3% off the cell area at the same slack, for 4%
+more global route wire from the longer scan links. It was not routed in detail.
+
 Not run
 -------
 

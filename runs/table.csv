@@ -42,3 +42,7 @@ cts_tree_variant_G,cts,-0.025,-0.308,-0.008,not run,not run,20004
 cts_tree_variant_B_margin5,cts,-0.075,-0.775,-0.016,not run,not run,20748
 place_fanout_24,place,-0.054,-0.646,-0.012,not run,not run,18571
 place_fanout_32,place,-0.029,-0.210,-0.012,not run,not run,18538
+closing_reorder,cts_tree,-0.089,-6.918,-0.070,not run,not run,19387
+closing_reorder,cts,-0.066,-0.445,-0.000,not run,not run,19764
+closing_reorder,global_route,-0.128,-8.684,-0.006,not run,not run,19764
+closing_reorder,global_route_repair,-0.102,-1.020,0.005,not run,not run,19808

@@ -44,5 +44,5 @@ place_fanout_24,place,-0.054,-0.646,-0.012,not run,not run,18571
 place_fanout_32,place,-0.029,-0.210,-0.012,not run,not run,18538
 closing_reorder,cts_tree,-0.089,-6.918,-0.070,not run,not run,19387
 closing_reorder,cts,-0.066,-0.445,-0.000,not run,not run,19764
-closing_reorder,global_route,-0.128,-8.684,-0.006,not run,not run,19764
-closing_reorder,global_route_repair,-0.102,-1.020,0.005,not run,not run,19808
+closing_reorder,global_route,-0.128,-8.684,-0.006,0,not run,19764
+closing_reorder,global_route_repair,-0.102,-1.020,0.005,0,not run,19808

@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ajaccio_bg.toml
 
-.PHONY: doc-tables handoff-figures final-checks all cases test-model test-unit bench bench-full early ci ci-function ci-flow signoff model picture picture-routed
+.PHONY: doc-tables handoff-figures final-checks all cases test-model test-unit bench bench-full early ci ci-function ci-flow signoff signoff-run model picture picture-routed
 
 all: place
 
@@ -50,8 +50,10 @@ ci-flow: $(FLOW_BUILD)/3_2_scan.odb
 # the whole sign-off run, recorded in runs/signoff.csv, then the project's own checks of what it
 # does not measure and the hand-off views; all run, and any failing fails the target
 signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
-	status=0; $(SIGNOFF) run $(CONFIG) -j 8 --record --out build/signoff/full || status=1; \
-	$(MAKE) final-checks || status=1; $(MAKE) views || status=1; exit $$status
+	$(MAKE) -k -j 3 signoff-run final-checks views
+
+signoff-run: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) -j 8 --record --out build/signoff/full
 
 # scan shift through every chain and the four-state reset on the final netlist, utilization and
 # grid tracks of the floorplan, the floorplan and scan rules, and the SLVT share after repair

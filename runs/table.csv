@@ -46,3 +46,9 @@ closing_reorder,cts_tree,-0.089,-6.918,-0.070,not run,not run,19387
 closing_reorder,cts,-0.066,-0.445,-0.000,not run,not run,19764
 closing_reorder,global_route,-0.128,-8.684,-0.006,0,not run,19764
 closing_reorder,global_route_repair,-0.102,-1.020,0.005,0,not run,19808
+closing_a,place,-0.018,-0.110,-0.012,not run,not run,18339
+closing_a,cts_tree,-0.089,-6.478,-0.076,not run,not run,19389
+closing_a,cts,-0.066,-0.569,-0.002,not run,not run,20186
+closing_a,global_route,-0.114,-11.672,-0.011,0,not run,20186
+closing_a,global_route_repair,-0.104,-1.030,0.004,0,not run,20270
+closing_a,final,-0.071,-0.631,-0.003,0,0,20270

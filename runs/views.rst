@@ -108,3 +108,24 @@ Unchecked and open
 - The abstract was read by OpenROAD alone. No chip-level route to its pins was tried.
 - The written SDC was not timed against the original constraint files to show equal slack.
 - Tap cells have no Liberty, so every consumer links them as black boxes.
+
+Closing run
+-----------
+
+``make views`` ran inside ``make signoff`` on the closing run's final database (runs/closing_a.rst).
+Its summary (build/flow/reports/views.rpt), in part::
+
+    lef ajaccio_bg 373.68 x 95.04 um, 386 signal pins (north 74 M5, south 258 M5, west 20 M4, east 34 M4), supply straps on M7: VDD 35, VSS 35
+    lef obstructions with the pins M1 100.0%, M2 100.0%, M3 100.0%, M4 100.0%, M5 100.0%, M6 100.0%, M7 97.8%
+    lib slow 386 signal pins, supply pins VDD, VSS, 483 arc sets (Reg Clk to Q 286, hold 92, max clock tree path 3, min clock tree path 3, setup 99)
+    top views_top links one ajaccio_bg with 386 signal pins, 0 unconnected, 386 ports
+    instance at slow, worst setup slack 725.0 ps, hold slack 127.0 ps
+    instance at fast, worst setup slack 745.8 ps, hold slack 25.1 ps
+    sdc func 3 clocks (clk_core, clk_line, clk_ring), 0 warnings
+    spef 0 unannotated drivers with loads (at most 0), 10 with none
+    func at the slow corner on the SPEF, setup wns -70.6 ps, hold wns 10.0 ps
+    sdc shift 3 clocks (clk_core, clk_line, clk_ring), 0 warnings
+    shift at the slow corner on the SPEF, setup wns 652.0 ps, hold wns 22.5 ps
+
+Every view passed its check. The func setup figure on the written SDC and SPEF equals sign-off's
+(-70.6 ps). The instance slacks of the models count only the block's port budgets.

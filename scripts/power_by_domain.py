@@ -116,6 +116,7 @@ power_column = next((index for index, name in enumerate(header) if "total" in na
 if name_column is None or power_column is None:
     fail(f"no instance or total power column in {table}: {rows[0]}")
 
+by_name = {inst.getName().replace("\\", ""): inst for inst in block.getInsts()}
 totals = collections.Counter()
 unmatched = 0
 for row in rows[1:]:
@@ -124,7 +125,7 @@ for row in rows[1:]:
         power = float(row[power_column])
     except ValueError:
         fail(f"unparsed power '{row[power_column]}' for {name}")
-    inst = block.findInst(name) or block.findInst(row[name_column])
+    inst = by_name.get(name)
     if inst is None:
         unmatched += 1
         totals["not in the database"] += power

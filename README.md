@@ -10,53 +10,72 @@ doc/specification.rst, its ports and registers in doc/interface.rst.
 
 ![routed block](doc/images/ajaccio_bg_routed.png)
 
-The routed block (373.68 x 95.04 um die, north up) from the GDS of run full_pass_a, routing
-layers M2 (blue) to M7 (teal). The two Alloc-ID banks stand against the north edge and the four
-staging memories on the south edge beside their ports. Picture made by scripts/gds_picture.py.
+The routed block (373.68 x 95.04 um die, north up) from the GDS of the closing run, routing
+layers M2 (blue) to M7 (teal, the vertical supply straps). The two Alloc-ID banks stand in the
+middle facing the lookup channel, and the four staging memories on the south edge beside their
+ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 
 ## Status
 
-The block is not signed off. A clean checkout went through every stage to the GDS (run
-full_pass_a, commit 7e6bcbd, whose flow is the one at the head) and the whole sign-off run was
-made on it. Closed: the specification and its review, the reference model and Murphi model, the
-RTL (frozen at commit 9e80b5f, reopened after d5c9e2c for design review finding DR-18, an
-assertion behind a surviving mutant and register copies of the access strobe for run full_pass_a's
-worst setup path), the testbench with coverage and mutants, the seven-layer
-technology set-up, both modes' constraints, placement, scan, clock tree, routing with no router
-violation, the GDS with nothing above M7, and the sign-off checks lvs, drc, routing, ir, power,
-equiv, rtl, gatesim, crossings, macros, corners, sdc and exceptions. Open, each with its figure
-in signoff/pending: setup and hold slack, clock pin slew at TT, data slew and four unbuffered
-input ports (runs/full_pass.rst). The post-route ECO stage could not run on this OpenROAD and
-was taken out of the flow.
+The block is not signed off. Release 1.0 (tag v1.0) is the closing run: a clean checkout built
+with the flow of commit 9b56a5b (RTL at 9e80b5f), then `make signoff` at commit 0b9e6ef, whose
+stages up to the final one are the same (runs/closing_a.rst).
+
+The sign-off run passed every check but three, each listed with its figure and cause in
+signoff/pending: slack (setup -70.6 ps at SS on 14 endpoints, hold -3.5 ps at FF on 15 scan
+inputs), clocks (register clock pin slew 84.2 ps at TT on 64 pins), and the stale electrical row
+that this record removes, since data slew, load, fanout and port buffers now pass. The project's
+own checks (scan shift through all 16 chains, four-state reset, floorplan, scan, grid, SLVT) and
+the hand-off views passed on the same run. Closed besides: the specification and its review, the
+models, the RTL (frozen at 9e80b5f after reopening for DR-18, assertions behind a surviving mutant
+and register copies of the access strobe), testbench, coverage and mutants, the technology set-up,
+constraints, placement with buffered ports and a placed scan_en tree, routing with no violation,
+the GDS with nothing above M7, and the sign-off checks lvs, drc, routing, ir, power, equiv, rtl,
+gatesim, crossings, macros, corners, sdc and exceptions.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup WNS -74.9 ps, 16 endpoints, TNS 0.78 ns (sign-off, extracted) | full_pass_a |
-| hold at FF, 8 ps uncertainty | -11.6 ps on 4 scan inputs (sign-off, extracted) | full_pass_a |
-| clock pin slew at most 60 ps at TT | 190.9 ps, 289 of 18,751 pins over | full_pass_a |
-| data slew at most 320 ps | 552 ps at SS, 24 pins over | full_pass_a |
+| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup WNS -70.6 ps, 14 of 38,913 endpoints, TNS 0.63 ns (sign-off, extracted); -48.7 ps after the ECO stage in the flow's own timing, not signed off | closing_a |
+| hold at FF, 8 ps uncertainty | -3.5 ps on 15 endpoints, TNS 21 ps, in func and shift (sign-off); +0.3 ps after the ECO stage, not signed off | closing_a |
+| clock pin slew at most 60 ps at TT | 84.2 ps, 64 of 18,775 pins over | closing_a |
+| data slew, capacitance, fanout, buffered ports | pass (every electrical item) | closing_a |
 | allocation structures accepted, at least 550 per us | 550.05 | bench, workload |
 | port burst data rate, at least 9.95 Gb/s | 9.953 | bench, workload |
 | allocation structure to its lane, at most 12 cycles | 12 (10 after acceptance, plus the phase wait) | RTL assertion, tests/unit |
-| SLVT at most 25% of cells | 16.3% of the synthesized cells, 14.0% of the final cells with fill | full_pass_a, scripts/check_vt.py |
-| outline 4:1, 52% starting utilization | 371.52 x 92.88 um core, 52.4% at the floorplan | scripts/check_floorplan.py |
-| grid at most 15% of M5 and M6 tracks, 25% of M7 | 9.8%, 8.9%, 13.3% | scripts/check_grid.py |
-| static IR drop 3% per rail | ir check passed | full_pass_a |
-| GDS with no shape above M7 | pass | full_pass_a, scripts/check_gds_layers.py |
-| power | 75.6 mW (sign-off estimate, macros from their Liberty only) | full_pass_a |
-| planned size about 50,000 cells (sign-off bar 100,000) | 81,548 after synthesis | full_pass_a |
-| scan shift through every chain, four-state reset | pass, 16 chains, 4,749 scan_out bits; pass | final netlist of full_pass_a |
-| bench, coverage, mutants | 17 of 17 bench items, lines 98.2%, branches 97.4%, mutants 29 of 30 and 18 of 20 (three survivors, in the design review) | `make bench-full` at 931e597 |
+| SLVT at most 25% of logic cells | 17.1% after synthesis, 18.0% of 99,226 final logic cells | closing_a, scripts/check_vt.py |
+| outline 373.68 x 95.04 um die, 4:1, 52% starting utilization | held; 51.9% at the floorplan, 59% at the end | closing_a, scripts/check_floorplan.py |
+| grid at most 15% of M5 and M6 tracks, 25% of M7 | 9.8%, 8.9%, 13.3% | closing_a, scripts/check_grid.py |
+| static IR drop 3% per rail, straps fed along their length | VDD 18.1 mV (2.59%), VSS 20.5 mV (2.93%) | closing_a |
+| the same with the straps fed at their ends only | about 5.1% (estimate, doc/power_grid.rst) | placed database, scripts/strap_end_drop.tcl |
+| GDS with no shape above M7 | pass | closing_a, scripts/check_gds_layers.py |
+| power | 51.05 mW at TT on the workload, 26.4 mW of it in the macros | closing_a |
+| planned size about 50,000 cells (sign-off bar 100,000) | 81,031 after synthesis, 99,226 at the end | closing_a |
+| scan shift through every chain, four-state reset | pass, 16 chains, 4,749 scan_out bits; pass | closing_a, final netlist |
+| bench, coverage, mutants | 17 of 17 bench items, lines 98.2%, branches 97.4%, mutants 29 of 30 and 18 of 20 (three survivors, in the design review) | closing_a |
+| hand-off views read back | all eight written and read back: LEF with 386 pins and M7 straps, Liberty at SS and FF with 483 arc sets, both SDCs with no unmatched object, SPEF with no unannotated loaded net (runs/views.rst) | closing_a, `make views` |
 | design review findings | table in doc/design_review.rst | |
 
-The sign-off figures come from the whole sign-off run on full_pass_a's results (commit 7e6bcbd
-for the flow, d5c9e2c for the RTL), recorded in runs/signoff.csv.
+Power of the sign-off workload (typical corner, extracted parasitics), split by
+scripts/power_by_domain.py from sign-off's per-instance table:
 
-The figures of full_pass_a predate the RTL at 9e80b5f. Placement, timing and the sign-off checks
-equiv and rtl have not been run on it.
+| part | power |
+|---|---|
+| clk_core logic, registers and clock tree | 23.95 mW (46.9%) |
+| clk_line | 0.23 mW (0.5%) |
+| clk_ring | 0.07 mW (0.1%) |
+| SRAM macros (with the specification's 6, 4, 3 and 2 mW) | 26.40 mW (51.7%) |
+| cells that reach no register (port buffers, ties) | 0.39 mW (0.8%) |
+| total | 51.05 mW |
 
-Other open items: the cell count is well above the plan's estimate; repair after the clock tree
-costs about 13,000 hold buffers.
+Open, besides the pending rows: the clock tree is the builder's, at a mean of 403 ps at SS, not
+the designed trunk of the specification (section Clock tree), and its skew between gated and free
+branches causes the setup miss; the static drop would exceed 3% if the chip fed the M7 straps at
+their ends only (pending row strap_end_ir); cells are 81,031 after synthesis against the plan's
+50,000. After release 1.0 the flow orders the scan chains by clock leaf after the tree, which
+halved the hold buffers through global route on the closing placement, and the final stage reads
+the ECO stage's Vt swaps, which took the closing run's routed block from -70.6 to -48.7 ps setup
+and -3.5 to +0.3 ps hold in the flow's own timing. Neither has been through a whole routed and
+signed-off run (runs/cts_tree_variants.rst, runs/closing_a.rst).
 
 ## Tools
 

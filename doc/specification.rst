@@ -479,7 +479,8 @@ placed next to them or split.
 
 The flow meets only part of this. It builds the tree with OpenROAD's builder, splits every leaf
 net wider than 24 um by copying its driver, and uses SLVT clock buffers. In the closing run the
-registers sit at a mean of 403 ps at SS, 10 to 15 stages deep as counted on the same builder's
+registers sit at a mean of 379 ps at SS in sign-off's measure (403 ps on placement estimates after
+the tree), 10 to 15 stages deep as counted on the same builder's
 tree in run cts_tree_variants, because the builder puts the
 ungated registers on a tree of their own behind up to seven balancing buffers and builds three to
 four stages below every wide clock gate. Ordering the scan chains by leaf after the tree was tried on one

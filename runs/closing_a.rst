@@ -41,7 +41,31 @@ input and output port. The tree stage split 237 leaf nets wider than 24 um with 
 Sign-off
 --------
 
-SIGNOFF_RESULT
+The whole sign-off run took 34 minutes at -j 8 and ended::
+
+    SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: electrical; open: slack, clocks
+
+    FAIL  electrical   13 of 14 items passed
+          fail pending/*: nothing fails under the pending row ajaccio_bg:electrical: remove the row
+    OPEN  slack        39 of 42 items passed
+          fail setup/func/SS: -0.070553 ns, s0_port[0]$_DFF_P_/QN to acc_wdata[1]$_SDFF_PP0_/D;
+               14 of 38913 endpoints miss, by 0.6314 ns in all
+          fail hold/func/FF: -0.003466 ns, u_slice1/u_queue/g_slot[5].desc_q[70]$_DFF_P_/QN to
+               u_slice0/u_lane/pattern_count[3]$_DFF_P_/SI; 15 of 38806 endpoints miss, by 0.02128 ns
+          fail hold/shift/FF: the same path, 15 of 38793 endpoints
+    OPEN  clocks       20 of 22 items passed
+          fail slew/func/TT: 84.201 ps (at most 60), u_slice0/u_lane/pattern_preamble[45]$_DFF_P_/CLK;
+               64 of 18775 pins over (the same in shift)
+
+Every electrical item passes, so the data slew of 0.552 ns and the four unbuffered inputs of
+full_pass_a are gone; only the stale pending row failed, and it is removed. lock, size, structure,
+placement, design, bench, grid, crossings, equiv, coverage, lvs, power, parasitics, corners, macros,
+gatesim, ir, exceptions, constrained, sdc, routing, drc, mutants, rtl and goals pass. Static drop
+is 18.1 mV (2.59%) on VDD and 20.5 mV (2.93%) on VSS with the straps fed along their length;
+power is 78.05 mW at TT. The figures are recorded in runs/signoff.csv, and
+runs/closing_a_figures.txt holds the drop, power, insertion delay and port skew tables that
+``make handoff-figures`` derived from the run (clk_core insertion 379.0 ps at SS and 240.1 ps at FF,
+port registers within 42.3 ps of the mean against 45.4 ps).
 
 Own checks
 ----------

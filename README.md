@@ -48,26 +48,29 @@ gatesim, crossings, macros, corners, sdc and exceptions.
 | static IR drop 3% per rail, straps fed along their length | VDD 18.1 mV (2.59%), VSS 20.5 mV (2.93%) | closing_a |
 | the same with the straps fed at their ends only | about 5.1% (estimate, doc/power_grid.rst) | placed database, scripts/strap_end_drop.tcl |
 | GDS with no shape above M7 | pass | closing_a, scripts/check_gds_layers.py |
-| power | 51.05 mW at TT on the workload, 26.4 mW of it in the macros | closing_a |
+| power | 78.05 mW at TT on the workload, 53.4 mW of it in the macros (estimate, typical-only SRAM models) | closing_a |
 | planned size about 50,000 cells (sign-off bar 100,000) | 81,031 after synthesis, 99,226 at the end | closing_a |
 | scan shift through every chain, four-state reset | pass, 16 chains, 4,749 scan_out bits; pass | closing_a, final netlist |
 | bench, coverage, mutants | 17 of 17 bench items, lines 98.2%, branches 97.4%, mutants 29 of 30 and 18 of 20 (three survivors, in the design review) | closing_a |
 | hand-off views read back | all eight written and read back: LEF with 386 pins and M7 straps, Liberty at SS and FF with 483 arc sets, both SDCs with no unmatched object, SPEF with no unannotated loaded net (runs/views.rst) | closing_a, `make views` |
 | design review findings | table in doc/design_review.rst | |
 
-Power of the sign-off workload (typical corner, extracted parasitics), split by
-scripts/power_by_domain.py from sign-off's per-instance table:
+Power of the sign-off workload at the typical corner, 78.05 mW (111.5 mA at 0.70 V; sign-off's
+power check, extracted parasitics, 37,080 ns of workload). Split by clock domain with
+scripts/power_by_domain.py from sign-off's per-instance table, which holds the cells and the
+macros' Liberty power but not the macro power that the specification adds:
 
 | part | power |
 |---|---|
-| clk_core logic, registers and clock tree | 23.95 mW (46.9%) |
-| clk_line | 0.23 mW (0.5%) |
-| clk_ring | 0.07 mW (0.1%) |
-| SRAM macros (with the specification's 6, 4, 3 and 2 mW) | 26.40 mW (51.7%) |
-| cells that reach no register (port buffers, ties) | 0.39 mW (0.8%) |
-| total | 51.05 mW |
+| clk_core logic, registers and clock tree | 23.95 mW |
+| clk_line | 0.23 mW |
+| clk_ring | 0.07 mW |
+| cells that reach no register (port buffers, ties) | 0.39 mW |
+| SRAM macros, from their Liberty models | 26.40 mW |
+| SRAM macros, added by the specification (6, 6, 4, 3 and 4 x 2 mW) | 27.00 mW |
+| total | 78.05 mW (sign-off: 53.40 mW of it in the macros) |
 
-Open, besides the pending rows: the clock tree is the builder's, at a mean of 403 ps at SS, not
+Open, besides the pending rows: the clock tree is the builder's, at a mean of 379 ps at SS, not
 the designed trunk of the specification (section Clock tree), and its skew between gated and free
 branches causes the setup miss; the static drop would exceed 3% if the chip fed the M7 straps at
 their ends only (pending row strap_end_ir); cells are 81,031 after synthesis against the plan's

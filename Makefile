@@ -58,7 +58,7 @@ signoff-run: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 # scan shift through every chain and the four-state reset on the final netlist, utilization and
 # grid tracks of the floorplan, the floorplan and scan rules, and the SLVT share after repair
 final-checks: $(FLOW_BUILD)/6_final.odb
-	$(PYTHON_EXE) scripts/scan_shift_sim.py $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/3_2_scan.chains --out $(FLOW_BUILD)/scan_sim_final
+	$(PYTHON_EXE) scripts/scan_shift_sim.py $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/4_1_scan.chains --out $(FLOW_BUILD)/scan_sim_final
 	$(PYTHON_EXE) scripts/reset_sim.py $(FLOW_BUILD)/6_final.v --out $(FLOW_BUILD)/reset_sim_final
 	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD) -python scripts/check_scan.py $(FLOW_BUILD)/6_final.odb $(SHIFT_SDC)

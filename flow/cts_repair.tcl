@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/report.tcl
 set_thread_count $thread_count
-read_db $build/4_1_tree.odb
+read_db $build/4_1_scan.odb
 source flow/load.tcl
 source $tech_build/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/report.tcl
 set_thread_count $thread_count
-read_db $build/5_route.odb
+read_db $build/5_3_eco.odb
 source flow/load.tcl
 
 # fill, with no decap, since fill after routing must not bring metal of its

@@ -105,6 +105,43 @@ foreach net [$block getNets] {
 }
 puts "cts: $split_nets leaf nets over 24 um split, $leaf_copies driver copies"
 
+# every leaf driver stands at the centre of its loads: the split above moves only the
+# drivers of the nets it splits, and the closing run's worst clock pin slew (84.2 ps at TT)
+# was a leaf of 7 registers within 10 um whose driver stood 85 um away (run closing_a)
+set moved_drivers 0
+set moved_distance 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set registers 0
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      incr registers
+    }
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+    incr loads
+  }
+  if {!$registers} continue
+  set x [expr {$x / $loads}]
+  set y [expr {$y / $loads}]
+  lassign [[$driver getInst] getLocation] dx dy
+  set far [expr {abs($dx - $x) + abs($dy - $y)}]
+  if {$far <= 10 * $dbu} continue
+  [$driver getInst] setLocation $x $y
+  incr moved_drivers
+  set moved_distance [expr {max($moved_distance, $far)}]
+}
+puts [format "cts: %d leaf drivers moved to the centre of their loads, the furthest %.1f um" \
+  $moved_drivers [expr {double($moved_distance) / $dbu}]]
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup

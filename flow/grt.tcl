@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/report.tcl
+source flow/useful_skew.tcl
 set_thread_count $thread_count
 read_db $build/4_cts.odb
 source flow/load.tcl
@@ -24,6 +25,11 @@ report_stage 5_1_global_route
 # for a first pass that only has to reach the GDS
 if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
   # slew and load held a fifth under the limits, as at placement, since detailed routing adds to both
+  # capture registers of the remaining setup misses take their clock later where the paths
+  # they launch and the hold at their inputs leave room (flow/useful_skew.tcl); the goal of
+  # 0 ps here left 0 to 25 ps of setup to spare after detailed routing in the closing run,
+  # whose final slack was 33 ps better than at global route
+  useful_skew 0 15 5 4 -global_routing
   set_max_fanout 32 [current_design]
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -hold -hold_margin 5 -skip_last_gasp

@@ -14,8 +14,19 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* ASYNC*}
 
-# global route, nothing above M7
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
+
+# capture registers of the setup misses after the tree take their clock later where the paths
+# they launch and the hold at their data inputs leave room (flow/useful_skew.tcl). It runs on
+# placement estimates ahead of global routing, with 20 ps of setup held above zero for what
+# global routing adds: run after global routing, the repair that followed stopped with
+# EST-0104 (inconsistent parasitics state) on the nets it had made and taken back
+estimate_parasitics -placement
+useful_skew 20 25 8 4 -placement
+detailed_placement
+check_placement -verbose
+
+# global route, nothing above M7
 set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer 0.25
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -25,11 +36,6 @@ report_stage 5_1_global_route
 # for a first pass that only has to reach the GDS
 if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
   # slew and load held a fifth under the limits, as at placement, since detailed routing adds to both
-  # capture registers of the remaining setup misses take their clock later where the paths
-  # they launch and the hold at their inputs leave room (flow/useful_skew.tcl); the goal of
-  # 0 ps here left 0 to 25 ps of setup to spare after detailed routing in the closing run,
-  # whose final slack was 33 ps better than at global route
-  useful_skew 0 15 5 4 -global_routing
   set_max_fanout 32 [current_design]
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -hold -hold_margin 5 -skip_last_gasp

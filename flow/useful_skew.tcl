@@ -1,15 +1,15 @@
-# Useful skew for the setup misses that remain at global route.
+# Useful skew for the setup misses that remain after the clock tree.
 #
 # The closing run's worst path (run closing_a) was launched on the tree's free branch and
 # captured 64 ps earlier behind a clock gate; its capture register had 254 ps of setup slack on
 # the paths it launches and 61 ps of hold slack at its inputs at the fast corner. Such a capture
 # register can take its clock later: a buffer beside it, between its leaf net and its clock
-# pin, moves the capture edge by one buffer delay. A register gets a chain of buffers for its
-# miss in a round while its own setup slack stays under the goal, the paths it launches keep at least out_margin of setup
-# slack and its data inputs at least hold_margin of hold slack; a chain that leaves either under
-# its margin loses buffers from the register's end until both hold. Registers on port paths are left alone, since their clock
-# arrival is held within the port skew limit of the specification (section Timing budgets),
-# and so are clock gates and macros.
+# pin, moves the capture edge by one buffer delay. A register gets a chain of buffers (at most
+# eight a round) for its miss while its own setup slack stays under the goal, the paths it
+# launches keep at least out_margin of setup slack and its data inputs at least hold_margin of
+# hold slack; a chain that leaves either under its margin loses buffers from the register's end
+# until both hold. Registers on port paths are left alone, since the sign-off clock check holds
+# their clock arrival within 5% of the period of the mean, and so are clock gates and macros.
 #
 # useful_skew goal out_margin hold_margin rounds parasitics: times in ps, parasitics the
 # argument of estimate_parasitics (-placement or -global_routing), step the delay of one buffer

@@ -236,14 +236,7 @@ while {$round < 20} {
   if {$setup_kept + $hold_kept == 0} break
 }
 
-# the list of swaps, in the order they were kept
-set handle [open $build/reports/${stage}_swaps.rpt w]
-puts $handle "round check instance from to wns_gain_ps tns_gain_ps"
-foreach swap $swaps {
-  puts $handle [join $swap " "]
-}
-close $handle
-puts "eco: [llength $swaps] cells swapped, listed in $build/reports/${stage}_swaps.rpt"
+puts "eco: [llength $swaps] cells swapped"
 
 # a swap must have kept the cell's outline and pins
 foreach swap $swaps {
@@ -265,6 +258,7 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
+set undone 0
 lassign $start setup_wns setup_tns hold_wns hold_tns
 lassign [timing_state] new_setup_wns new_setup_tns new_hold_wns new_hold_tns
 puts [format "eco: setup wns %.1f to %.1f ps, tns %.1f to %.1f ps (slow); hold wns %.1f to %.1f ps, tns %.1f to %.1f ps (fast)" \
@@ -272,6 +266,7 @@ puts [format "eco: setup wns %.1f to %.1f ps, tns %.1f to %.1f ps (slow); hold w
 if {$new_setup_wns < $setup_wns - $resolution || $new_setup_tns < $setup_tns - $resolution
     || $new_hold_wns < $hold_wns - $resolution || $new_hold_tns < $hold_tns - $resolution} {
   puts "eco: timing after the swaps is worse than before them, all [llength $swaps] swaps undone"
+  set undone 1
   foreach swap [lreverse $swaps] {
     lassign $swap round check name from to
     swap [get_cells $name] $from
@@ -280,5 +275,17 @@ if {$new_setup_wns < $setup_wns - $resolution || $new_setup_tns < $setup_tns - $
     read_parasitics $spef
   }
 }
+# the list of swaps that stand, in the order they were kept, which the final stage applies to
+# the routed database: this session's database has been extracted, and extraction drops the
+# router's patches (25 M2 shapes were missing from the GDS of run closing_b when the final
+# stage read this database)
+set handle [open $build/reports/${stage}_swaps.rpt w]
+puts $handle "round check instance from to wns_gain_ps tns_gain_ps"
+if {!$undone} {
+  foreach swap $swaps {
+    puts $handle [join $swap " "]
+  }
+}
+close $handle
 report_stage $stage
 write_db $build/$stage.odb

@@ -353,3 +353,22 @@ Findings from the model and later reading
      - The rules stand as specified (history of three, cleared at every context memory command,
        access only after ``alloc_ready`` is low and edges 0 to 9 are empty).
      - Murphi model and its planted faults, same_alloc, ring_load
+   * - DR-20
+     - Clock pin slew. In the closing run 64 register clock pins broke the 60 ps limit at TT
+       (84.2 ps worst) on leaves whose registers lie close together but whose driver the tree
+       builder left up to 85 um away; the leaf split moved only the drivers of the nets it cut.
+     - medium
+     - Every leaf driver is moved to the centre of its loads after the split (flow/cts.tcl): 138
+       drivers moved in run closing_b, the furthest 126.9 um.
+     - clock pin slew at TT on the tree stage's placement estimates (53.9 ps worst, none over 60)
+       and the sign-off clocks check of run closing_b (runs/closing_b.rst)
+   * - DR-21
+     - Setup between tree branches. The worst path of every full run is launched on the builder's
+       tree of ungated registers and captured behind a clock gate 64 ps earlier, with no common
+       clock path; its capture register has setup slack to spare on the paths it launches.
+     - high
+     - Useful skew ahead of global routing (flow/useful_skew.tcl): such capture registers get a
+       chain of buffers beside their clock pin, held by the setup slack of the paths they launch
+       and the hold slack at their data inputs. The designed trunk of the specification (section
+       Clock tree), which removes the cause, is not built.
+     - setup slack of run closing_b (runs/closing_b.rst)

@@ -483,8 +483,11 @@ registers sit at a mean of 379 ps at SS in sign-off's measure (403 ps on placeme
 the tree), 10 to 15 stages deep as counted on the same builder's
 tree in run cts_tree_variants, because the builder puts the
 ungated registers on a tree of their own behind up to seven balancing buffers and builds three to
-four stages below every wide clock gate. Ordering the scan chains by leaf after the tree was tried on one
-tree only (run cts_tree_variants). The designed trunk has not been built.
+four stages below every wide clock gate. Since run closing_b the flow also moves every leaf
+driver to the centre of its registers, orders the scan chains by leaf after the tree, and delays
+the capture registers of the setup misses left after the tree by buffers beside them where the
+paths they launch and the hold at their inputs leave room (useful skew, flow/useful_skew.tcl).
+The designed trunk has not been built.
 
 Floorplan
 ---------

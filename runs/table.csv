@@ -52,3 +52,9 @@ closing_a,cts,-0.066,-0.569,-0.002,not run,not run,20186
 closing_a,global_route,-0.114,-11.672,-0.011,0,not run,20186
 closing_a,global_route_repair,-0.104,-1.030,0.004,0,not run,20270
 closing_a,final,-0.071,-0.631,-0.003,0,0,20270
+closing_b,cts_tree,-0.089,-6.882,-0.070,not run,not run,19387
+closing_b,cts,-0.069,-0.480,-0.001,not run,not run,19763
+closing_b,global_route,-0.082,-5.841,-0.025,0,not run,19766
+closing_b,global_route_repair,-0.061,-0.389,0.005,0,not run,19820
+closing_b,eco,-0.021,-0.040,0.000,0,0,19820
+closing_b,final,-0.021,-0.040,0.000,0,0,19820

@@ -10,49 +10,53 @@ doc/specification.rst, its ports and registers in doc/interface.rst.
 
 ![routed block](doc/images/ajaccio_bg_routed.png)
 
-The routed block (373.68 x 95.04 um die, north up) from the GDS of the closing run, routing
+The routed block (373.68 x 95.04 um die, north up) from the GDS of run closing_b, routing
 layers M2 (blue) to M7 (teal, the vertical supply straps). The two Alloc-ID banks stand in the
 middle facing the lookup channel, and the four staging memories on the south edge beside their
 ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 
 ## Status
 
-The block is not signed off. Release 1.0 (tag v1.0) is the closing run: a clean checkout built
-with the flow of commit 9b56a5b (RTL at 9e80b5f), then `make signoff` at commit 0b9e6ef, whose
-stages up to the final one are the same (runs/closing_a.rst).
+The block is not signed off. The figures below come from run closing_b (runs/closing_b.rst):
+the flow of commit ae014de (RTL at 9e80b5f) built into one build folder, with `make signoff`
+running the whole sign-off run, the project's own checks and the hand-off views on its final
+database. Release 1.0 (tag v1.0) is the earlier run closing_a (runs/closing_a.rst).
 
-The sign-off run passed every check but three, each listed with its figure and cause in
-signoff/pending: slack (setup -70.6 ps at SS on 14 endpoints, hold -3.5 ps at FF on 15 scan
-inputs), clocks (register clock pin slew 84.2 ps at TT on 64 pins), and the stale electrical row
-that this record removes, since data slew, load, fanout and port buffers now pass. The project's
-own checks (scan shift through all 16 chains, four-state reset, floorplan, scan, grid, SLVT) and
-the hand-off views passed on the same run. Closed besides: the specification and its review, the
-models, the RTL (frozen at 9e80b5f after reopening for DR-18, assertions behind a surviving mutant
-and register copies of the access strobe), testbench, coverage and mutants, the technology set-up,
-constraints, placement with buffered ports and a placed scan_en tree, routing with no violation,
-the GDS with nothing above M7, and the sign-off checks lvs, drc, routing, ir, power, equiv, rtl,
-gatesim, crossings, macros, corners, sdc and exceptions.
+The sign-off run of closing_b ends `SIGNOFF OPEN ajaccio_bg (not signed off): 27 passed; open: slack`. The one open check is slack: setup at SS
+misses by 21.3 ps on 3 of 38,913 endpoints (TNS 40 ps), listed with its cause in signoff/pending;
+hold passes at FF in both modes, and the clocks check now passes (every register clock pin within
+60 ps at TT), so its pending row is removed. Against closing_a the flow moves every leaf driver of
+the clock tree to its registers, orders the scan chains by clock leaf after the tree, delays the
+capture registers of the setup misses left after the tree by buffers beside them (useful skew),
+and applies the ECO stage's Vt swaps to the routed database. The project's own checks (scan shift
+through all 16 chains, four-state reset, floorplan, scan, grid, SLVT) and the hand-off views
+passed on the same final database. Closed besides: the specification and its review, the models, the RTL (frozen at
+9e80b5f), testbench, coverage and mutants, the technology set-up, constraints, placement with
+buffered ports and a placed scan_en tree, the clock tree's slew, hold, routing with no violation,
+the GDS with nothing above M7, and the other 26 sign-off checks (lock, size, structure, design, bench, placement, crossings, equiv,
+coverage, grid, lvs, electrical, parasitics, corners, power, macros, constrained, clocks,
+exceptions, sdc, gatesim, ir, rtl, drc, routing, mutants; goals passes too).
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup WNS -70.6 ps, 14 of 38,913 endpoints, TNS 0.63 ns (sign-off, extracted); -48.7 ps after the ECO stage in the flow's own timing, not signed off | closing_a |
-| hold at FF, 8 ps uncertainty | -3.5 ps on 15 endpoints, TNS 21 ps, in func and shift (sign-off); +0.3 ps after the ECO stage, not signed off | closing_a |
-| clock pin slew at most 60 ps at TT | 84.2 ps, 64 of 18,775 pins over | closing_a |
-| data slew, capacitance, fanout, buffered ports | pass (every electrical item) | closing_a |
+| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup WNS -21.3 ps, 3 of 38,913 endpoints, TNS 40 ps (sign-off, extracted) | closing_b |
+| hold at FF, 8 ps uncertainty | pass in func and shift (sign-off) | closing_b |
+| clock pin slew at most 60 ps at TT | pass (sign-off clocks check) | closing_b |
+| data slew, capacitance, fanout, buffered ports | pass (every electrical item) | closing_b |
 | allocation structures accepted, at least 550 per us | 550.05 | bench, workload |
 | port burst data rate, at least 9.95 Gb/s | 9.953 | bench, workload |
 | allocation structure to its lane, at most 12 cycles | 12 (10 after acceptance, plus the phase wait) | RTL assertion, tests/unit |
-| SLVT at most 25% of logic cells | 17.1% after synthesis, 18.0% of 99,226 final logic cells | closing_a, scripts/check_vt.py |
+| SLVT at most 25% of logic cells | 17.1% after synthesis, 19.1% of 93,011 final logic cells | closing_b, scripts/check_vt.py |
 | outline 373.68 x 95.04 um die, 4:1, 52% starting utilization | held; 51.9% at the floorplan, 59% at the end | closing_a, scripts/check_floorplan.py |
 | grid at most 15% of M5 and M6 tracks, 25% of M7 | 9.8%, 8.9%, 13.3% | closing_a, scripts/check_grid.py |
-| static IR drop 3% per rail, straps fed along their length | VDD 18.1 mV (2.59%), VSS 20.5 mV (2.93%) | closing_a |
+| static IR drop 3% per rail, straps fed along their length | VDD 18.1 mV (2.59%), VSS 20.5 mV (2.93%) | closing_a; passes in closing_b |
 | the same with the straps fed at their ends only | about 5.1% (estimate, doc/power_grid.rst) | placed database, scripts/strap_end_drop.tcl |
-| GDS with no shape above M7 | pass | closing_a, scripts/check_gds_layers.py |
-| power | 78.05 mW at TT on the workload, 53.4 mW of it in the macros (estimate, typical-only SRAM models) | closing_a |
-| planned size about 50,000 cells (sign-off bar 100,000) | 81,031 after synthesis, 99,226 at the end | closing_a |
-| scan shift through every chain, four-state reset | pass, 16 chains, 4,749 scan_out bits; pass | closing_a, final netlist |
+| GDS with no shape above M7 | pass | closing_b, scripts/check_gds_layers.py |
+| power | 77.99 mW at TT on the workload (sign-off, estimate with typical-only SRAM models); split below from closing_a | closing_b |
+| planned size about 50,000 cells (sign-off bar 100,000) | 81,031 after synthesis, 93,011 logic cells at the end | closing_b |
+| scan shift through every chain, four-state reset | pass, 16 chains, 4,757 scan_out bits over 1,470 cycles; pass | closing_b, final netlist |
 | bench, coverage, mutants | 17 of 17 bench items, lines 98.2%, branches 97.4%, mutants 29 of 30 and 18 of 20 (three survivors, in the design review) | closing_a |
-| hand-off views read back | all eight written and read back: LEF with 386 pins and M7 straps, Liberty at SS and FF with 483 arc sets, both SDCs with no unmatched object, SPEF with no unannotated loaded net (runs/views.rst) | closing_a, `make views` |
+| hand-off views read back | all eight written and read back: LEF with 386 pins and M7 straps, Liberty at SS and FF with 483 arc sets, both SDCs with no unmatched object, SPEF with no unannotated loaded net (runs/views.rst) | closing_a; all pass again in closing_b, `make views` |
 | design review findings | table in doc/design_review.rst | |
 
 Power of the sign-off workload at the typical corner, 78.05 mW (111.5 mA at 0.70 V; sign-off's
@@ -70,15 +74,16 @@ macros' Liberty power but not the macro power that the specification adds:
 | SRAM macros, added by the specification (6, 6, 4, 3 and 4 x 2 mW) | 27.00 mW |
 | total | 78.05 mW (sign-off: 53.40 mW of it in the macros) |
 
-Open, besides the pending rows: the clock tree is the builder's, at a mean of 379 ps at SS, not
-the designed trunk of the specification (section Clock tree), and its skew between gated and free
-branches causes the setup miss; the static drop would exceed 3% if the chip fed the M7 straps at
+Power and its split by domain are closing_a's; closing_b's sign-off power and drop figures are
+in runs/signoff.csv and runs/closing_b.rst.
+
+Open, besides the pending rows: the clock tree is the builder's, not the designed trunk of the
+specification (section Clock tree); the remaining setup miss starts at a port register clocked
+through a port register buffer of 69 ps, which useful skew leaves alone since port registers are
+held near the mean clock arrival; the static drop would exceed 3% if the chip fed the M7 straps at
 their ends only (pending row strap_end_ir); cells are 81,031 after synthesis against the plan's
-50,000. After release 1.0 the flow orders the scan chains by clock leaf after the tree, which
-halved the hold buffers through global route on the closing placement, and the final stage reads
-the ECO stage's Vt swaps, which took the closing run's routed block from -70.6 to -48.7 ps setup
-and -3.5 to +0.3 ps hold in the flow's own timing. Neither has been through a whole routed and
-signed-off run (runs/cts_tree_variants.rst, runs/closing_a.rst).
+50,000. The useful-skew step takes only endpoints below 0 ps, not below its 20 ps goal, since it
+hands the goal to the timer in ns where the timer counts ps (runs/closing_b.rst).
 
 ## Tools
 

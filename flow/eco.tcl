@@ -238,13 +238,112 @@ while {$round < 20} {
 
 puts "eco: [llength $swaps] cells swapped"
 
-# a swap must have kept the cell's outline and pins
+# Sizes, once the Vt swaps stop gaining: each combinational cell on the failing setup paths tries
+# the other drive strengths of its own function and flavour, and takes the one that gains most on
+# setup with hold no worse. A size changes the cell's outline, so the ECO route stage
+# (flow/eco_route.tcl) legalises the resized cells and routes their nets again. Here the nets keep
+# their extracted wiring, with the new pin capacitances from the library. Cells that the repair
+# stages may not use stay out, as do clock gates and the clock network; scan flops take the other
+# sizes of the scan flop (SDFHx1 to SDFHx4, same pins).
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* ASYNC*}
+proc size_of {master} {
+  if {[regexp {^(.+?)x(p?[0-9]+f?)_ASAP7_75t_(SL|L|R)$} $master -> function size flavour]} {
+    return [list $function $size $flavour]
+  }
+  return {}
+}
+proc pin_names {master} {
+  lsort [lmap term [[[ord::get_db] findMaster $master] getMTerms] { $term getName }]
+}
+proc other_sizes {master} {
+  global lib_cells dont_use
+  lassign [size_of $master] function size flavour
+  if {$function eq ""} {
+    return {}
+  }
+  set pins [pin_names $master]
+  set sizes {}
+  foreach name [lsort [dict keys $lib_cells ${function}x*_ASAP7_75t_$flavour]] {
+    if {$name eq $master || [lindex [size_of $name] 0] ne $function} continue
+    # a scan flop may take another size of its own kind, which the repair stages may not insert
+    if {$function ne "SDFH" && [lsearch -exact [lmap pattern $dont_use { string match $pattern $name }] 1] >= 0} continue
+    if {[[ord::get_db] findMaster $name] eq "NULL" || [pin_names $name] ne $pins} continue
+    lappend sizes $name
+  }
+  return $sizes
+}
+proc try_sizes {round} {
+  global swaps
+  set path_ends [failing_paths setup]
+  set failing [llength $path_ends]
+  set path_ends [lrange $path_ends 0 [expr {$::paths_per_round - 1}]]
+  set cells [path_cells $path_ends]
+  set kept 0
+  set tried 0
+  set own_before [check_state setup]
+  set other_before [check_state hold]
+  foreach name $cells {
+    if {[clock seconds] > $::limit} break
+    set inst [get_cells $name]
+    set master [get_name [$inst liberty_cell]]
+    if {[string match ICG* $master] || ([[[sta::sta_to_db_inst $inst] getMaster] isSequential] && ![string match SDFH* $master])} continue
+    set best {}
+    foreach alternative [other_sizes $master] {
+      swap $inst $alternative
+      incr tried
+      set own_after [check_state setup]
+      # best by tns, then by wns; best holds the cell, wns and tns
+      if {[gains $own_before $own_after] && ($best eq "" || [lindex $own_after 1] > [lindex $best 2] + $::resolution
+          || (abs([lindex $own_after 1] - [lindex $best 2]) <= $::resolution && [lindex $own_after 0] > [lindex $best 1] + $::resolution))} {
+        set other_after [check_state hold]
+        if {[no_worse $other_before $other_after]} {
+          set best [list $alternative {*}$own_after $other_after]
+        }
+      }
+      swap $inst $master
+    }
+    if {$best ne ""} {
+      lassign $best alternative wns tns other_after
+      swap $inst $alternative
+      lappend swaps [list $round size $name $master $alternative \
+        [format %.2f [expr {$wns - [lindex $own_before 0]}]] [format %.2f [expr {$tns - [lindex $own_before 1]}]]]
+      set own_before [check_state setup]
+      set other_before [check_state hold]
+      incr kept
+    }
+  }
+  return [list $kept $tried $failing]
+}
+
+# rounds of sizes until one keeps none, ten at most, within the same time limit
+set size_round 0
+while {$size_round < 10 && [lindex [check_state setup] 0] < 0} {
+  if {[clock seconds] > $limit} {
+    puts "eco: time limit reached before size round [expr {$size_round + 1}]"
+    break
+  }
+  incr size_round
+  set started [clock seconds]
+  lassign [try_sizes [expr {$round + $size_round}]] size_kept size_tried size_failing
+  if {$routed} {
+    read_parasitics $spef
+  }
+  lassign [timing_state] setup_wns setup_tns hold_wns hold_tns
+  puts [format "eco size round %d: setup wns %.1f ps, tns %.1f ps, %d failing (slow); hold wns %.1f ps, tns %.1f ps (fast); %d sizes kept of %d tried, %d s" \
+    $size_round $setup_wns $setup_tns [llength [failing_paths setup]] $hold_wns $hold_tns $size_kept $size_tried [expr {[clock seconds] - $started}]]
+  if {$size_kept == 0} break
+}
+set resized [llength [lsearch -all -index 1 $swaps size]]
+puts "eco: $resized cells resized"
+
+
+# a Vt swap must have kept the cell's outline and pins, a size its height and pins
 foreach swap $swaps {
   lassign $swap round check name from to
   set master [[sta::sta_to_db_inst [get_cells $name]] getMaster]
   set old [[ord::get_db] findMaster $from]
-  if {[$master getWidth] != [$old getWidth] || [$master getHeight] != [$old getHeight]
-      || [lsort [lmap term [$master getMTerms] { $term getName }]] ne [lsort [lmap term [$old getMTerms] { $term getName }]]} {
+  if {($check ne "size" && [$master getWidth] != [$old getWidth]) || [$master getHeight] != [$old getHeight]
+      || [pin_names [$master getName]] ne [pin_names $from]} {
     error "eco: $name changed its outline or pins from $from to [$master getName]"
   }
 }

@@ -1,25 +1,9 @@
 source flow/settings.tcl
 source flow/report.tcl
 set_thread_count $thread_count
-read_db $build/5_route.odb
+# the routed block with the ECO stage's changes (flow/eco_route.tcl)
+read_db $build/5_4_eco_route.odb
 source flow/load.tcl
-
-# the ECO stage's Vt swaps, applied to the routed database, which keeps the router's patches
-# that the ECO stage's extraction dropped; each swap must find the cell in its old flavour
-set handle [open $build/reports/5_3_eco_swaps.rpt]
-gets $handle
-set applied 0
-while {[gets $handle line] >= 0} {
-  lassign $line round check name from to
-  set inst [sta::sta_to_db_inst [get_cells $name]]
-  if {[[$inst getMaster] getName] ne $from} {
-    error "final: $name is [[$inst getMaster] getName], not $from as the ECO stage found it"
-  }
-  $inst swapMaster [[ord::get_db] findMaster $to]
-  incr applied
-}
-close $handle
-puts "final: $applied ECO swaps applied to the routed database"
 
 # fill, with no decap, since fill after routing must not bring metal of its
 # own, and in every flavour, since each row segment takes its neighbours' implant

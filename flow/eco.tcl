@@ -210,9 +210,10 @@ proc try_swaps {check round direction} {
 }
 
 # rounds until one keeps no swap, twenty at most, and none begun after the time limit
-# (ECO_MINUTES, 40 by default), since a flop swap on the routed block re-times its clock
+# (ECO_MINUTES, 60 by default, for the Vt swaps and the sizes together), since a flop swap on the
+# routed block re-times its clock
 set start [timing_state]
-set limit [expr {[clock seconds] + 60 * ([info exists ::env(ECO_MINUTES)] ? $::env(ECO_MINUTES) : 40)}]
+set limit [expr {[clock seconds] + 60 * ([info exists ::env(ECO_MINUTES)] ? $::env(ECO_MINUTES) : 60)}]
 set round 0
 while {$round < 20} {
   if {[clock seconds] > $limit} {
@@ -337,14 +338,26 @@ set resized [llength [lsearch -all -index 1 $swaps size]]
 puts "eco: $resized cells resized"
 
 
-# a Vt swap must have kept the cell's outline and pins, a size its height and pins
+# each Vt swap must keep the cell's outline and pins, each size its height and pins (a cell may
+# take a Vt swap and then a size, so each entry is judged by its own two cells)
 foreach swap $swaps {
   lassign $swap round check name from to
-  set master [[sta::sta_to_db_inst [get_cells $name]] getMaster]
+  set master [[ord::get_db] findMaster $to]
   set old [[ord::get_db] findMaster $from]
   if {($check ne "size" && [$master getWidth] != [$old getWidth]) || [$master getHeight] != [$old getHeight]
-      || [pin_names [$master getName]] ne [pin_names $from]} {
-    error "eco: $name changed its outline or pins from $from to [$master getName]"
+      || [pin_names $to] ne [pin_names $from]} {
+    error "eco: $name changed its outline or pins from $from to $to"
+  }
+}
+# and the cells end as the last entry for each left them
+set last {}
+foreach swap $swaps {
+  lassign $swap round check name from to
+  dict set last $name $to
+}
+dict for {name to} $last {
+  if {[[[sta::sta_to_db_inst [get_cells $name]] getMaster] getName] ne $to} {
+    error "eco: $name is not $to as its last change left it"
   }
 }
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/eco_common.tcl
 source flow/report.tcl
 set_thread_count $thread_count
 
@@ -337,11 +338,204 @@ while {$size_round < 10 && [lindex [check_state setup] 0] < 0} {
 set resized [llength [lsearch -all -index 1 $swaps size]]
 puts "eco: $resized cells resized"
 
+# Clock moves, once sizes stop gaining: a register that launches a failing setup path may take
+# its clock pin to another net of the same tree nearby, where the clock arrives earlier. A
+# candidate net is driven by a buffer, has a load within 15 um of the register, and its path up
+# to the clock port passes the same clock gates as the register's own net; the delay chains of the
+# tree builder and of useful skew are left out. The move stays if setup gains with hold no worse, and a
+# register on a port path must stay within the port skew limit of the specification's clock
+# tree section (5% of the period from the mean of the port registers) with 5 ps to spare. In
+# this session the moved pin has no extracted wire, so the timer places it at its driver's
+# output, up to the leaf's wire delay early: the register's own launched paths gain a little
+# less than timed, and the hold of the paths it captures is a little better than timed. The ECO
+# route stage routes both nets again. To allow for that, the clock at the nearest load counts:
+# the wire delay from the driver to that load at the slow corner is added to the register's new
+# arrival in the port check and taken off the slack of the paths it launches, and the worst setup
+# slack so corrected must still gain.
+set port_registers {}
+foreach pin [get_fanout -from [get_ports {alloc_valid alloc_port[*] alloc_data[*] ring_in_*}] -endpoints_only -flat] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach pin [get_fanin -to [get_ports {alloc_ready alloc_credit[*] port*_data[*] ring_out_*}] -startpoints_only -flat] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+proc gate_key {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? "port [[lindex $bterms 0] getName]" : "none"}]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      return "gate [$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return none
+    }
+  }
+  return none
+}
+proc is_leaf {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+    && ![regexp {^(delaynet|skewnet)_} [$net getName]]}]
+}
+set block [ord::get_db_block]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [string first "\\" [$net getName]] < 0 && [is_leaf $net]} {
+    lappend leaf_nets $net
+  }
+}
+proc nearby_leaves {inst own} {
+  global leaf_nets
+  lassign [$inst getLocation] x y
+  set limit [expr {15 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set key [gate_key $own]
+  set found {}
+  foreach net $leaf_nets {
+    if {$net eq $own} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] lx ly
+      if {abs($lx - $x) + abs($ly - $y) <= $limit} {
+        if {[gate_key $net] eq $key} {
+          lappend found [list $net $iterm]
+        }
+        break
+      }
+    }
+  }
+  return $found
+}
+# arrival at a register's clock pin at the slow corner, ps, and the port mean and limit
+proc sta_pin {iterm} {
+  set end "/[[$iterm getMTerm] getName]"
+  foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+    if {[string match *$end [get_full_name $pin]]} {
+      return $pin
+    }
+  }
+  error "eco: no timing pin for [[$iterm getInst] getName]$end"
+}
+proc slow_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [sta_pin $iterm]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set values {}
+  dict for {clock corners} $times {
+    lappend values [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return [lindex $values 0]
+}
+proc port_band {} {
+  set name clk_core
+  lassign [::clock_arrival::measure $name] name pins means
+  set mean_sum 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    if {[dict exists $::port_registers [get_full_name [$pin instance]]]} {
+      set mean_sum [expr {$mean_sum + [sta::time_sta_ui [dict get $corners slow]]}]
+      incr count
+    }
+  }
+  set limit [expr {0.05 * [get_property [get_clocks $name] period]}]
+  return [list [expr {$count ? $mean_sum / $count : 0.0}] $limit]
+}
+proc try_clock_moves {round} {
+  global swaps port_registers
+  set path_ends [failing_paths setup]
+  set path_ends [lrange $path_ends 0 [expr {$::paths_per_round - 1}]]
+  set launchers {}
+  foreach path_end $path_ends {
+    # the path's pins run from its end back through the launching register into the clock tree
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} break
+      if {[get_property $pin is_register_clock]} {
+        set name [get_full_name [$pin instance]]
+        if {[lsearch -exact $launchers $name] < 0} {
+          lappend launchers $name
+        }
+        break
+      }
+    }
+  }
+  set kept 0
+  set tried 0
+  foreach name $launchers {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set iterm [clock_pin $inst]
+    if {$iterm eq "NULL" || [$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set own [$iterm getNet]
+    # the list of changes is read back as Tcl words, which drop the escapes of bus names
+    if {[string first "\\" [$own getName]] >= 0} continue
+    set is_port [dict exists $port_registers $name]
+    if {$is_port} {
+      lassign [port_band] mean limit
+    }
+    set own_before [check_state setup]
+    set other_before [check_state hold]
+    set best {}
+    foreach candidate [nearby_leaves $inst $own] {
+      lassign $candidate net nearest
+      set at_load [slow_arrival $nearest]
+      set at_driver [slow_arrival [$net getFirstOutput]]
+      if {$at_load eq "" || $at_driver eq ""} continue
+      set wire [expr {$at_load - $at_driver}]
+      $iterm disconnect
+      $iterm connect $net
+      incr tried
+      set own_after [check_state setup]
+      # the worst setup slack of the paths the register launches, less the wire, bounds the gain
+      set path_end [lindex [find_timing_paths -path_delay max -scenes slow -from [sta_pin $iterm] -group_path_count 1] 0]
+      set launched [expr {$path_end eq "" ? 1e9 : [sta::time_sta_ui [$path_end slack]]}]
+      set fits [expr {min([lindex $own_after 0], $launched - $wire) > [lindex $own_before 0] + $::resolution}]
+      if {$is_port} {
+        set fits [expr {$fits && abs([slow_arrival $iterm] + $wire - $mean) <= $limit - 5.0}]
+      }
+      if {$fits && [gains $own_before $own_after] && ($best eq "" || [lindex $own_after 1] > [lindex $best 2] + $::resolution
+          || (abs([lindex $own_after 1] - [lindex $best 2]) <= $::resolution && [lindex $own_after 0] > [lindex $best 1] + $::resolution))} {
+        set other_after [check_state hold]
+        if {[no_worse $other_before $other_after]} {
+          set best [list $net {*}$own_after]
+        }
+      }
+      $iterm disconnect
+      $iterm connect $own
+    }
+    if {$best ne ""} {
+      lassign $best net wns tns
+      $iterm disconnect
+      $iterm connect $net
+      lappend swaps [list $round clock $name [$own getName] [$net getName] \
+        [format %.2f [expr {$wns - [lindex $own_before 0]}]] [format %.2f [expr {$tns - [lindex $own_before 1]}]]]
+      incr kept
+    }
+  }
+  return [list $kept $tried [llength $launchers]]
+}
+# one round, after the time limit too, since it takes about a minute, and since a moved pin's
+# missing wire would mislead any later round
+set clock_round 0
+if {[lindex [check_state setup] 0] < 0} {
+  incr clock_round
+  set started [clock seconds]
+  lassign [try_clock_moves [expr {$round + $size_round + $clock_round}]] clock_kept clock_tried launchers
+  lassign [timing_state] setup_wns setup_tns hold_wns hold_tns
+  puts [format "eco clock round %d: setup wns %.1f ps, tns %.1f ps, %d failing (slow); hold wns %.1f ps, tns %.1f ps (fast); %d moves kept of %d tried for %d launching registers, %d s" \
+    $clock_round $setup_wns $setup_tns [llength [failing_paths setup]] $hold_wns $hold_tns $clock_kept $clock_tried $launchers [expr {[clock seconds] - $started}]]
+}
+puts "eco: [llength [lsearch -all -index 1 $swaps clock]] clock pins moved"
+
 
 # each Vt swap must keep the cell's outline and pins, each size its height and pins (a cell may
 # take a Vt swap and then a size, so each entry is judged by its own two cells)
 foreach swap $swaps {
   lassign $swap round check name from to
+  if {$check eq "clock"} continue
   set master [[ord::get_db] findMaster $to]
   set old [[ord::get_db] findMaster $from]
   if {($check ne "size" && [$master getWidth] != [$old getWidth]) || [$master getHeight] != [$old getHeight]
@@ -353,7 +547,9 @@ foreach swap $swaps {
 set last {}
 foreach swap $swaps {
   lassign $swap round check name from to
-  dict set last $name $to
+  if {$check ne "clock"} {
+    dict set last $name $to
+  }
 }
 dict for {name to} $last {
   if {[[[sta::sta_to_db_inst [get_cells $name]] getMaster] getName] ne $to} {
@@ -381,7 +577,13 @@ if {$new_setup_wns < $setup_wns - $resolution || $new_setup_tns < $setup_tns - $
   set undone 1
   foreach swap [lreverse $swaps] {
     lassign $swap round check name from to
-    swap [get_cells $name] $from
+    if {$check eq "clock"} {
+      set iterm [clock_pin [sta::sta_to_db_inst [get_cells $name]]]
+      $iterm disconnect
+      $iterm connect [$block findNet $from]
+    } else {
+      swap [get_cells $name] $from
+    }
   }
   if {$routed} {
     read_parasitics $spef

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/eco_common.tcl
 set_thread_count $thread_count
 read_db $build/5_route.odb
 source flow/load.tcl
@@ -7,7 +8,8 @@ source flow/load.tcl
 # the router's patches that the ECO stage's extraction dropped. Vt swaps keep outline, pins and
 # wiring. Sizes change the outline: the resized cells are legalised with every other cell held
 # where it is, and the nets on their pins lose their wires and are routed again, globally and in
-# detail. Each change must find the cell as the ECO stage found it.
+# detail. A clock move takes a register's clock pin to another net of the clock tree, and both
+# nets are routed again. Each change must find the cell or pin as the ECO stage found it.
 set block [ord::get_db_block]
 set handle [open $build/reports/5_3_eco_swaps.rpt]
 gets $handle
@@ -17,13 +19,18 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set resized {}
+set moves {}
 foreach change $changes {
   lassign $change round check name from to
   if {$check eq "size" && [lsearch -exact $resized $name] < 0} {
     lappend resized $name
   }
+  if {$check eq "clock"} {
+    lappend moves $change
+  }
 }
-puts "eco_route: [llength $changes] changes, [llength $resized] cells resized"
+puts "eco_route: [llength $changes] changes, [llength $resized] cells resized, [llength $moves] clock pins moved"
+
 
 proc apply_changes {checks} {
   global changes block
@@ -33,6 +40,16 @@ proc apply_changes {checks} {
     if {[lsearch -exact $checks $check] < 0} continue
     # by the timer's name, since the database escapes the brackets of bus registers
     set inst [sta::sta_to_db_inst [get_cells $name]]
+    if {$check eq "clock"} {
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [clock_pin $inst]}]
+      if {$iterm eq "NULL" || [[$iterm getNet] getName] ne $from || [$block findNet $to] eq "NULL"} {
+        error "eco_route: the clock pin of $name is not on $from as the ECO stage found it"
+      }
+      $iterm disconnect
+      $iterm connect [$block findNet $to]
+      incr applied
+      continue
+    }
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
       error "eco_route: $name is not $from as the ECO stage found it"
     }
@@ -47,9 +64,9 @@ proc apply_changes {checks} {
 puts "eco_route: [apply_changes {setup hold}] Vt swaps applied"
 set vt_db $build/5_4_eco_vt.odb
 write_db $vt_db
-if {![llength $resized]} {
+if {![llength $resized] && ![llength $moves]} {
   file rename -force $vt_db $build/5_4_eco_route.odb
-  puts "eco_route: no size to route"
+  puts "eco_route: no size or clock move to route"
   exit
 }
 
@@ -71,16 +88,28 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-puts "eco_route: [apply_changes size] sizes applied"
+puts "eco_route: [apply_changes size] sizes and [apply_changes clock] clock moves applied"
 detailed_placement
 check_placement -verbose
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# the nets on every pin of a resized cell lose their wires, which the incremental global route
-# then routes again, with guides for the detailed router
+# the nets on every pin of a resized cell, and both nets of a moved clock pin, lose their wires,
+# which the incremental global route then routes again, with guides for the detailed router
 set nets {}
+foreach change $moves {
+  lassign $change round check name from to
+  foreach net_name [list $from $to] {
+    if {[lsearch -exact $nets $net_name] < 0} {
+      lappend nets $net_name
+      set wire [[$block findNet $net_name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
 set moved 0
 dict for {db_name entry} $before {
   lassign $entry name location
@@ -99,7 +128,7 @@ dict for {db_name entry} $before {
     }
   }
 }
-puts "eco_route: [llength $resized] cells resized, $moved moved by legalisation, [llength $nets] nets to route again"
+puts "eco_route: [llength $resized] cells resized, $moved moved by legalisation, [llength $moves] clock pins moved, [llength $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/5_4_eco_route_congestion.rpt
 
 detailed_route -output_drc $build/reports/5_4_eco_route_drc.rpt -verbose 1
@@ -118,8 +147,8 @@ puts "eco_route: $markers router markers, $unrouted of [llength $nets] nets with
 if {$markers == 0 && $unrouted == 0} {
   write_db $build/5_4_eco_route.odb
   file delete $vt_db
-  puts "eco_route: sizes stand"
+  puts "eco_route: sizes and clock moves stand"
 } else {
   file rename -force $vt_db $build/5_4_eco_route.odb
-  puts "eco_route: the sizes did not route clean, the database with the Vt swaps alone stands"
+  puts "eco_route: the sizes and clock moves did not route clean, the database with the Vt swaps alone stands"
 }

@@ -131,7 +131,41 @@ dict for {db_name entry} $before {
 puts "eco_route: [llength $resized] cells resized, $moved moved by legalisation, [llength $moves] clock pins moved, [llength $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/5_4_eco_route_congestion.rpt
 
-detailed_route -output_drc $build/reports/5_4_eco_route_drc.rpt -verbose 1
+# The detailed router works out pin access again on the routed block, and can find none for a pin
+# of a net that the ECO left alone (DRT-1231, seen on a scan enable pin far from any change in a
+# trial on run closing_b's routed block); that net then loses its wire too and the router runs
+# again, three times at most.
+set attempt 0
+while 1 {
+  incr attempt
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/5_4_eco_route_drc.rpt -verbose 1} error]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    puts "eco_route: detailed routing stopped ($error) on attempt $attempt"
+    file rename -force $vt_db $build/5_4_eco_route.odb
+    puts "eco_route: the sizes and clock moves did not route, the database with the Vt swaps alone stands"
+    exit
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "eco_route: $pin, named by DRT-1231, is not in the block"
+    file rename -force $vt_db $build/5_4_eco_route.odb
+    puts "eco_route: the sizes and clock moves did not route, the database with the Vt swaps alone stands"
+    exit
+  }
+  set net [$iterm getNet]
+  puts "eco_route: no access point for $pin on attempt $attempt, net [$net getName] routed again"
+  if {[lsearch -exact $nets [$net getName]] < 0} {
+    lappend nets [$net getName]
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set handle [open $build/reports/5_4_eco_route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle

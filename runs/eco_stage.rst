@@ -167,3 +167,79 @@ Not checked
   the fast corner are printed in the stage line but do not stop a swap.
 - Footprint changes and inserted buffers (with incremental placement and routing) were not
   written.
+
+Sizes, clock moves and the ECO route stage
+------------------------------------------
+
+On run closing_b's routed block the Vt swaps stopped at -21.3 ps on 3 endpoints, every cell of
+those paths already in the fastest flavour. The stage now goes on in two further phases, and a new
+stage, ``flow/eco_route.tcl`` (``5_4_eco_route.odb``), puts the changes on the routed database,
+which ``flow/final.tcl`` reads:
+
+1. Sizes. Each combinational cell on the 100 worst failing setup paths tries the other drive
+   strengths of its own function and flavour that the repair stages may use, and the scan flops
+   of those paths the other sizes of the scan flop (SDFHx1 to SDFHx4, same pins). The size that
+   gains most setup tns, then wns, with hold no worse, stays. Rounds go on until one keeps none,
+   within the stage's time limit (``ECO_MINUTES``, now 60 for the Vt swaps and sizes together).
+2. Clock moves, one round: a register that launches a failing setup path may take its clock pin
+   to another buffer-driven net of its own tree (same clock gates up to the clock port, delay and
+   useful-skew chains left out) that has a load within 15 um. In the ECO session the moved pin
+   has no extracted wire, so the timer puts it at the driver's output; the stage takes off the
+   wire delay from that driver to the net's nearest load at the slow corner from the slack of
+   the paths the register launches, and keeps the move only if the worst setup slack so
+   corrected gains, hold is no worse, and a port register stays 5 ps inside the port skew limit.
+3. The ECO route stage applies the Vt swaps to the routed database and saves that as the
+   fall-back. It then locks every other cell, applies the sizes and clock moves inside an
+   incremental global route, legalises the resized cells, takes the wires off every net on a
+   resized cell's pins and off both nets of each moved clock pin, finishes the incremental global
+   route and runs the detailed router. The sizes and moves stand only if the router ends with no
+   marker and every such net has a wire; otherwise the Vt-only database stands.
+
+Trials on closing_b's routed block, at 4 threads (Vt rounds as in closing_b)::
+
+    eco: 16 cells swapped
+    eco size round 1: setup wns -7.4 ps, tns -10.8 ps, 2 failing (slow); hold wns 0.1 ps, tns 0.0 ps (fast); 15 sizes kept of 358 tried, 527 s
+    eco size round 2: setup wns -4.7 ps, tns -4.7 ps, 2 failing (slow); hold wns 0.1 ps, tns 0.0 ps (fast); 7 sizes kept of 278 tried, 458 s
+    eco size round 3: setup wns -4.7 ps, tns -4.7 ps, 1 failing (slow); ...; 1 sizes kept of 174 tried, 342 s
+    eco size round 4: setup wns -4.4 ps, tns -4.4 ps, 1 failing (slow); ...; 1 sizes kept of 128 tried, 294 s
+    eco size round 5: setup wns -4.1 ps, tns -4.1 ps, 1 failing (slow); ...; 2 sizes kept of 116 tried, 263 s
+    eco: time limit reached before size round 6
+    eco: 26 cells resized
+
+That run then stopped at the stage's own check that a Vt swap keeps its cell's outline: acc_wdata[0]
+had gone from SDFHx1 L to SL (a Vt swap) and then to SDFHx4 (a size), and the check compared the
+cell's last master with the first. Each entry is now judged by its own two cells, and a second
+check asks that every cell ends as its last entry left it. An earlier trial had picked the best
+size by comparing tns against the wrong field and stopped on a non-numeric operand in round 3;
+its first two rounds (-12.8 and -7.5 ps) are not comparable with the figures above.
+
+Clock moves were probed on the same block for s0_port[0], the launching register of the worst
+path, which takes its clock through a port register buffer fed over about 88 um from the net
+clknet_3_6_1 (27 ps of wire at SS). Timed in the ECO session (figures of the worst path it launches
+and of its hold, before the Vt swaps): register-tree leaves beside it arrive later (-64.6 to -67.0
+ps against -41.3 ps); leaves of the clock-gate side of the tree arrive 60 to 80 ps before the
+port mean, which breaks hold (about -40 ps) and the port limit; the level-5 net clknet_5_26 of the
+register tree, whose nearest load stands 1.9 um away, timed the path 24 ps better with 4.6 ps of
+hold left, but its driver stands about 70 um away and the wire to that nearest load is 17.9 ps,
+so about 6 ps of the gain is real. A first version of the round compared the corrected slack with
+the worst slack of the whole block and so refused that move while another path was worst; the
+round now corrects only the paths the moved register launches. Whether the round finds a move on
+the sized block is shown by the closing run, not by these trials.
+
+The ECO route stage was tried with two hand-picked sizes (rebuffer11440 BUFx3 to BUFx4f, and
+s0_port[0] SDFHx1 to SDFHx4) on top of closing_b's Vt swaps, at 4 threads: legalisation moved one
+cell by 2.4 um, 7 nets lost their wires, and the incremental global route passed. The detailed
+router ran pin access for every instance again and a full first iteration, and stopped 40% into
+it with::
+
+    [ERROR DRT-1231] Pin u_slice1/u_queue/g_slot\[4\].desc_q\[11\]$_DFF_P_/SE does not have access point
+
+on a scan enable pin at x = 67.6 um, 125 um from either change, whose net (scan_en_tree_net_67)
+the ECO had not touched. The stage now catches that stop, takes the wire off that pin's net and
+runs the router again, three times at most, before it falls back to the Vt-only database. In the
+trial (at 8 threads) the second attempt passed that pin and ended its first iteration with 6,131
+markers, against 5,582 after the first iteration of the block's own detailed route: the router
+re-routes the whole block, so the stage takes about as long as detailed routing. It also counted
+the failed attempt's 1,695 markers into the second attempt's first figures, so some of the failed
+attempt's state stays in the session. The trial was stopped in the second iteration; a clean end
+of the stage has not been seen.

@@ -58,3 +58,6 @@ closing_b,global_route,-0.082,-5.841,-0.025,0,not run,19766
 closing_b,global_route_repair,-0.061,-0.389,0.005,0,not run,19820
 closing_b,eco,-0.021,-0.040,0.000,0,0,19820
 closing_b,final,-0.021,-0.040,0.000,0,0,19820
+closing_c,global_route_repair,-0.061,-0.389,0.005,0,not run,19820
+closing_c,eco_start,-0.041,-0.162,-0.004,not run,0,19820
+closing_c,eco,0.002,0.000,0.000,not run,not run,19821

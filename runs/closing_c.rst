@@ -1,0 +1,84 @@
+Closing run c (unfinished)
+==========================
+
+A clean clone of main at commit eb6f8f2 (RTL at 9e80b5f, flow of run closing_b with detailed
+routing, the ECO stage and the final stage pinned at 14 threads) ran ``make signoff`` in an empty
+build folder. Synthesis, floorplan, placement, the clock tree and global routing ran at 8 threads,
+detailed routing at 14. When detailed routing had started, that make was stopped (it had read the
+Makefile of eb6f8f2, which does not know the ECO route stage) and left the routing process
+running; once routing had ended, the clone was brought to commit 2f593d1, which changes only
+Makefile.flow and the ECO, ECO route and final stages (flow/eco.tcl, flow/eco_common.tcl,
+flow/eco_route.tcl, flow/final.tcl), and ``make signoff`` ran again. Its content stamps kept every
+stage up to detailed routing, and it began at the ECO stage. This is therefore not the single
+``make signoff`` from one clean checkout that the closing procedure asks for.
+
+The run was stopped unfinished inside the ECO route stage, when this work ended. There is no
+final database, GDS or sign-off run of it, and every figure of the README's target table is still
+run closing_b's.
+
+Repeatability
+-------------
+
+The stage lines of the clean build's tree repair and global routing stages equal closing_b's
+(compared by ``diff``), and its routed database is byte for byte closing_b's (``md5sum`` of both 5_route.odb:
+b476bc08edba9e96c6eb6aa2c8b5d849; ``route: 0 router markers, 0 antenna violations``)::
+
+    stage 5_1_global_route: setup wns -0.082 ns, tns -5.841 ns (slow); hold wns -0.025 ns (fast), -0.031 ns (slow); area 19766 um2
+    stage 5_2_global_route_repair: setup wns -0.061 ns, tns -0.389 ns (slow); hold wns 0.005 ns (fast), 0.009 ns (slow); area 19820 um2
+
+So closing_b's routed block, built stage by stage in one folder, comes again from committed files
+at these thread counts. The synthesized netlist is also byte for byte the same (``md5sum`` of
+1_synth.v).
+
+ECO stage
+---------
+
+The ECO stage (flow/eco.tcl at 2f593d1, 14 threads) repeated closing_b's Vt rounds exactly and then
+sized the cells of the failing setup paths (runs/eco_stage.rst, section Sizes, clock moves and the
+ECO route stage)::
+
+    stage 5_3_eco_start: setup wns -0.041 ns, tns -0.162 ns (slow); hold wns -0.004 ns (fast), 0.011 ns (slow); area 19820 um2
+    eco round 3: setup wns -21.3 ps, tns -40.3 ps, 3 failing (slow); hold wns 0.2 ps, tns 0.0 ps, 0 failing (fast); 0 setup and 0 hold swaps kept of 3 tried, ...
+    eco: 16 cells swapped
+    eco size round 1: setup wns -7.4 ps, tns -10.8 ps, 2 failing (slow); hold wns 0.1 ps, tns 0.0 ps (fast); 15 sizes kept of 358 tried, ...
+    eco size round 5: setup wns -4.1 ps, tns -4.1 ps, 1 failing (slow); ...; 2 sizes kept of 116 tried, 189 s
+    eco size round 6: setup wns -3.9 ps, tns -3.9 ps, 1 failing (slow); ...; 1 sizes kept of 118 tried, 215 s
+    eco size round 7: setup wns -3.1 ps, tns -3.1 ps, 1 failing (slow); ...; 1 sizes kept of 116 tried, 197 s
+    eco size round 8: setup wns -0.7 ps, tns -0.7 ps, 1 failing (slow); ...; 3 sizes kept of 118 tried, 204 s
+    eco size round 9: setup wns 1.7 ps, tns 0.0 ps, 0 failing (slow); hold wns 0.1 ps, tns 0.0 ps (fast); 3 sizes kept of 149 tried, 181 s
+    eco: 34 cells resized
+    eco: 0 clock pins moved
+    eco: setup wns -41.3 to 1.7 ps, tns -161.7 to 0.0 ps (slow); hold wns -3.8 to 0.1 ps, tns -5.7 to 0.0 ps (fast)
+    stage 5_3_eco: setup wns 0.002 ns, tns 0.000 ns (slow); hold wns 0.000 ns (fast), 0.003 ns (slow); area 19821 um2
+
+The 34 sizes fall on 30 cells, 6 of them scan flops (SDFHx1 to SDFHx2 or SDFHx4); the rest are
+buffers, inverters and gates of the three failing paths, some taken down a size where that
+unloads the path. The clock-move round did not run, since setup was met. These figures time the
+new cells on the wiring of the routed block (its extracted SPEF, with the library's pin loads for
+the new cells): they are the flow's estimate before the resized cells are legalised and their nets
+routed again, not a sign-off figure.
+
+ECO route stage
+---------------
+
+The ECO route stage (flow/eco_route.tcl) applied 50 changes: the 16 Vt swaps, saved as the
+fall-back database, then 34 sizes on 30 cells; legalisation with every other cell locked moved
+16 of them, and 87 nets lost their wires. The incremental global route passed, and the detailed
+router had started when this work ended, so whether the sizes route clean, and what the routed
+block's slack then is, is not known. A trial of the same stage on closing_b's routed block with
+two hand-picked sizes (runs/eco_stage.rst) shows what to expect: the router stopped once on a scan
+enable pin with no access point (DRT-1231), ran again after that pin's net lost its wire, and
+then re-routed the whole block (6,131 markers after its first iteration, against 5,582 in the
+first iteration of the block's own detailed route), which at 14 threads takes about as long as
+detailed routing itself (1 h 33 min in closing_b).
+
+Not done or not checked
+-----------------------
+
+- No final database, GDS, sign-off run, own checks or views of this run.
+- The routed block's slack after the ECO route stage is not known; a full re-route can move
+  slack by several picoseconds against the 1.7 ps that the ECO stage timed.
+- The same-session retry of the detailed router after DRT-1231 reported its new first iteration's
+  markers on top of the failed attempt's count (1,695 at 10% of the second attempt, the count
+  where the first had stopped), so some of the first attempt's state stays in the session; whether
+  that alters the result was not seen.

@@ -17,29 +17,39 @@ ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 
 ## Status
 
-The block is not signed off. The figures below come from run closing_b (runs/closing_b.rst):
-the flow of commit ae014de (RTL at 9e80b5f) built into one build folder, with `make signoff`
-running the whole sign-off run, the project's own checks and the hand-off views on its final
-database. Release 1.0 (tag v1.0) is the earlier run closing_a (runs/closing_a.rst).
+The block is not signed off. The sign-off figures below come from run closing_b
+(runs/closing_b.rst): the flow of commit ae014de (RTL at 9e80b5f) built into one build folder,
+with `make signoff` running the whole sign-off run, the project's own checks and the hand-off
+views on its final database. Release 1.0 (tag v1.0) is the earlier run closing_a
+(runs/closing_a.rst).
 
-The sign-off run of closing_b ends `SIGNOFF OPEN ajaccio_bg (not signed off): 27 passed; open: slack`. The one open check is slack: setup at SS
-misses by 21.3 ps on 3 of 38,913 endpoints (TNS 40 ps), listed with its cause in signoff/pending;
-hold passes at FF in both modes, and the clocks check now passes (every register clock pin within
-60 ps at TT), so its pending row is removed. Against closing_a the flow moves every leaf driver of
-the clock tree to its registers, orders the scan chains by clock leaf after the tree, delays the
-capture registers of the setup misses left after the tree by buffers beside them (useful skew),
-and applies the ECO stage's Vt swaps to the routed database. The project's own checks (scan shift
-through all 16 chains, four-state reset, floorplan, scan, grid, SLVT) and the hand-off views
-passed on the same final database. Closed besides: the specification and its review, the models, the RTL (frozen at
-9e80b5f), testbench, coverage and mutants, the technology set-up, constraints, placement with
+The sign-off run of closing_b ends `SIGNOFF OPEN ajaccio_bg (not signed off): 27 passed; open: slack`.
+The one open check is slack: setup at SS misses by 21.3 ps on 3 of 38,913 endpoints (TNS 40 ps),
+listed with its cause in signoff/pending; hold passes at FF in both modes, and the clocks check
+passes (every register clock pin within 60 ps at TT). The project's own checks (scan shift through
+all 16 chains, four-state reset, floorplan, scan, grid, SLVT) and the hand-off views passed on the
+same final database. Closed besides: the specification and its review, the models, the RTL (frozen
+at 9e80b5f), testbench, coverage and mutants, the technology set-up, constraints, placement with
 buffered ports and a placed scan_en tree, the clock tree's slew, hold, routing with no violation,
-the GDS with nothing above M7, and the other 26 sign-off checks (lock, size, structure, design, bench, placement, crossings, equiv,
-coverage, grid, lvs, electrical, parasitics, corners, power, macros, constrained, clocks,
-exceptions, sdc, gatesim, ir, rtl, drc, routing, mutants; goals passes too).
+the GDS with nothing above M7, and the other 26 sign-off checks (lock, size, structure, design,
+bench, placement, crossings, equiv, coverage, grid, lvs, electrical, parasitics, corners, power,
+macros, constrained, clocks, exceptions, sdc, gatesim, ir, rtl, drc, routing, mutants; goals
+passes too).
+
+HEAD's flow differs from closing_b's past detailed routing, and that part has not yet made a final
+database. Run closing_c (runs/closing_c.rst) rebuilt closing_b in a clean clone of main: its routed
+database is byte for byte closing_b's. The ECO stage of HEAD then sized 30 cells of the failing
+paths (34 sizes, after closing_b's 16 Vt swaps) and timed the routed block at +1.7 ps setup and
++0.1 ps hold on its extracted wiring. That figure is the flow's own estimate before the resized
+cells are placed and routed again. The new ECO route stage (flow/eco_route.tcl), which legalises
+and re-routes them, was still in detailed routing when this work ended. So `make signoff` at HEAD
+has not been seen to reach a final database, a GDS or a sign-off verdict. The clean-checkout
+`make signoff` that the closing procedure asks for has not been run as one command either:
+closing_c's make was restarted after routing on a later commit (runs/closing_c.rst).
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup WNS -21.3 ps, 3 of 38,913 endpoints, TNS 40 ps (sign-off, extracted) | closing_b |
+| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup WNS -21.3 ps, 3 of 38,913 endpoints, TNS 40 ps (sign-off, extracted); +1.7 ps in the ECO stage's own timing after sizes, before re-routing (not sign-off) | closing_b; closing_c |
 | hold at FF, 8 ps uncertainty | pass in func and shift (sign-off) | closing_b |
 | clock pin slew at most 60 ps at TT | pass (sign-off clocks check) | closing_b |
 | data slew, capacitance, fanout, buffered ports | pass (every electrical item) | closing_b |
@@ -49,39 +59,40 @@ exceptions, sdc, gatesim, ir, rtl, drc, routing, mutants; goals passes too).
 | SLVT at most 25% of logic cells | 17.1% after synthesis, 19.1% of 93,011 final logic cells | closing_b, scripts/check_vt.py |
 | outline 373.68 x 95.04 um die, 4:1, 52% starting utilization | held; 51.9% at the floorplan, 59% at the end | closing_a, scripts/check_floorplan.py |
 | grid at most 15% of M5 and M6 tracks, 25% of M7 | 9.8%, 8.9%, 13.3% | closing_a, scripts/check_grid.py |
-| static IR drop 3% per rail, straps fed along their length | VDD 18.1 mV (2.59%), VSS 20.5 mV (2.93%) | closing_a; passes in closing_b |
+| static IR drop 3% per rail, straps fed along their length | VDD 18.1 mV (2.59%), VSS 20.5 mV (2.93%) | closing_b |
 | the same with the straps fed at their ends only | about 5.1% (estimate, doc/power_grid.rst) | placed database, scripts/strap_end_drop.tcl |
 | GDS with no shape above M7 | pass | closing_b, scripts/check_gds_layers.py |
-| power | 77.99 mW at TT on the workload (sign-off, estimate with typical-only SRAM models); split below from closing_a | closing_b |
+| power | 77.99 mW at TT on the workload (sign-off, estimate with typical-only SRAM models); split below | closing_b |
 | planned size about 50,000 cells (sign-off bar 100,000) | 81,031 after synthesis, 93,011 logic cells at the end | closing_b |
 | scan shift through every chain, four-state reset | pass, 16 chains, 4,757 scan_out bits over 1,470 cycles; pass | closing_b, final netlist |
 | bench, coverage, mutants | 17 of 17 bench items, lines 98.2%, branches 97.4%, mutants 29 of 30 and 18 of 20 (three survivors, in the design review) | closing_a |
 | hand-off views read back | all eight written and read back: LEF with 386 pins and M7 straps, Liberty at SS and FF with 483 arc sets, both SDCs with no unmatched object, SPEF with no unannotated loaded net (runs/views.rst) | closing_a; all pass again in closing_b, `make views` |
 | design review findings | table in doc/design_review.rst | |
 
-Power of the sign-off workload at the typical corner, 78.05 mW (111.5 mA at 0.70 V; sign-off's
+Power of the sign-off workload at the typical corner in run closing_b, 77.99 mW (111.4 mA at 0.70 V; sign-off's
 power check, extracted parasitics, 37,080 ns of workload). Split by clock domain with
 scripts/power_by_domain.py from sign-off's per-instance table, which holds the cells and the
 macros' Liberty power but not the macro power that the specification adds:
 
 | part | power |
 |---|---|
-| clk_core logic, registers and clock tree | 23.95 mW |
+| clk_core logic, registers and clock tree | 23.98 mW |
 | clk_line | 0.23 mW |
 | clk_ring | 0.07 mW |
-| cells that reach no register (port buffers, ties) | 0.39 mW |
+| cells that reach no register (port buffers, ties) | 0.31 mW |
 | SRAM macros, from their Liberty models | 26.40 mW |
 | SRAM macros, added by the specification (6, 6, 4, 3 and 4 x 2 mW) | 27.00 mW |
-| total | 78.05 mW (sign-off: 53.40 mW of it in the macros) |
+| total | 77.99 mW (sign-off: 53.40 mW of it in the macros) |
 
-Power and its split by domain are closing_a's; closing_b's sign-off power and drop figures are
-in runs/signoff.csv and runs/closing_b.rst.
+The drop, power and clock figures of doc/power_grid.rst and doc/integration.rst are closing_b's
+too, printed by `make handoff-figures` from its sign-off output.
 
-Open, besides the pending rows: the clock tree is the builder's, not the designed trunk of the
-specification (section Clock tree); the remaining setup miss starts at a port register clocked
-through a port register buffer of 69 ps, which useful skew leaves alone since port registers are
-held near the mean clock arrival; the static drop would exceed 3% if the chip fed the M7 straps at
-their ends only (pending row strap_end_ir); cells are 81,031 after synthesis against the plan's
+Open, besides the pending rows: the ECO route stage has not been seen to end. In a trial its
+detailed router stopped once on a pin with no access point (DRT-1231), which the stage now
+retries, and then re-routed the whole block, so the stage takes about as long as detailed
+routing (runs/eco_stage.rst). The clock tree is the builder's, not the designed trunk of the
+specification (section Clock tree). The static drop would exceed 3% if the chip fed the M7 straps
+at their ends only (pending row strap_end_ir). Cells are 81,031 after synthesis against the plan's
 50,000. The useful-skew step takes only endpoints below 0 ps, not below its 20 ps goal, since it
 hands the goal to the timer in ns where the timer counts ps (runs/closing_b.rst).
 
@@ -99,8 +110,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (apt packag
 | `make cases` | regenerates tests/cases from the reference model |
 | `make bench` | `signoff run signoff/ajaccio_bg.toml --only lock,design,bench`: the twelve cases, every port unit against the reference model's bursts and the first burst after each PHASE write within 24 units of its position (what is not checked is listed in the specification, section Verification figures) |
 | `make place` | synthesis, floorplan, grid, scan swap, scan stitch and placement into build/flow |
-| `make gds` | clock tree, global route and its repair (`make grt`), detailed routing, final database and GDS |
-| `make eco` | Vt swaps of the cells on failing paths of the routed block, timed on its extracted parasitics (flow/eco.tcl); the final stage applies its list of swaps to the routed database |
+| `make gds` | clock tree, global route and its repair (`make grt`), detailed routing (14 threads, `ROUTE_THREADS`), the ECO and ECO route stages, final database and GDS |
+| `make eco` | Vt swaps, then sizes, then at most one round of clock-pin moves for the cells and registers of failing paths of the routed block, timed on its extracted parasitics (flow/eco.tcl); the ECO route stage (flow/eco_route.tcl, `5_4_eco_route.odb`) applies them to the routed database, legalises the resized cells, re-routes their nets and keeps them only if the route is clean, and the final stage reads its database |
 | `make views` | hand-off views of the final database in build/flow/views (GDS, netlist, SPEF, abstract LEF, Liberty at the slow and fast corners, SDC of `func` and `shift`), each read back by a tool that takes it, with the summary in build/flow/reports/views.rpt |
 | `make views-faults` | six spoilt copies of the views (cut files, a missing port), each of which its check must refuse |
 | `make signoff` | `make gds`, then the whole sign-off run recorded in runs/signoff.csv, `make final-checks` and `make views` |

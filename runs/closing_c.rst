@@ -63,14 +63,32 @@ ECO route stage
 
 The ECO route stage (flow/eco_route.tcl) applied 50 changes: the 16 Vt swaps, saved as the
 fall-back database, then 34 sizes on 30 cells; legalisation with every other cell locked moved
-16 of them, and 87 nets lost their wires. The incremental global route passed, and the detailed
-router had started when this work ended, so whether the sizes route clean, and what the routed
-block's slack then is, is not known. A trial of the same stage on closing_b's routed block with
-two hand-picked sizes (runs/eco_stage.rst) shows what to expect: the router stopped once on a scan
-enable pin with no access point (DRT-1231), ran again after that pin's net lost its wire, and
-then re-routed the whole block (6,131 markers after its first iteration, against 5,582 in the
-first iteration of the block's own detailed route), which at 14 threads takes about as long as
-detailed routing itself (1 h 33 min in closing_b).
+16 of them, and 87 nets lost their wires. The incremental global route passed. The detailed
+router then went as follows (5_4_eco_route.log, 14 threads)::
+
+    [ERROR DRT-1231] Pin u_slice1/u_queue/g_slot\[4\].desc_q\[11\]$_DFF_P_/SE does not have access point
+    eco_route: no access point for ... desc_q\[11\]$_DFF_P_/SE on attempt 1, net scan_en_tree_net_67 routed again
+    [INFO DRT-0199]   Number of violations = 6526.
+    [INFO DRT-0199]   Number of violations = 6221.
+    [ERROR DRT-1231] Pin u_slice1/u_queue/arrive_state\[30\]$_DFFE_PP_/SE does not have access point
+    eco_route: no access point for ... arrive_state\[30\]$_DFFE_PP_/SE on attempt 2, net scan_en_tree_net_129 routed again
+    [INFO DRT-0199]   Number of violations = 10945.
+
+The first attempt stopped on the same scan enable pin as the trial on closing_b's routed block
+(runs/eco_stage.rst). The second re-routed the whole block (6,526 markers after its first
+iteration, 6,221 after its second, against 5,582 after the first iteration of the block's own
+detailed route) and stopped in its third iteration on another scan enable pin, of another net
+of the scan enable tree. The third attempt began at 10,945 markers, which holds the second's count,
+and was stopped in its first iteration when this work ended. So in this session the stage did not
+reach a clean route, and what the routed block's slack would be after it is not known.
+
+Cause, as far as it was read: both pins are SE pins of scan flops in u_slice1/u_queue, on nets the
+ECO did not touch, far from every change. The router works out pin access again on a block whose
+wires are all in place, and finds none for some pins that the block's own route reached. Not
+tried: taking the wires off every signal net and routing from the kept guides, which repeats the
+block's own detailed route (0 markers in 1 h 33 min) with the changed nets' new guides, and which
+avoids the access step on a wired block; or re-running the router in a new session for each
+attempt, so that no failed attempt's state stays.
 
 Not done or not checked
 -----------------------
@@ -78,7 +96,10 @@ Not done or not checked
 - No final database, GDS, sign-off run, own checks or views of this run.
 - The routed block's slack after the ECO route stage is not known; a full re-route can move
   slack by several picoseconds against the 1.7 ps that the ECO stage timed.
-- The same-session retry of the detailed router after DRT-1231 reported its new first iteration's
-  markers on top of the failed attempt's count (1,695 at 10% of the second attempt, the count
-  where the first had stopped), so some of the first attempt's state stays in the session; whether
-  that alters the result was not seen.
+- The same-session retry of the detailed router after DRT-1231 begins with the failed attempt's
+  marker count (in the trial, 1,695 at 10% of the second attempt; here 10,945 at the start of the
+  third), so some of the failed attempt's state stays in the session; whether that alters the
+  result was not seen.
+- The ECO route stage at HEAD is therefore not known to end with a clean route; where it cannot,
+  after three attempts, it gives the database with the Vt swaps alone, which is closing_b's final
+  result, and that fall-back path has not been run either.

@@ -87,10 +87,10 @@ macros' Liberty power but not the macro power that the specification adds:
 The drop, power and clock figures of doc/power_grid.rst and doc/integration.rst are closing_b's
 too, printed by `make handoff-figures` from its sign-off output.
 
-Open, besides the pending rows: the ECO route stage has not been seen to end. In a trial its
-detailed router stopped once on a pin with no access point (DRT-1231), which the stage now
-retries, and then re-routed the whole block, so the stage takes about as long as detailed
-routing (runs/eco_stage.rst). The clock tree is the builder's, not the designed trunk of the
+Open, besides the pending rows: the ECO route stage has not been seen to end. In closing_c its
+detailed router stopped twice on scan enable pins with no access point (DRT-1231) on nets the ECO
+had not touched, retried each time with that net's wire taken off, and re-routed the whole block
+on each attempt (runs/closing_c.rst); it was stopped in the third attempt. The clock tree is the builder's, not the designed trunk of the
 specification (section Clock tree). The static drop would exceed 3% if the chip fed the M7 straps
 at their ends only (pending row strap_end_ir). Cells are 81,031 after synthesis against the plan's
 50,000. The useful-skew step takes only endpoints below 0 ps, not below its 20 ps goal, since it

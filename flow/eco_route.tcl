@@ -131,54 +131,37 @@ dict for {db_name entry} $before {
 puts "eco_route: [llength $resized] cells resized, $moved moved by legalisation, [llength $moves] clock pins moved, [llength $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/5_4_eco_route_congestion.rpt
 
-# The detailed router works out pin access again on the routed block, and can find none for a pin
-# of a net that the ECO left alone (DRT-1231, seen on a scan enable pin far from any change in a
-# trial on run closing_b's routed block); that net then loses its wire too and the router runs
-# again, three times at most.
-set attempt 0
-while 1 {
-  incr attempt
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/5_4_eco_route_drc.rpt -verbose 1} error]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-    puts "eco_route: detailed routing stopped ($error) on attempt $attempt"
-    file rename -force $vt_db $build/5_4_eco_route.odb
-    puts "eco_route: the sizes and clock moves did not route, the database with the Vt swaps alone stands"
-    exit
-  }
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    puts "eco_route: $pin, named by DRT-1231, is not in the block"
-    file rename -force $vt_db $build/5_4_eco_route.odb
-    puts "eco_route: the sizes and clock moves did not route, the database with the Vt swaps alone stands"
-    exit
-  }
-  set net [$iterm getNet]
-  puts "eco_route: no access point for $pin on attempt $attempt, net [$net getName] routed again"
-  if {[lsearch -exact $nets [$net getName]] < 0} {
-    lappend nets [$net getName]
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Every signal net then loses its wire, and the detailed router routes the block again on the
+# guides in the database: the global route's for the nets the ECO left alone, the incremental
+# global route's for the rest. Routing only the changed nets on the routed block stopped in
+# run closing_c, twice, on a scan enable pin of a net the ECO had not touched that had no access
+# point (DRT-1231), and each retry in the same session began with the markers of the one before.
+# Routing all nets on the kept guides repeats the block's own clean route.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
   }
 }
+puts "eco_route: wires of $cleared signal nets taken off, routed again on the kept guides"
+detailed_route -output_drc $build/reports/5_4_eco_route_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $build/reports/5_4_eco_route_antenna.rpt]
 set handle [open $build/reports/5_4_eco_route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 set unrouted 0
-foreach name $nets {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
     incr unrouted
   }
 }
-puts "eco_route: $markers router markers, $unrouted of [llength $nets] nets without a wire"
+puts "eco_route: $markers router markers, $antennas antenna violations, $unrouted signal nets with two or more pins and no wire"
 
 # only a clean route stands; otherwise the stage gives the database with the Vt swaps alone
-if {$markers == 0 && $unrouted == 0} {
+if {$markers == 0 && $antennas == 0 && $unrouted == 0} {
   write_db $build/5_4_eco_route.odb
   file delete $vt_db
   puts "eco_route: sizes and clock moves stand"

@@ -191,9 +191,11 @@ which ``flow/final.tcl`` reads:
 3. The ECO route stage applies the Vt swaps to the routed database and saves that as the
    fall-back. It then locks every other cell, applies the sizes and clock moves inside an
    incremental global route, legalises the resized cells, takes the wires off every net on a
-   resized cell's pins and off both nets of each moved clock pin, finishes the incremental global
-   route and runs the detailed router. The sizes and moves stand only if the router ends with no
-   marker and every such net has a wire; otherwise the Vt-only database stands.
+   resized cell's pins and off both nets of each moved clock pin, and finishes the incremental
+   global route. Every signal net then loses its wire, and the detailed router routes the whole
+   block once on the guides kept in the database. The sizes and moves stand only if the router
+   ends with no marker, no antenna violation and a wire on every signal net of two or more pins;
+   otherwise the Vt-only database stands.
 
 Trials on closing_b's routed block, at 4 threads (Vt rounds as in closing_b)::
 
@@ -235,11 +237,19 @@ it with::
     [ERROR DRT-1231] Pin u_slice1/u_queue/g_slot\[4\].desc_q\[11\]$_DFF_P_/SE does not have access point
 
 on a scan enable pin at x = 67.6 um, 125 um from either change, whose net (scan_en_tree_net_67)
-the ECO had not touched. The stage now catches that stop, takes the wire off that pin's net and
-runs the router again, three times at most, before it falls back to the Vt-only database. In the
+the ECO had not touched. The stage was then made to catch that stop, take the wire off that pin's net and
+run the router again, three times at most, before falling back to the Vt-only database. In the
 trial (at 8 threads) the second attempt passed that pin and ended its first iteration with 6,131
 markers, against 5,582 after the first iteration of the block's own detailed route: the router
 re-routes the whole block, so the stage takes about as long as detailed routing. It also counted
 the failed attempt's 1,695 markers into the second attempt's first figures, so some of the failed
 attempt's state stays in the session. The trial was stopped in the second iteration; a clean end
 of the stage has not been seen.
+
+In run closing_c that version stopped twice more on DRT-1231, at SE pins of untouched scan enable
+nets, and each same-session retry began with the failed attempt's markers (runs/closing_c.rst).
+Since the router re-routed the whole block on every attempt anyway, the stage now takes the wire
+off every signal net after the incremental global route and routes once from the kept guides:
+the guides of the block's own clean route for the untouched nets, the incremental global route's
+for the changed ones. The access step then runs on an unwired block, as in the block's own
+detailed route.

@@ -372,3 +372,19 @@ Findings from the model and later reading
        and the hold slack at their data inputs. The designed trunk of the specification (section
        Clock tree), which removes the cause, is not built.
      - setup slack of run closing_b (runs/closing_b.rst)
+   * - DR-22
+     - Heads that come due on one port while a long burst is in progress are dropped late one by one
+       after it, and each first waits at the lane's front for its profile words, which holds the
+       lane. The staging FIFO hides two such holds. In a bench trial on port 3 (a 200-unit burst,
+       then N heads 20 units apart whose start falls inside it, then a burst due after them), the
+       later burst left the port 0, 0, 2, 6, 10, 14 and 18 units late for N = 1 to 7, about 4 units
+       for each late head after the second.
+     - medium
+     - Open. The interface description allows the hold (section Queue and lane), and the RTL is
+       frozen. A head at the front whose arrival A satisfies A - 2 - pos < 0 is late whatever its
+       preamble, so the lane could drop it without a fetch; only heads within 32 units of their
+       start would then wait for one. The reference model does not hold the lane for a fetch, so
+       no bench case checks positions after such a run (specification, section Verification
+       figures).
+     - none; the trial's case files were made by a variant of the queue_full case and are not
+       kept

@@ -370,7 +370,9 @@ framer's lead (below), not of d.
 
 A head at the front whose words have not yet arrived holds the lane, which writes nothing
 meanwhile, so a late fetch delays the lane instead of making the head late. The FIFO fill hides a
-short hold at the port.
+short hold at the port. A head that turns out late is also fetched first, so a run of heads dropped
+late after a long burst holds the lane once per head. The fill hides two such holds, and each
+further one delays the port's next burst by about 4 units (design review, DR-22).
 
 Upper edge, 32,768 units. The queue orders entries by signed distance A - pos mapped to -6,112 to
 32,767, so that distances fit a 16-bit signed compare. An entry thus has 6,112 units (19.6 us) to

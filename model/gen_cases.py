@@ -786,6 +786,35 @@ def read_disp(case, port, h1):
     case.read(REG_STAGE)
 
 
+def check_group(case, port, base, entry, alloc_ids):
+    disp = case.sim.disp[port]
+    saved = disp[entry]
+    value = next(v for v in range(128) if v not in disp[base:base + 64])
+    case.write(REG_STAGE, value)
+    case.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_DISP, (port << 7) | entry))
+
+    # the port has no phase yet, so a structure found through its bucket is dropped at the queue
+    # (CNT_PHASE) and one sent to another slot is a miss (CNT_MISS)
+    probes = {}
+    for alloc_id in alloc_ids:
+        h1 = hash_parts(alloc_id, case.sim.salt[port])[0]
+        if base <= h1 < base + 64 and h1 != entry:
+            probes.setdefault(h1, alloc_id)
+    for h1 in sorted(probes):
+        case.alloc(port, structure(probes[h1], 0, 4))
+
+    # read without read_disp's extra staging write to save run time. A read that disturbs an entry
+    # equal to the staging word goes unseen here, and the read_disp checks cover it
+    for h1 in range(base, base + 64):
+        if h1 != entry and h1 not in probes:
+            case.write(REG_MEMCMD, memcmd(OP_READ, TARGET_DISP, (port << 7) | h1))
+            case.read(REG_STAGE)
+
+    case.write(REG_STAGE, saved)
+    case.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_DISP, (port << 7) | entry))
+    read_disp(case, port, entry)
+
+
 def case_table():
     case = Case("table", "128 alloc-ids through the perfect hash on ports 0 and 1 (the common plan and a random set), "
                 "16 on ports 2 and 3")
@@ -815,17 +844,22 @@ def case_table():
         disp[h1] = 0x55 ^ half
         case.load_disp(2, disp)
         read_disp(case, 2, h1)
+    case.comment("every strobe group: one entry set to a value that no entry of the group holds, the used buckets "
+                 "of the group looked up and the unused ones read back, then the entry restored and read back")
     case.comment("every strobe group: a staging word shaped as a displacement write, then an entry rewritten "
                  "with its own value, each followed by a read of the group")
     for group in range(8):
         port, h1 = divmod(64 * group + 15, 128)
+        disp = case.sim.disp[port]
+        base = h1 - 15
+        other = next((e for e in range(base, base + 64) if disp[e] != disp[h1]), h1 + 35)
+        # check_group writes only to other, so a fault on other itself shows in the rewrite of h1
+        # and the read of other that follows it
+        check_group(case, port, base, other, plans[port])
         case.write(REG_STAGE, 0x70000000 | (port << 7) | h1)
         read_disp(case, port, h1)
         case.write(REG_STAGE, case.sim.disp[port][h1])
         case.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_DISP, (port << 7) | h1))
-        disp = case.sim.disp[port]
-        base = h1 - 15
-        other = next((e for e in range(base, base + 64) if disp[e] != disp[h1]), h1 + 35)
         read_disp(case, port, other)
     start_ports(case, [(0, 3000), (1, 13000), (2, 23000), (3, 33000)])
 
@@ -845,7 +879,7 @@ def case_table():
             for port in streams:
                 case.alloc(port, streams[port][k])
     case.settle()
-    case.read_counters(offsets=(CNT_LATE, CNT_BURSTS))
+    case.read_counters(offsets=(CNT_PHASE, CNT_LATE, CNT_BURSTS))
     case.end()
     return case
 

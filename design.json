@@ -81,7 +81,7 @@
    "+test=same_alloc",
    "+test=ring_load",
    "+test=wrap",
-   "+test=credits",
+   "+test=credits,queue_full",
    "+test=table",
    "+test=short_reset"
   ]

@@ -851,9 +851,12 @@ Verification figures
 --------------------
 
 The self-checking testbench runs the cases basic, workload, reset_core, reset_line, reset_ring,
-errors, same_alloc, ring_load, wrap, credits, table and short_reset. The workload run keeps all
-four ports busy with back-to-back bursts and the allocation link at full rate, gives the activity
-for power, and prints two figures.
+errors, same_alloc, ring_load, wrap, credits, queue_full, table and short_reset in twelve runs.
+The run of credits plays queue_full after it, each case from its own reset of all three domains.
+In queue_full the framer offers structures to port 3 with no credit left, so that a head and its
+continuation are dropped at the full queue (CNT_FULL), and every credit pulse is still counted
+against the structures outstanding. The workload run keeps all four ports busy with back-to-back
+bursts and the allocation link at full rate, gives the activity for power, and prints two figures.
 
 Every unit of every port word is compared with the bursts of the reference model. After each
 PHASE write of value V, the first non-zero word of a port is mapped to a lane position, which must
@@ -872,6 +875,11 @@ The testbench does not check the following:
   port since its last PHASE write (for example an EQREF applied a few units off on every ONU)
   passes while the mapping stays within 24 units, because only positions relative to the first
   burst are exact.
+- the payload units of the entries that were queued on a port when a structure was dropped at its
+  full queue, with the trailer BIP and the parity of the codewords that hold them. The interface
+  description does not guarantee them once the credit rule is broken (section Concurrent
+  requests). The position, preamble, delimiter, burst header and XGEM headers of those bursts are
+  checked.
 
 .. list-table::
    :header-rows: 1

@@ -417,6 +417,8 @@ class Entry:
         self.seq = seq
         self.grant = grant
         self.fetched = None
+        # queued when its port's queue was overrun, so its payload is not guaranteed
+        self.loose = False
 
 
 class Burst:
@@ -588,6 +590,8 @@ class Lane:
             drop = self.head_drop
         if drop is None and len(self.queue) >= QUEUE_DEPTH:
             drop = CNT_FULL
+            for queued in self.queue:
+                queued.loose = True
         if entry.first:
             self.head_drop = drop
         if drop is not None:
@@ -731,7 +735,7 @@ class System:
         self.advance(time)
         self.absorb_credits(port, time)
         limit = time + 200000.0
-        while self.credits[port] == 0:
+        while self.credits[port] <= 0:
             if self.returns[port]:
                 time = max(time, min(self.returns[port]))
             else:
@@ -744,8 +748,13 @@ class System:
 
     # allocation link
 
-    def offer(self, port, word, earliest):
-        time = self.wait_credit(port, earliest)
+    def offer(self, port, word, earliest, credit=True):
+        if credit:
+            time = self.wait_credit(port, earliest)
+        else:
+            time = earliest
+            self.advance(time)
+            self.absorb_credits(port, time)
         self.credits[port] -= 1
         self.accept += 1
         self.last_accept = time
@@ -921,7 +930,7 @@ class System:
         timing = self.timing
         if self.time < self.stop_until and self.while_stopped(command):
             return None
-        if self.held and kind in ("ringw", "ringr", "ringabort", "alloc", "train", "clockstop"):
+        if self.held and kind in ("ringw", "ringr", "ringabort", "alloc", "overrun", "train", "clockstop"):
             raise ModelError("%s while reset is held (%s)" % (kind, ", ".join(sorted(self.held))))
         if "ring" in self.held and kind in ("ringb", "ringx"):
             raise ModelError("ring frame while the ring reset is held")
@@ -936,6 +945,9 @@ class System:
             self.advance(self.time)
         elif kind == "alloc":
             self.time = self.offer(command[1], command[2], self.time + timing.accept_ns)
+            self.advance(self.time)
+        elif kind == "overrun":
+            self.time = self.offer(command[1], command[2], self.time + timing.accept_ns, credit=False)
             self.advance(self.time)
         elif kind == "train":
             time = self.time + timing.accept_ns

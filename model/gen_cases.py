@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ajaccio_bg_model import (  # noqa: E402
-    CNT_BURSTS, CNT_LATE, CNT_PHASE, CNT_WINDOW, CNT_FULL, CONTINUE, EQREF, FRAME_UNITS, MASK32,
-    OP_READ, OP_WRITE, PHASE, PROFILE_SEL, REG_CNT_ACCEPT, REG_CNT_HEC, REG_CNT_MISS, REG_ERR,
+    CNT_BURSTS, CNT_LATE, CNT_PHASE, CNT_WINDOW, CNT_FULL, CODEWORD_UNITS, CONTINUE, EQREF, FRAME_UNITS, MASK32,
+    OP_READ, OP_WRITE, PARITY_UNITS, PHASE, PROFILE_SEL, REG_CNT_ACCEPT, REG_CNT_HEC, REG_CNT_MISS, REG_ERR,
     REG_ID, REG_MEMCMD, REG_STAGE, SALT, SCENARIOS, UNIT_NS, LINE_NS, TARGET_ALLOC, TARGET_DISP, TARGET_ONU,
     TARGET_PROFILE, ModelError, System, alloc_row, frame_units, fs_length, hash_parts, load_table, memcmd, onu_row,
     port_reg, profile_address, slot_of, structure, update_state, walk_class,
@@ -103,6 +103,9 @@ class Case:
 
     def alloc(self, port, word):
         self.add("alloc", port, word)
+
+    def overrun(self, port, word):
+        self.add("overrun", port, word)
 
     def train(self, items):
         self.add("train", list(items))
@@ -210,8 +213,8 @@ class Case:
             elif kind == "ringx":
                 lines.append("ringx " + " ".join("%02x" % b for b in command[1]) + " / "
                              + " ".join("%02x" % b for b in command[2]))
-            elif kind == "alloc":
-                lines.append("alloc %d %016x" % (command[1], command[2]))
+            elif kind in ("alloc", "overrun"):
+                lines.append("%s %d %016x" % command)
             elif kind == "train":
                 lines.append("train %d" % len(command[1]))
                 lines += ["alloc %d %016x" % item for item in command[1]]
@@ -236,8 +239,45 @@ class Case:
         return "\n".join(lines) + "\n", system
 
 
+def payload_flags(entry):
+    flags = []
+    words = frame_units(entry.length) + 2
+    position = entry.position
+    remaining = entry.grant
+    while remaining > 0:
+        if remaining < 3:
+            flags += [False] * remaining
+            break
+        count = min(remaining - 2, words - position if position > 0 else words - 2)
+        flags += [False, False] + [True] * count
+        remaining -= count + 2
+        if count == (words - position if position > 0 else words - 2):
+            position = 0
+        else:
+            position = position + count if position > 0 else count + 2
+    return flags
+
+
+def unchecked_units(burst):
+    # the payload of a loose entry, the trailer BIP and the parity of every codeword they fall in
+    data = [False]
+    for entry in burst.entries:
+        data += payload_flags(entry) if entry.loose else [False] * entry.grant
+    data.append(any(data))
+    flags = [False] * (2 * burst.preamble_count + 2)
+    for i in range(0, len(data), CODEWORD_UNITS):
+        codeword = data[i:i + CODEWORD_UNITS]
+        flags += codeword + [any(codeword)] * PARITY_UNITS
+    return flags
+
+
 def expect_lines(burst):
-    units = burst.units()
+    units = ["%08x" % unit for unit in burst.units()]
+    if any(entry.loose for entry in burst.entries):
+        flags = unchecked_units(burst)
+        if len(flags) != len(units):
+            raise ModelError("port %d: unchecked units do not cover the burst at %d" % (burst.port, burst.start))
+        units = ["-" if flag else unit for unit, flag in zip(units, flags)]
     start = burst.start % FRAME_UNITS
     pieces = [(start, units[:FRAME_UNITS - start]), (0, units[FRAME_UNITS - start:])]
     lines = []
@@ -246,7 +286,7 @@ def expect_lines(burst):
             continue
         lines.append("expect %d %04x %d" % (burst.port, position, len(part)))
         for i in range(0, len(part), 8):
-            lines.append(" ".join("%08x" % unit for unit in part[i:i + 8]))
+            lines.append(" ".join(part[i:i + 8]))
     return lines
 
 
@@ -752,6 +792,30 @@ def case_credits():
     return case
 
 
+def case_queue_full():
+    case = Case("queue_full", "a framer that breaks the credit rule on port 3: a head and its continuation "
+                "dropped at the full queue, then a later head")
+    ids = simple_ports(case, ports=(2, 3), lengths=(64, 128))
+    start_ports(case, [(2, 6000), (3, 16000)])
+    first = case.pos(3) + 1500
+    case.comment("eight heads far ahead fill the queue: a burst with payload, then seven of two fill units")
+    words = [case.head(3, 0, ids[3][0], first, 200)]
+    words += [case.head(3, 0, ids[3][1], first + 300 + 150 * k, 2) for k in range(7)]
+    case.train([(3, word) for word in words])
+    case.comment("no credit left: a head dropped at the full queue, then its continuation")
+    case.overrun(3, case.head(3, 0, ids[3][0], first + 3000, 40))
+    case.overrun(3, structure(ids[3][1], CONTINUE, 30))
+    case.comment("port 2 on time meanwhile")
+    case.alloc(2, case.head(2, 0, ids[2][0], case.pos(2) + 1500, 200))
+    case.comment("a later head and its continuation, once the credits are back")
+    case.alloc(3, case.head(3, 0, ids[3][1], first + 3000, 50))
+    case.alloc(3, structure(ids[3][0], CONTINUE, 30))
+    case.settle((2, 3))
+    case.read_counters(ports=(2, 3))
+    case.end()
+    return case
+
+
 def table_ids():
     rng = random.Random(2024)
     while True:
@@ -928,7 +992,7 @@ def case_short_reset():
 
 
 CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
-         case_same_alloc, case_ring_load, case_wrap, case_credits, case_table, case_short_reset]
+         case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset]
 
 
 def main():

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import glob
+import json
 import os
 import random
 import sys
@@ -282,6 +283,23 @@ def test_continuation_of_dropped_head():
     assert [e.serial for e in lane.queue] == [1, 4, 5]
 
 
+def test_full_queue():
+    system = m.System(m.SCENARIOS[0])
+    system.profile_memory.update({m.profile_address(0, 0, 0, w): v for w, v in enumerate((0, 1 << 40, 5))})
+    lane = system.lanes[0]
+    lane.set_phase(1000, 0.0)
+    queued = [m.Entry(k, 0, True, lane.pos + 900 + 100 * k, 1, 0, 0, 5, 6, 64, 0, 0, 10) for k in range(8)]
+    for entry in queued:
+        lane.insert(entry, 0.0)
+    head = m.Entry(8, 0, True, lane.pos + 2000, 1, 0, 0, 5, 6, 64, 0, 0, 10)
+    continuation = m.Entry(9, 0, False, head.arrival, 1, 0, 0, 7, 8, 64, 0, 0, 10)
+    lane.insert(head, 0.0)
+    lane.insert(continuation, 0.0)
+    assert [e.serial for e in lane.queue] == list(range(8))
+    assert lane.counters[m.CNT_FULL] == 2
+    assert all(e.loose for e in queued) and not head.loose
+
+
 def test_queue_order_across_wrap():
     system = m.System(m.SCENARIOS[0])
     system.profile_memory.update({m.profile_address(0, 0, 0, w): v for w, v in enumerate((0, 1 << 40, 5))})
@@ -343,7 +361,7 @@ def test_busy_frames_and_clock_stop():
 
 # case files
 
-COMMANDS = {"ring", "ringx", "ringabort", "alloc", "train", "wait", "sync", "reset", "reset_hold", "reset_release",
+COMMANDS = {"ring", "ringx", "ringabort", "alloc", "overrun", "train", "wait", "sync", "reset", "reset_hold", "reset_release",
             "clockstop", "expect", "figure", "end"}
 
 
@@ -368,7 +386,7 @@ def read_case(path):
                 assert len(line[3]) == 8
         elif word == "ringx":
             assert len(line) == 20 and line[10] == "/"
-        elif word == "alloc":
+        elif word in ("alloc", "overrun"):
             assert len(line) == 3 and 0 <= int(line[1]) < 4 and len(line[2]) == 16
             int(line[2], 16)
         elif word == "train":
@@ -393,17 +411,26 @@ def read_case(path):
             while len(units) < count:
                 row = lines[index].split()
                 index += 1
-                assert 0 < len(row) <= 8 and all(len(u) == 8 for u in row), (path, index)
-                units += [int(u, 16) for u in row]
+                assert 0 < len(row) <= 8 and all(len(u) == 8 or u == "-" for u in row), (path, index)
+                units += [None if u == "-" else int(u, 16) for u in row]
             assert len(units) == count, (path, index)
         commands.append(line)
     assert commands[-1] == ["end"], path
     return commands
 
 
+def bench_runs():
+    with open(os.path.join(os.path.dirname(HERE), "design.json")) as handle:
+        plusargs = json.load(handle)["bench"]["plusargs"]
+    return [arg.split("=", 1)[1].split(",") for arg in plusargs]
+
+
 def test_case_files():
     paths = sorted(glob.glob(os.path.join(CASE_DIR, "*.vec")))
-    assert len(paths) == len(gen_cases.CASES) and len(paths) <= 12, paths
+    assert len(paths) == len(gen_cases.CASES), paths
+    runs = bench_runs()
+    played = [name for run in runs for name in run]
+    assert len(runs) <= 12 and sorted(played) == sorted(os.path.basename(p)[:-4] for p in paths), runs
     for path in paths:
         read_case(path)
     for make in gen_cases.CASES:

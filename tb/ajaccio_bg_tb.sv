@@ -97,6 +97,7 @@ module ajaccio_bg_tb;
   bit known_checks = 1'b0;
   bit finished = 1'b0;
   bit failed = 1'b0;
+  bit case_done = 1'b0;
   real budget_ns = 1000.0;
   localparam int MAX_TOKENS = 24;
   string tok [MAX_TOKENS];
@@ -249,6 +250,7 @@ module ajaccio_bg_tb;
   logic [1:0] pending_port [$];
   logic [63:0] pending_data [$];
   int pending_train [$];
+  bit pending_overrun [$];
   bit offer_driven = 1'b0;
   logic ready_seen = 1'b0;
   real alloc_progress_time = 0.0;
@@ -271,7 +273,7 @@ module ajaccio_bg_tb;
     int train;
     port = int'(pending_port[0]);
     train = pending_train[0];
-    if (credits[port] <= 0) begin
+    if (credits[port] <= 0 && !pending_overrun[0]) begin
       fail($sformatf("structure for port %0d accepted while the bench held no credit", port));
     end
     credits[port]--;
@@ -285,6 +287,7 @@ module ajaccio_bg_tb;
     void'(pending_port.pop_front());
     void'(pending_data.pop_front());
     void'(pending_train.pop_front());
+    void'(pending_overrun.pop_front());
     alloc_progress_time = $realtime;
   endfunction
 
@@ -317,7 +320,7 @@ module ajaccio_bg_tb;
 
     ready_seen = alloc_ready;
 
-    if (pending_port.size() > 0 && credits[int'(pending_port[0])] > 0) begin
+    if (pending_port.size() > 0 && (credits[int'(pending_port[0])] > 0 || pending_overrun[0])) begin
       alloc_valid = 1'b1;
       alloc_port = pending_port[0];
       alloc_data = pending_data[0];
@@ -342,13 +345,14 @@ module ajaccio_bg_tb;
     end
   end
 
-  function automatic void push_structure(int port, logic [63:0] structure, int train);
+  function automatic void push_structure(int port, logic [63:0] structure, int train, bit overrun = 1'b0);
     if (pending_port.size() == 0) begin
       alloc_progress_time = $realtime;
     end
     pending_port.push_back(2'(port));
     pending_data.push_back(structure);
     pending_train.push_back(train);
+    pending_overrun.push_back(overrun);
     budget_ns += 2.0 * core_period;
   endfunction
 
@@ -420,6 +424,7 @@ module ajaccio_bg_tb;
   // output checker state
   int exp_head [PORTS][FRAME_UNITS];
   logic [31:0] unit_value [$];
+  bit unit_checked [$];
   int unit_next [$];
   int unit_burst [$];
   int burst_port [$];
@@ -463,7 +468,7 @@ module ajaccio_bg_tb;
     logic [31:0] expected;
     index = exp_head[port][position];
     expected = index >= 0 ? unit_value[index] : 32'd0;
-    if (seen !== expected) begin
+    if (seen !== expected && (index < 0 || unit_checked[index])) begin
       fail($sformatf("port %0d position %0d expected %h seen %h", port, position, expected, seen));
     end
     if (index >= 0) begin
@@ -597,11 +602,12 @@ module ajaccio_bg_tb;
     end
   end
 
-  function automatic void add_unit(int port, int position, logic [31:0] value, int burst);
+  function automatic void add_unit(int port, int position, logic [31:0] value, bit checked, int burst);
     int index;
     int tail;
     index = unit_value.size();
     unit_value.push_back(value);
+    unit_checked.push_back(checked);
     unit_next.push_back(-1);
     unit_burst.push_back(burst);
     if (exp_head[port][position] < 0) begin
@@ -1024,7 +1030,13 @@ module ajaccio_bg_tb;
         if (tok[i].len() > 8) begin
           fatal($sformatf("unit '%s' is wider than 32 bits", tok[i]));
         end
-        add_unit(port, wrap(start + count), 32'(hex(tok[i])), burst);
+        // a unit given as '-' is not compared: the interface does not guarantee the payload of the
+        // entries that were queued when their port's queue was overrun
+        if (tok[i] == "-") begin
+          add_unit(port, wrap(start + count), 32'd0, 1'b0, burst);
+        end else begin
+          add_unit(port, wrap(start + count), 32'(hex(tok[i])), 1'b1, burst);
+        end
         count++;
       end
     end
@@ -1183,17 +1195,17 @@ module ajaccio_bg_tb;
 
     if (errors > 0) begin
       finish_fail($sformatf("%0d errors", errors));
-    end else begin
-      $display("BENCH PASS");
-      finished = 1'b1;
-      $finish;
     end
+    case_done = 1'b1;
   endtask
 
   task automatic run_command();
     if (tok[0] == "alloc") begin
       need_tokens(3);
       push_structure(port_number(tok[1]), hex(tok[2]), -1);
+    end else if (tok[0] == "overrun") begin
+      need_tokens(3);
+      push_structure(port_number(tok[1]), hex(tok[2]), -1, 1'b1);
     end else if (tok[0] == "train") begin
       train_command();
     end else if (tok[0] == "expect") begin
@@ -1237,9 +1249,50 @@ module ajaccio_bg_tb;
     end
   endtask
 
+  task automatic run_case(string name);
+    case_file = $fopen({"tests/cases/", name, ".vec"}, "r");
+    if (case_file == 0) begin
+      finish_fail({"cannot open tests/cases/", name, ".vec"});
+    end
+    $display("case %s, core clock %0.3f ns", name, core_period);
+    case_line = 0;
+    case_done = 1'b0;
+    train_count = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      armed[p] = 1'b0;
+      mapped[p] = 1'b0;
+      draining[p] = 1'b0;
+      paused[p] = 1'b0;
+      phase_accepted[p] = 1'b0;
+    end
+
+    #0.05;
+    rst_core_n = 1'b0;
+    rst_line_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #41.7;
+    rst_core_n = 1'b1;
+    #6.2;
+    rst_line_n = 1'b1;
+    #5.4;
+    rst_ring_n = 1'b1;
+    repeat (3) @(posedge clk_ring);
+    known_checks = 1'b1;
+    budget_ns += 100.0;
+
+    while (!finished && !case_done && read_tokens()) begin
+      run_command();
+    end
+    if (!finished && !case_done) begin
+      fatal("case ends without 'end'");
+    end
+    $fclose(case_file);
+  endtask
+
   // main sequence
   initial begin
     string test;
+    int start;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.909;
     end
@@ -1271,30 +1324,19 @@ module ajaccio_bg_tb;
     if (!$value$plusargs("test=%s", test)) begin
       finish_fail("no +test=NAME given");
     end
-    case_file = $fopen({"tests/cases/", test, ".vec"}, "r");
-    if (case_file == 0) begin
-      finish_fail({"cannot open tests/cases/", test, ".vec"});
-    end
-    $display("case %s, core clock %0.3f ns", test, core_period);
 
-    #0.05;
-    rst_core_n = 1'b0;
-    rst_line_n = 1'b0;
-    rst_ring_n = 1'b0;
-    #41.7;
-    rst_core_n = 1'b1;
-    #6.2;
-    rst_line_n = 1'b1;
-    #5.4;
-    rst_ring_n = 1'b1;
-    repeat (3) @(posedge clk_ring);
-    known_checks = 1'b1;
-
-    while (!finished && read_tokens()) begin
-      run_command();
+    // a run may play several cases, separated by commas, each from its own power-on reset
+    start = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (!finished && (i == test.len() || test[i] == ",")) begin
+        run_case(test.substr(start, i - 1));
+        start = i + 1;
+      end
     end
     if (!finished) begin
-      fatal("case ends without 'end'");
+      $display("BENCH PASS");
+      finished = 1'b1;
+      $finish;
     end
   end
 

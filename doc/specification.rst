@@ -853,10 +853,13 @@ Verification figures
 The self-checking testbench runs the cases basic, workload, reset_core, reset_line, reset_ring,
 errors, same_alloc, ring_load, wrap, credits, queue_full, table and short_reset in twelve runs.
 The run of credits plays queue_full after it, each case from its own reset of all three domains.
-In queue_full the framer offers structures to port 3 with no credit left, so that a head and its
-continuation are dropped at the full queue (CNT_FULL), and every credit pulse is still counted
-against the structures outstanding. The workload run keeps all four ports busy with back-to-back
-bursts and the allocation link at full rate, gives the activity for power, and prints two figures.
+In queue_full the queue of each port is filled with eight heads before the framer offers a head
+and its continuation with no credit left. Both are dropped at the full queue, and CNT_FULL reads 2
+on all four ports. Port 2 is served on time while ports 0, 1 and 3 are overrun, and is overrun
+afterwards. Every credit pulse is still counted against the structures outstanding, and a later
+head with its continuation is accepted on each port once the credits are back. The workload run
+keeps all four ports busy with back-to-back bursts and the allocation link at full rate, gives the
+activity for power, and prints two figures.
 
 Every unit of every port word is compared with the bursts of the reference model. After each
 PHASE write of value V, the first non-zero word of a port is mapped to a lane position, which must

@@ -792,26 +792,51 @@ def case_credits():
     return case
 
 
+def fill_queues(case, ids, ports):
+    firsts = {}
+    words = {}
+    for port in ports:
+        first = case.pos(port) + 1500
+        firsts[port] = first
+        words[port] = [case.head(port, 0, ids[port][0], first, 200)]
+        words[port] += [case.head(port, 0, ids[port][1], first + 300 + 150 * k, 2) for k in range(7)]
+    case.train([(port, words[port][k]) for k in range(8) for port in ports])
+    return firsts
+
+
+def overrun_queues(case, ids, firsts):
+    for port, first in firsts.items():
+        case.overrun(port, case.head(port, 0, ids[port][0], first + 2000, 40))
+        case.overrun(port, structure(ids[port][1], CONTINUE, 30))
+
+
 def case_queue_full():
-    case = Case("queue_full", "a framer that breaks the credit rule on port 3: a head and its continuation "
+    case = Case("queue_full", "a framer that breaks the credit rule on every port: a head and its continuation "
                 "dropped at the full queue, then a later head")
-    ids = simple_ports(case, ports=(2, 3), lengths=(64, 128))
-    start_ports(case, [(2, 6000), (3, 16000)])
-    first = case.pos(3) + 1500
-    case.comment("eight heads far ahead fill the queue: a burst with payload, then seven of two fill units")
-    words = [case.head(3, 0, ids[3][0], first, 200)]
-    words += [case.head(3, 0, ids[3][1], first + 300 + 150 * k, 2) for k in range(7)]
-    case.train([(3, word) for word in words])
-    case.comment("no credit left: a head dropped at the full queue, then its continuation")
-    case.overrun(3, case.head(3, 0, ids[3][0], first + 3000, 40))
-    case.overrun(3, structure(ids[3][1], CONTINUE, 30))
+    ids = simple_ports(case, lengths=(64, 128))
+    start_ports(case, [(0, 2000), (1, 12000), (2, 22000), (3, 32000)])
+
+    case.comment("eight heads far ahead fill the queues of ports 0, 1 and 3: a burst with payload, "
+                 "then seven of two fill units")
+    firsts = fill_queues(case, ids, (0, 1, 3))
+    case.comment("no credit left: a head dropped at each full queue, then its continuation")
+    overrun_queues(case, ids, firsts)
+
     case.comment("port 2 on time meanwhile")
-    case.alloc(2, case.head(2, 0, ids[2][0], case.pos(2) + 1500, 200))
-    case.comment("a later head and its continuation, once the credits are back")
-    case.alloc(3, case.head(3, 0, ids[3][1], first + 3000, 50))
-    case.alloc(3, structure(ids[3][0], CONTINUE, 30))
-    case.settle((2, 3))
-    case.read_counters(ports=(2, 3))
+    arrival = case.pos(2) + 400
+    case.alloc(2, case.head(2, 0, ids[2][0], arrival, 60))
+    sync_past(case, 2, arrival, 50)
+
+    case.comment("port 2 is filled and overrun the same way")
+    firsts.update(fill_queues(case, ids, (2,)))
+    overrun_queues(case, ids, {2: firsts[2]})
+
+    case.comment("a later head and its continuation on every port, once the credits are back")
+    for port in range(4):
+        case.alloc(port, case.head(port, 0, ids[port][1], firsts[port] + 2000, 50))
+        case.alloc(port, structure(ids[port][0], CONTINUE, 30))
+    case.settle()
+    case.read_counters()
     case.end()
     return case
 

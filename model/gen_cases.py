@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ajaccio_bg_model import (  # noqa: E402
-    CNT_BURSTS, CNT_LATE, CNT_PHASE, CNT_WINDOW, CNT_FULL, CONTINUE, EQREF, FRAME_UNITS, MASK32,
-    OP_READ, OP_WRITE, PHASE, PROFILE_SEL, REG_CNT_ACCEPT, REG_CNT_HEC, REG_CNT_MISS, REG_ERR,
+    CNT_BURSTS, CNT_LATE, CNT_PHASE, CNT_WINDOW, CNT_FULL, CODEWORD_UNITS, CONTINUE, EQREF, FRAME_UNITS, MASK32,
+    OP_READ, OP_WRITE, PARITY_UNITS, PHASE, PROFILE_SEL, REG_CNT_ACCEPT, REG_CNT_HEC, REG_CNT_MISS, REG_ERR,
     REG_ID, REG_MEMCMD, REG_STAGE, SALT, SCENARIOS, UNIT_NS, LINE_NS, TARGET_ALLOC, TARGET_DISP, TARGET_ONU,
     TARGET_PROFILE, ModelError, System, alloc_row, frame_units, fs_length, hash_parts, load_table, memcmd, onu_row,
     port_reg, profile_address, slot_of, structure, update_state, walk_class,
@@ -103,6 +103,9 @@ class Case:
 
     def alloc(self, port, word):
         self.add("alloc", port, word)
+
+    def overrun(self, port, word):
+        self.add("overrun", port, word)
 
     def train(self, items):
         self.add("train", list(items))
@@ -210,8 +213,8 @@ class Case:
             elif kind == "ringx":
                 lines.append("ringx " + " ".join("%02x" % b for b in command[1]) + " / "
                              + " ".join("%02x" % b for b in command[2]))
-            elif kind == "alloc":
-                lines.append("alloc %d %016x" % (command[1], command[2]))
+            elif kind in ("alloc", "overrun"):
+                lines.append("%s %d %016x" % command)
             elif kind == "train":
                 lines.append("train %d" % len(command[1]))
                 lines += ["alloc %d %016x" % item for item in command[1]]
@@ -236,8 +239,45 @@ class Case:
         return "\n".join(lines) + "\n", system
 
 
+def payload_flags(entry):
+    flags = []
+    words = frame_units(entry.length) + 2
+    position = entry.position
+    remaining = entry.grant
+    while remaining > 0:
+        if remaining < 3:
+            flags += [False] * remaining
+            break
+        count = min(remaining - 2, words - position if position > 0 else words - 2)
+        flags += [False, False] + [True] * count
+        remaining -= count + 2
+        if count == (words - position if position > 0 else words - 2):
+            position = 0
+        else:
+            position = position + count if position > 0 else count + 2
+    return flags
+
+
+def unchecked_units(burst):
+    # the payload of a loose entry, the trailer BIP and the parity of every codeword they fall in
+    data = [False]
+    for entry in burst.entries:
+        data += payload_flags(entry) if entry.loose else [False] * entry.grant
+    data.append(any(data))
+    flags = [False] * (2 * burst.preamble_count + 2)
+    for i in range(0, len(data), CODEWORD_UNITS):
+        codeword = data[i:i + CODEWORD_UNITS]
+        flags += codeword + [any(codeword)] * PARITY_UNITS
+    return flags
+
+
 def expect_lines(burst):
-    units = burst.units()
+    units = ["%08x" % unit for unit in burst.units()]
+    if any(entry.loose for entry in burst.entries):
+        flags = unchecked_units(burst)
+        if len(flags) != len(units):
+            raise ModelError("port %d: unchecked units do not cover the burst at %d" % (burst.port, burst.start))
+        units = ["-" if flag else unit for unit, flag in zip(units, flags)]
     start = burst.start % FRAME_UNITS
     pieces = [(start, units[:FRAME_UNITS - start]), (0, units[FRAME_UNITS - start:])]
     lines = []
@@ -246,7 +286,7 @@ def expect_lines(burst):
             continue
         lines.append("expect %d %04x %d" % (burst.port, position, len(part)))
         for i in range(0, len(part), 8):
-            lines.append(" ".join("%08x" % unit for unit in part[i:i + 8]))
+            lines.append(" ".join(part[i:i + 8]))
     return lines
 
 
@@ -752,6 +792,55 @@ def case_credits():
     return case
 
 
+def fill_queues(case, ids, ports):
+    firsts = {}
+    words = {}
+    for port in ports:
+        first = case.pos(port) + 1500
+        firsts[port] = first
+        words[port] = [case.head(port, 0, ids[port][0], first, 200)]
+        words[port] += [case.head(port, 0, ids[port][1], first + 300 + 150 * k, 2) for k in range(7)]
+    case.train([(port, words[port][k]) for k in range(8) for port in ports])
+    return firsts
+
+
+def overrun_queues(case, ids, firsts):
+    for port, first in firsts.items():
+        case.overrun(port, case.head(port, 0, ids[port][0], first + 2000, 40))
+        case.overrun(port, structure(ids[port][1], CONTINUE, 30))
+
+
+def case_queue_full():
+    case = Case("queue_full", "a framer that breaks the credit rule on every port: a head and its continuation "
+                "dropped at the full queue, then a later head")
+    ids = simple_ports(case, lengths=(64, 128))
+    start_ports(case, [(0, 2000), (1, 12000), (2, 22000), (3, 32000)])
+
+    case.comment("eight heads far ahead fill the queues of ports 0, 1 and 3: a burst with payload, "
+                 "then seven of two fill units")
+    firsts = fill_queues(case, ids, (0, 1, 3))
+    case.comment("no credit left: a head dropped at each full queue, then its continuation")
+    overrun_queues(case, ids, firsts)
+
+    case.comment("port 2 on time meanwhile")
+    arrival = case.pos(2) + 400
+    case.alloc(2, case.head(2, 0, ids[2][0], arrival, 60))
+    sync_past(case, 2, arrival, 50)
+
+    case.comment("port 2 is filled and overrun the same way")
+    firsts.update(fill_queues(case, ids, (2,)))
+    overrun_queues(case, ids, {2: firsts[2]})
+
+    case.comment("a later head and its continuation on every port, once the credits are back")
+    for port in range(4):
+        case.alloc(port, case.head(port, 0, ids[port][1], firsts[port] + 2000, 50))
+        case.alloc(port, structure(ids[port][0], CONTINUE, 30))
+    case.settle()
+    case.read_counters()
+    case.end()
+    return case
+
+
 def table_ids():
     rng = random.Random(2024)
     while True:
@@ -786,6 +875,35 @@ def read_disp(case, port, h1):
     case.read(REG_STAGE)
 
 
+def check_group(case, port, base, entry, alloc_ids):
+    disp = case.sim.disp[port]
+    saved = disp[entry]
+    value = next(v for v in range(128) if v not in disp[base:base + 64])
+    case.write(REG_STAGE, value)
+    case.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_DISP, (port << 7) | entry))
+
+    # the port has no phase yet, so a structure found through its bucket is dropped at the queue
+    # (CNT_PHASE) and one sent to another slot is a miss (CNT_MISS)
+    probes = {}
+    for alloc_id in alloc_ids:
+        h1 = hash_parts(alloc_id, case.sim.salt[port])[0]
+        if base <= h1 < base + 64 and h1 != entry:
+            probes.setdefault(h1, alloc_id)
+    for h1 in sorted(probes):
+        case.alloc(port, structure(probes[h1], 0, 4))
+
+    # read without read_disp's extra staging write to save run time. A read that disturbs an entry
+    # equal to the staging word goes unseen here, and the read_disp checks cover it
+    for h1 in range(base, base + 64):
+        if h1 != entry and h1 not in probes:
+            case.write(REG_MEMCMD, memcmd(OP_READ, TARGET_DISP, (port << 7) | h1))
+            case.read(REG_STAGE)
+
+    case.write(REG_STAGE, saved)
+    case.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_DISP, (port << 7) | entry))
+    read_disp(case, port, entry)
+
+
 def case_table():
     case = Case("table", "128 alloc-ids through the perfect hash on ports 0 and 1 (the common plan and a random set), "
                 "16 on ports 2 and 3")
@@ -815,17 +933,22 @@ def case_table():
         disp[h1] = 0x55 ^ half
         case.load_disp(2, disp)
         read_disp(case, 2, h1)
+    case.comment("every strobe group: one entry set to a value that no entry of the group holds, the used buckets "
+                 "of the group looked up and the unused ones read back, then the entry restored and read back")
     case.comment("every strobe group: a staging word shaped as a displacement write, then an entry rewritten "
                  "with its own value, each followed by a read of the group")
     for group in range(8):
         port, h1 = divmod(64 * group + 15, 128)
+        disp = case.sim.disp[port]
+        base = h1 - 15
+        other = next((e for e in range(base, base + 64) if disp[e] != disp[h1]), h1 + 35)
+        # check_group writes only to other, so a fault on other itself shows in the rewrite of h1
+        # and the read of other that follows it
+        check_group(case, port, base, other, plans[port])
         case.write(REG_STAGE, 0x70000000 | (port << 7) | h1)
         read_disp(case, port, h1)
         case.write(REG_STAGE, case.sim.disp[port][h1])
         case.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_DISP, (port << 7) | h1))
-        disp = case.sim.disp[port]
-        base = h1 - 15
-        other = next((e for e in range(base, base + 64) if disp[e] != disp[h1]), h1 + 35)
         read_disp(case, port, other)
     start_ports(case, [(0, 3000), (1, 13000), (2, 23000), (3, 33000)])
 
@@ -845,7 +968,7 @@ def case_table():
             for port in streams:
                 case.alloc(port, streams[port][k])
     case.settle()
-    case.read_counters(offsets=(CNT_LATE, CNT_BURSTS))
+    case.read_counters(offsets=(CNT_PHASE, CNT_LATE, CNT_BURSTS))
     case.end()
     return case
 
@@ -894,7 +1017,7 @@ def case_short_reset():
 
 
 CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
-         case_same_alloc, case_ring_load, case_wrap, case_credits, case_table, case_short_reset]
+         case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset]
 
 
 def main():

@@ -885,6 +885,9 @@ The testbench does not check the following:
   description does not guarantee them once the credit rule is broken (section Concurrent
   requests). The position, preamble, delimiter, burst header and XGEM headers of those bursts are
   checked.
+- burst positions after three or more heads in a row have been dropped late at the lane. The
+  reference model does not hold the lane while such a head waits for its profile words, so the
+  cases cannot check them (design review, DR-22).
 
 .. list-table::
    :header-rows: 1

@@ -253,3 +253,16 @@ off every signal net after the incremental global route and routes once from the
 the guides of the block's own clean route for the untouched nets, the incremental global route's
 for the changed ones. The access step then runs on an unwired block, as in the block's own
 detailed route.
+
+Vt pass on the re-routed block
+------------------------------
+
+The full re-route moves slack on paths the ECO did not touch: in run closing_d the ECO stage's
++1.7 ps setup and +0.1 ps hold became -0.5 ps (one endpoint) and -0.3 ps (two) after the ECO route
+stage (runs/closing_d.rst). The ECO stage's script therefore runs once more on the ECO route
+stage's database (``ECO_SOURCE=5_4_eco_route``, output ``5_3_eco_5_4_eco_route``), timed on that
+database's own extraction, and the final stage applies the Vt swaps of its list, each checked
+against the flavour that pass found. A size or a clock move from that pass would need another
+route, so the final stage leaves them out and counts them. In closing_d the pass kept four Vt
+swaps (two for setup, two for hold) and no size, and timed the block at +2.3 ps setup and +0.1 ps
+hold.

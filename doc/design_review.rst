@@ -16,17 +16,21 @@ results below. Flow and placement results are recorded with their runs.
      - result
    * - bench, 12 cases, ``signoff run signoff/ajaccio_bg.toml --only lock,bench``
      - 12 of 12 pass, alloc_msps 550.05, line_gbps 9.953, also with 3M, 5M and 7M in the
-       Alloc-ID row
-   * - mutants (``make bench-full``, commit 931e597)
-     - 29 of 30 caught over all modules, 18 of 20 in control logic. Survivors: bit 0 of the
-       insertion index in ``bg_queue`` held at 0 (the position that a continuation attaches
-       behind, reasoned unreachable and held by RTL assertions in every run), the address
-       compare of DISP entry 114 stuck at 1, and the head_full term of ``drop_full`` stuck at 1,
-       which only a head dropped at a full queue exposes and no case breaks the credit rule for.
-   * - coverage (``make bench-full``, commit 931e597)
+       Alloc-ID row. With the queue_full case added (13 cases in 12 runs), the sign-off run of
+       closing_d passed 17 of 17 bench items with the same figures
+   * - mutants (sign-off run of closing_d, bench of commit 61b0dfc)
+     - 29 of 30 caught over all modules, 20 of 20 in control logic (two more judged equivalent by
+       the sign-off's proof). Survivor: bit 0 of the insertion index in ``bg_queue`` held at 0 (the
+       position that a continuation attaches behind, reasoned unreachable and held by RTL
+       assertions in every run). The two survivors of commit 931e597's run, the address compare of
+       DISP entry 114 stuck at 1 and the head_full term of ``drop_full`` stuck at 1, are caught by
+       the stronger table case and the queue_full case. Each of those cases was also seen to fail
+       on hand-mutated copies of the RTL (entry 114, and ``drop_full`` in each of the four slices)
+       and to pass on the RTL.
+   * - coverage (sign-off run of closing_d)
      - lines 1,223 of 1,245 (98.2%), branches 444 of 456 (97.4%)
    * - reference model tests (``python3 model/test_model.py``)
-     - 16 of 16 pass, including the loader statistics of the specification (section Alloc-ID
+     - 17 of 17 pass, including the loader statistics of the specification (section Alloc-ID
        table)
    * - run trial_r90 (``make trial-r90``)
      - One R90 bank routed alone stops in pin access (DRT-0073) at all 64 positions of the site

@@ -14,7 +14,8 @@ stage up to detailed routing, and it began at the ECO stage. This is therefore n
 
 The run was stopped unfinished inside the ECO route stage, when this work ended. There is no
 final database, GDS or sign-off run of it, and every figure of the README's target table is still
-run closing_b's.
+run closing_b's. Run closing_d (runs/closing_d.rst) continued the same build with an ECO route stage
+that routes the whole block again.
 
 Repeatability
 -------------

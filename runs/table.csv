@@ -61,3 +61,6 @@ closing_b,final,-0.021,-0.040,0.000,0,0,19820
 closing_c,global_route_repair,-0.061,-0.389,0.005,0,not run,19820
 closing_c,eco_start,-0.041,-0.162,-0.004,not run,0,19820
 closing_c,eco,0.002,0.000,0.000,not run,not run,19821
+closing_d,eco_route_final,-0.001,-0.001,-0.000,not run,0,19821
+closing_d,eco_vt,0.002,0.000,0.000,not run,not run,19821
+closing_d,final,0.002,0.000,0.000,not run,0,19821

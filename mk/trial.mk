@@ -25,3 +25,13 @@ trial-floorplan: $(TECH_BUILD)/asap7_tech_m7.lef $(TRIAL_FLOORPLAN)
 	    $(OPENROAD) -log $$out/trial_r90.log flow/trial_r90.tcl > /dev/null || status=1; \
 	  grep -E "^trial:|^\[ERROR" $$out/trial_r90.log; \
 	done; exit $$status
+
+# the ECO stage's changes applied to the routed block and only the changed nets routed again, on
+# the block's other wires (flow/trial_eco_route.tcl); fails unless that route ends clean
+ECO_ROUTE_TRIAL_BUILD ?= build/trial_eco_route
+.PHONY: trial-eco-route
+trial-eco-route: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_3_eco.odb
+	mkdir -p $(ECO_ROUTE_TRIAL_BUILD)
+	TRIAL_BUILD=$(ECO_ROUTE_TRIAL_BUILD) $(ROUTE_OPENROAD) -log $(ECO_ROUTE_TRIAL_BUILD)/trial_eco_route.log \
+	  flow/trial_eco_route.tcl > /dev/null || { grep -E "^eco_route:|^\[ERROR" $(ECO_ROUTE_TRIAL_BUILD)/trial_eco_route.log; exit 1; }
+	grep -E "^eco_route:|^\[ERROR" $(ECO_ROUTE_TRIAL_BUILD)/trial_eco_route.log

@@ -64,3 +64,8 @@ closing_c,eco,0.002,0.000,0.000,not run,not run,19821
 closing_d,eco_route_final,-0.001,-0.001,-0.000,not run,0,19821
 closing_d,eco_vt,0.002,0.000,0.000,not run,not run,19821
 closing_d,final,0.002,0.000,0.000,not run,0,19821
+closing_e,global_route_repair,-0.061,-0.389,0.005,0,not run,19820
+closing_e,eco_start,-0.041,-0.162,-0.004,not run,0,19820
+closing_e,eco_vt_start,-0.001,-0.001,-0.000,not run,0,19821
+closing_e,final,0.002,0.000,0.000,not run,0,19821
+eco_route_incremental,trial_eco_route,not run,not run,not run,not run,4395 (stopped: DRT-1231),19821

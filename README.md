@@ -10,81 +10,80 @@ doc/specification.rst, its ports and registers in doc/interface.rst.
 
 ![routed block](doc/images/ajaccio_bg_routed.png)
 
-The routed block (373.68 x 95.04 um die, north up) from the GDS of run closing_d, routing
+The routed block (373.68 x 95.04 um die, north up) from the GDS of run closing_e, routing
 layers M2 (blue) to M7 (teal, the vertical supply straps). The two Alloc-ID banks stand in the
 middle facing the lookup channel, and the four staging memories on the south edge beside their
 ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 
 ## Status
 
-The block is signed off at its targets: the whole sign-off run of run closing_d ended
+The block is signed off at its targets, from one `make signoff` in a clean checkout of main at
+commit 221f265 (run closing_e, runs/closing_e.rst), which ended with status 0 after 3 h 32 min on
+a machine with 15 cores:
 `SIGNOFF PASS ajaccio_bg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`.
-The project's own checks and the hand-off views passed on the same final database. The one
-pending row left (strap_end_ir) is for the chip's feed of the straps, which the sign-off's drop
-check does not model.
+The project's own checks and the hand-off views passed in the same command. The one pending row
+left (strap_end_ir) is for the chip's feed of the straps, which the sign-off's drop check does not
+model.
 
-The figures below come from run closing_d (runs/closing_d.rst), built at commit b5c9b56 with the
-bench of 61b0dfc (RTL frozen at 9e80b5f) and signed off at c4eda37, which only removes the
-pending slack row, unless a row names another run. Closing_d continues the
-clean build of run closing_c, whose stages up to the ECO stage came out byte for byte equal to
-closing_b's. The ECO stage sized 30 cells of closing_b's three failing paths, the ECO route stage
-legalised them and routed the whole block again from its kept guides with no violation, and a Vt
-pass on the re-routed block (four swaps) closed the last 0.5 ps of setup and 0.3 ps of hold that
-the re-route had moved. The run was made in steps, not as the one `make signoff` from a clean
-checkout that the closing procedure asks for, and that one command has not been run: at the
-measured stage times it takes about 8 hours on this machine (runs/closing_d.rst).
+The figures below come from run closing_e at commit 221f265 (RTL frozen at 9e80b5f), unless a row
+names another run. That run repeats run closing_d (runs/closing_d.rst), which was built in steps:
+its routed database is byte for byte closing_b's, every stage line and the sign-off run's recorded
+figures are closing_d's, and so are the ECO stage's 30 sized cells on closing_b's three failing
+paths, the ECO route stage's re-route of the whole block on its kept guides with no violation, and
+the Vt pass on the re-routed block (four swaps) that closed the last 0.5 ps of setup and 0.3 ps of
+hold that the re-route had moved. The commits after 221f265 change only documents, run records
+and a trial target (`make trial-eco-route`, runs/eco_route_incremental.rst) that no flow or
+sign-off stage uses.
 
 Closed: the specification and its review, the models, the RTL (frozen at 9e80b5f), testbench,
 coverage and mutants, the technology set-up, constraints, placement with buffered ports and a
 placed scan_en tree, the clock tree's slew, hold, setup, routing with no violation, the ECO
 stages, the GDS with nothing above M7, every sign-off check that applies, the project's own
-checks (scan shift through all 16 chains, four-state reset, floorplan, scan, grid, SLVT) and the
-hand-off views.
+checks (scan shift through all 16 chains, four-state reset, floorplan, scan, grid, SLVT), the
+hand-off views, and the closing procedure's last step, one `make signoff` from a clean checkout.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup WNS +2.3 ps at SS in func, +673 ps in shift (sign-off, extracted); closing_b missed by 21.3 ps | closing_d |
-| hold at FF, 8 ps uncertainty | pass in func and shift, WNS +0.08 ps at FF (sign-off) | closing_d |
-| clock pin slew at most 60 ps at TT | pass (sign-off clocks check, 25.7 ps worst) | closing_d |
-| data slew, capacitance, fanout, buffered ports | pass (every electrical item) | closing_d |
+| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup WNS +2.3 ps at SS in func, +673 ps in shift (sign-off, extracted); closing_b missed by 21.3 ps | closing_e |
+| hold at FF, 8 ps uncertainty | pass in func and shift, WNS +0.08 ps at FF (sign-off) | closing_e |
+| clock pin slew at most 60 ps at TT | pass (sign-off clocks check, 25.7 ps worst) | closing_e |
+| data slew, capacitance, fanout, buffered ports | pass (every electrical item) | closing_e |
 | allocation structures accepted, at least 550 per us | 550.05 | bench, workload |
 | port burst data rate, at least 9.95 Gb/s | 9.953 | bench, workload |
 | allocation structure to its lane, at most 12 cycles | 12 (10 after acceptance, plus the phase wait) | RTL assertion, tests/unit |
-| SLVT at most 25% of logic cells | 17.1% after synthesis, 19.1% of 93,011 final logic cells | closing_d, scripts/check_vt.py |
+| SLVT at most 25% of logic cells | 17.1% after synthesis, 19.1% of 93,011 final logic cells | closing_e, scripts/check_vt.py |
 | outline 373.68 x 95.04 um die, 4:1, 52% starting utilization | held; 51.9% at the floorplan, 59% at the end | closing_a, scripts/check_floorplan.py |
 | grid at most 15% of M5 and M6 tracks, 25% of M7 | 9.8%, 8.9%, 13.3% | closing_a, scripts/check_grid.py |
-| static IR drop 3% per rail, straps fed along their length | VDD 18.1 mV (2.59%), VSS 20.5 mV (2.93%) | closing_d |
+| static IR drop 3% per rail, straps fed along their length | VDD 18.1 mV (2.59%), VSS 20.5 mV (2.93%) | closing_e |
 | the same with the straps fed at their ends only | about 5.1% (estimate, doc/power_grid.rst) | placed database, scripts/strap_end_drop.tcl |
-| GDS with no shape above M7 | pass | closing_d, scripts/check_gds_layers.py |
-| power | 78.01 mW at TT on the workload (sign-off, estimate with typical-only SRAM models); split below from closing_b (77.99 mW) | closing_d; closing_b |
-| planned size about 50,000 cells (sign-off bar 100,000) | 81,031 after synthesis, 93,011 logic cells at the end | closing_d |
-| scan shift through every chain, four-state reset | pass, 16 chains, 4,757 scan_out bits over 1,470 cycles; pass | closing_d, final netlist |
-| bench, coverage, mutants | 17 of 17 bench items (13 cases in 12 runs), lines 98.2%, branches 97.4%, mutants 29 of 30 and 20 of 20 in control logic (one survivor, reasoned unreachable, in the design review) | closing_d |
-| hand-off views read back | all eight written and read back: LEF with 386 pins and M7 straps, Liberty at SS and FF with 483 arc sets, both SDCs with no unmatched object, SPEF with no unannotated loaded net (runs/views.rst) | closing_a; all pass again in closing_d, `make views` |
+| GDS with no shape above M7 | pass | closing_e, scripts/check_gds_layers.py |
+| power | 78.01 mW at TT on the workload (sign-off, estimate with typical-only SRAM models); split below | closing_e |
+| planned size about 50,000 cells (sign-off bar 100,000) | 81,031 after synthesis, 93,011 logic cells at the end | closing_e |
+| scan shift through every chain, four-state reset | pass, 16 chains, 4,757 scan_out bits over 1,470 cycles; pass | closing_e, final netlist |
+| bench, coverage, mutants | 17 of 17 bench items (13 cases in 12 runs), lines 98.2%, branches 97.4%, mutants 29 of 30 and 20 of 20 in control logic (one survivor, reasoned unreachable, in the design review) | closing_e |
+| hand-off views read back | all eight written and read back: LEF with 386 pins and M7 straps, Liberty at SS and FF with 483 arc sets, both SDCs with no unmatched object, SPEF with no unannotated loaded net (runs/views.rst) | closing_a; all pass again in closing_e, `make views` |
 | design review findings | table in doc/design_review.rst | |
 
-Power of the sign-off workload at the typical corner in run closing_b, 77.99 mW (111.4 mA at 0.70 V; sign-off's
+Power of the sign-off workload at the typical corner in run closing_e, 78.01 mW (111.4 mA at 0.70 V; sign-off's
 power check, extracted parasitics, 37,080 ns of workload). Split by clock domain with
 scripts/power_by_domain.py from sign-off's per-instance table, which holds the cells and the
 macros' Liberty power but not the macro power that the specification adds:
 
 | part | power |
 |---|---|
-| clk_core logic, registers and clock tree | 23.98 mW |
+| clk_core logic, registers and clock tree | 23.99 mW |
 | clk_line | 0.23 mW |
 | clk_ring | 0.07 mW |
 | cells that reach no register (port buffers, ties) | 0.31 mW |
 | SRAM macros, from their Liberty models | 26.40 mW |
 | SRAM macros, added by the specification (6, 6, 4, 3 and 4 x 2 mW) | 27.00 mW |
-| total | 77.99 mW (sign-off: 53.40 mW of it in the macros) |
+| total | 78.01 mW (sign-off: 53.40 mW of it in the macros) |
 
-The drop, power and clock figures of doc/power_grid.rst and doc/integration.rst are closing_b's,
-printed by `make handoff-figures` from its sign-off output. The same command on closing_d's
-output gave the same drop (VDD 18.09 mV, VSS 20.54 mV); its power, 78.01 mW, is 0.02 mW above
-closing_b's, and the split and the clock figures were not derived again.
+The drop, power and clock figures of doc/power_grid.rst and doc/integration.rst, and the drop
+picture, are closing_e's, printed and drawn by `make handoff-figures` from its sign-off output
+after the run; the split above is scripts/power_by_domain.py on the same output.
 
-Open, besides the pending rows: one `make signoff` from a clean checkout has not been run
-(closing procedure, last step), since it takes about 8 hours here. The clock tree is the
+Open, besides the pending rows: the clock tree is the
 builder's, not the designed trunk of the specification (section Clock tree). The static drop
 would exceed 3% if the chip fed the M7 straps at their ends only (pending row strap_end_ir). A
 run of three or more heads dropped late in a row after a long burst holds the lane for a profile

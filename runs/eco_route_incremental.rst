@@ -62,6 +62,29 @@ The second attempt, in a new session with that pin's net (scan_en_tree_net_67) u
 Pin access took 7 minutes in each attempt, and each attempt 16 and 40 minutes in all; the peak
 memory was 17.5 GB.
 
+A third attempt, after run closing_e had ended, at 14 threads on free cores, with both pins' nets
+unwired (``TRIAL_UNWIRE='scan_en_tree_net_67 scan_en_tree_net_129'``, 89 nets), ended clean in
+25 min 12 s, 22 min of it in the detailed router, peak 18.5 GB::
+
+    [INFO DRT-0199]   Number of violations = 4765.   (then 4396, 4389, 136, 5, 0)
+    eco_route: detailed route took 1317 s
+    eco_route: 0 router markers, 0 antenna violations, 0 signal nets with two or more pins and no wire
+
+The Vt pass of the flow's ECO script (``ECO_SOURCE=5_4_eco_route flow/eco.tcl``, 14 threads, 7
+minutes) on that database, against the same pass on the whole-block re-route of closing_e::
+
+    stage 5_3_eco_5_4_eco_route_start: setup wns -0.002 ns, tns -0.002 ns (slow); hold wns -0.000 ns (fast), 0.003 ns (slow)
+    eco round 1: setup wns -1.5 ps, tns -1.5 ps, 1 failing (slow); hold wns 0.0 ps, tns 0.0 ps, 0 failing (fast); 0 setup and 1 hold swaps kept of 4 tried, 62 s
+    eco: 1 cells swapped
+    eco: 2 cells resized
+    eco: setup wns -1.5 to 0.6 ps, tns -1.5 to 0.0 ps (slow); hold wns -0.0 to 0.0 ps, tns -0.0 to 0.0 ps (fast)
+
+    closing_e: eco round 1: setup wns 2.3 ps ... 2 setup and 2 hold swaps kept of 16 tried; 0 cells resized
+
+So on this route the Vt swaps alone leave setup at -1.5 ps, and two sizes were needed to reach
++0.6 ps; the final stage applies only the Vt pass's swaps, since a size needs another route, so
+the block would miss setup by about 1.5 ps where the whole-block route closes at +2.3 ps.
+
 Reading
 -------
 
@@ -74,20 +97,26 @@ Reading
   wire that touches a pin inside one box while its access points lie in the next gives the
   error. The whole-block route of the ECO route stage, where no net has a wire, never takes that
   path.
-- With the ECO's 88 nets routed again, the first iterations still ended at 4,747 and 4,395
-  markers, against 33,588, 5,684 and 4,132 for the whole-block route's first three iterations
-  (run closing_e's 5_4_eco_route.log). In these iterations the router does not touch the kept
-  nets, so those markers stay until its fourth iteration; the route of the changed nets alone is
-  therefore not close to the few minutes that its size suggests.
+- With the ECO's nets routed again, the first three iterations still ended at about 4,400 to
+  4,800 markers, against 33,588, 5,684 and 4,132 for the whole-block route's (run closing_e's
+  5_4_eco_route.log). In these iterations the router does not touch the kept nets, so those
+  markers stay until its fourth iteration, where they fell to 136; the route of the changed nets
+  alone took 22 minutes in the router, not the few minutes that its size suggests.
+- The pins on which the router stops are known only by running it: a stage built this way would
+  need one new session per such pin (16 and 40 minutes for the first two here, under load)
+  before the attempt that ends, which takes away most of the time it saves against the
+  whole-block route (73 minutes under load in closing_e, 43 for the block's own route).
 
-Outcome: not adopted. The flow keeps the whole-block ECO route, which on this machine took
-about an hour in run closing_e (runs/closing_e.rst).
+Outcome: not adopted. The route of the changed nets alone closes no faster once its failed
+attempts are counted, and its routed block misses setup by 1.5 ps after the Vt pass, where the
+whole-block route of the flow closes at +2.3 ps (runs/closing_e.rst).
 
 Not tried or not checked
 ------------------------
 
-- A third attempt with both pins' nets unwired, and so whether the route ends clean at all and in
-  how long: not run, to leave the cores to run closing_e's last stages and sign-off.
 - The markers after the first iteration were not read by type, so what in the kept wiring they
   mark is not known.
-- No timing of the trial's database was taken, since its route did not end.
+- No final database, GDS or sign-off run was made from the trial's route; its slack is the ECO
+  script's own extracted timing above.
+- Whether other ECO lists meet more pins of this kind was not seen; only closing_b's list was
+  tried.

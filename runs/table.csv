@@ -69,3 +69,5 @@ closing_e,eco_start,-0.041,-0.162,-0.004,not run,0,19820
 closing_e,eco_vt_start,-0.001,-0.001,-0.000,not run,0,19821
 closing_e,final,0.002,0.000,0.000,not run,0,19821
 eco_route_incremental,trial_eco_route,not run,not run,not run,not run,4395 (stopped: DRT-1231),19821
+eco_route_incremental,trial_eco_route_3,-0.002,-0.002,-0.000,not run,0,19821
+eco_route_incremental,trial_eco_vt_swaps_only,-0.0015,-0.0015,0.000,not run,not run,19821

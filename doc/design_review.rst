@@ -384,11 +384,57 @@ Findings from the model and later reading
        later burst left the port 0, 0, 2, 6, 10, 14 and 18 units late for N = 1 to 7, about 4 units
        for each late head after the second.
      - medium
-     - Open. The interface description allows the hold (section Queue and lane), and the RTL is
-       frozen. A head at the front whose arrival A satisfies A - 2 - pos < 0 is late whatever its
-       preamble, so the lane could drop it without a fetch; only heads within 32 units of their
-       start would then wait for one. The reference model does not hold the lane for a fetch, so
-       no bench case checks positions after such a run (specification, section Verification
-       figures).
-     - none; the trial's case files were made by a variant of the queue_full case and are not
-       kept
+     - Closed in release 1.1 by the late head drop (specification, section Late heads): the lane
+       tests a head at its front with P from its own copy of the control words, fetches it only
+       when it is on time, and drops it as soon as the test finds it late, also while a burst is in
+       progress. Release 1.0's RTL is locked and keeps the hold; the change is a patch applied as an
+       ECO to its database.
+     - late_run on every port, N = 1 to 7 with P of 1, 8 and 16, absolute positions: passes on the
+       patched copy, fails on release 1.0's RTL at the N = 3 run (``make eco-frozen-fails``)
+   * - DR-23
+     - H1 is dropped late at t. At t+2 the front and the first queued head are both H2 in slot 0
+       with no fetch pending, so a fetch issues in the cycle in which the new test drops H2. The
+       issue branch wins over the pop, the reply is not marked stale, and head B, inserted next
+       into slot 0, starts with H2's preamble and delimiter.
+     - high
+     - The head at the front is fetched only once the test finds it on time, and dropped only when
+       it finds it late, so no fetch issues for a slot in the cycle that slot is popped.
+     - late_reuse (the next head takes the slot of a head dropped by the test, and of one dropped
+       after its fetch, with another profile; preamble and delimiter checked unit by unit); RTL
+       assertion in ``bg_lane`` that no fetch issues for a slot that is popped in the same cycle
+   * - DR-24
+     - A test on the current pos and front arrival puts a 16-bit subtract with wrap, two compares,
+       the idle branch's priority chain and pop's loads in one cycle, on a database with +2.3 ps of
+       setup slack. A flag registered from the front's arrival also still reads H1 at t+2, when
+       the front is already H2, and drops an on-time H2.
+     - high
+     - S' and the late flag are registered as the compare of a fetched head is, and used under the
+       same guards (front_ok and head_ok, no fetch, pop or PHASE event, two-cycle history). A
+       one-cycle history was tried and dropped on-time heads in nine bench runs, because the
+       queue's front copy is one cycle behind ``front_ok``.
+     - late_behind (an on-time head right behind a late one, three variants); setup and hold of the
+       ECO database in the sign-off run of release 1.1
+   * - DR-25
+     - With every P = 16 and heads 20 units apart behind a burst that ends at E, a test against
+       the shortest preamble drops only the first head. The other two are fetched and found late,
+       and with the next burst's own fetch that is three holds, so the next burst is still 2 units
+       late for N of 3 or more.
+     - medium
+     - Each lane keeps a copy of the P field of its port's eight control words, written with every
+       accepted control-word write and not reset, and the test reads it by the head's profile and
+       the active copy.
+     - late_long (every P = 16, heads at E - 15, E + 5 and E + 25 behind a 230-unit burst ending
+       at E on all four ports in step, the next burst at E + 2): passes on the patched copy and
+       fails on release 1.0's RTL and on the deliberate fault early_test_shortest_preamble (P = 1
+       for every head, sign-off faults check, ``make eco-fault``). late_run alone no longer
+       catches that fault, since late heads now leave during the burst.
+   * - DR-26
+     - pop reaches about 173 registers per port, about 690 in all. Copying the fan-in cone of each
+       register whose next state changes replaces the queue's insertion network, thousands of
+       cells on a locked core.
+     - medium
+     - The ECO patches the routed database at the lane's pop, late and head_ok nets (the lane
+       hierarchy is kept through synthesis, so they exist by name) and adds only the test, the P
+       copy and their registers. Equivalence proves the rest.
+     - ECO record runs/eco_late_head_drop.rst with the counts; frozen and equiv checks of the
+       sign-off run of release 1.1

@@ -249,6 +249,11 @@ In every unit slot outside a burst the lane looks at the front entry:
 - a head still waiting for its profile words is not started, and the lane waits for them without
   changing the port output (specification, section Time base and ordering)
 
+From release 1.1, a head at the front whose start, with P taken from the port's active profile
+copy, is already behind (dS < 0) is dropped (CNT_LATE) in any unit slot, also during a burst,
+without waiting for its profile words (specification, section Late heads). Release 1.0 waited
+for the words of a late head, and dropped it only outside a burst.
+
 At the end of an allocation inside a burst, a continuation at the front continues the burst with
 no gap. Otherwise the trailer and the last parity follow and the burst ends, and the next head may
 start on the very next unit. A continuation accepted at least 32 cycles before the last unit of

@@ -370,9 +370,10 @@ framer's lead (below), not of d.
 
 A head at the front whose words have not yet arrived holds the lane, which writes nothing
 meanwhile, so a late fetch delays the lane instead of making the head late. The FIFO fill hides a
-short hold at the port. A head that turns out late is also fetched first, so a run of heads dropped
-late after a long burst holds the lane once per head. The fill hides two such holds, and each
-further one delays the port's next burst by about 4 units (design review, DR-22).
+short hold at the port. In release 1.0 a head that turned out late was also fetched first, so a
+run of heads dropped late after a long burst held the lane once per head. The fill hides two such
+holds, and each further one delayed the port's next burst by about 4 units (design review, DR-22).
+Release 1.1 drops such heads before their fetch (section Late heads).
 
 Upper edge, 32,768 units. The queue orders entries by signed distance A - pos mapped to -6,112 to
 32,767, so that distances fit a 16-bit signed compare. An entry thus has 6,112 units (19.6 us) to
@@ -391,6 +392,55 @@ reaches the queue when pos is about X + 16 + 3.4 units (FIFO fill and pipeline),
 A - X is d plus about 20 units. The FIFO fill and the synchronizers make pos uncertain by a few
 units, which is why the outcome within 24 units of either edge is free (interface description,
 section Lead window).
+
+Late heads
+~~~~~~~~~~
+
+From release 1.1 the lane judges a head at its front before fetching the head's profile words.
+Each lane keeps a P copy, the P - 1 field of the port's eight control words (two copies of four
+profiles, 32 flip-flops). Every accepted write of a control word (word 0 of a profile row) writes
+the field into the copy in the cycle in which it writes the SRAM. Like the SRAM, the copy is not
+reset, so the profiles must be written before the first head arrives, as before.
+
+While the front entry is also the first queued head (``head_slot`` equals ``front_slot``), the
+lane forms S' = A - 2P - 2 with P from the copy that PROFILE_SEL selects and the head's profile
+index. The test is registered as the compare of a fetched head is, S' in one register stage and
+the late flag against ``pos`` in the next, and the flag is used only under the same guards:
+``front_ok`` and ``head_ok``, no fetch, pop or PHASE event and no change of PROFILE_SEL in the
+cycle before, and a two-cycle history. The history is needed because the queue's copy of the
+front lags ``front_ok`` by one cycle. The lane then acts on the test in every state, also while a
+burst is in progress:
+
+- the head is fetched only once the test finds it on time (dS' >= 0)
+- the head is dropped in the next free unit slot once the test finds it late (dS' < 0), whether
+  or not its words have arrived. The drop counts under CNT_LATE, returns the credit and applies
+  the continuation rule of DR-18, exactly as a late drop after a fetch does.
+- in the idle branch, a head whose fetched words have passed their own compare is started or
+  dropped by that compare, as before
+
+A head that the test finds on time is fetched and judged again on its fetched words, so a change
+of PROFILE_SEL between the test and the fetch can still drop it late after the fetch. This is the
+freedom that the interface description gives heads queued at a switch (section Concurrent
+requests). The test and the fetch read the same copy whenever PROFILE_SEL is steady.
+
+Heads that come due during a long burst are thus dropped while it runs, one every 4 cycles at
+most, and the head behind them is tested and fetched before the burst ends. What remains is the
+hold of one fetch. A head that is still on time near the end of a burst is fetched, turns late,
+and is dropped, and the next head's test and fetch then follow. A head fetched ahead behind a
+continuation that turns out late is dropped at once, and its fetch runs out unused, which holds
+the port's next fetch for up to 36 cycles. The FIFO fill hides about 35 cycles of hold. With all
+four ports ending long bursts in the same unit, each with a late head whose start lies in the
+last 7 units of its burst, the fetches of the next heads queue at the profile memory, and the
+next burst leaves late (found in a bench sweep of the late_long case, not in its committed form).
+Release 1.0 held the lane for a fetch for every late head.
+
+The test's history and its copy of PROFILE_SEL are reset with the lane (core or line reset), and
+the test then waits three cycles. The ring reset does not reach it. The P copy keeps its contents
+through every reset.
+
+A fetch is never issued for a slot in the cycle in which that slot is popped (design review,
+DR-23), because the head at the front is fetched only when the test finds it on time and dropped
+only when it finds it late. An RTL assertion in ``bg_lane`` checks this in every run.
 
 Clocks and resets
 -----------------
@@ -885,9 +935,15 @@ The testbench does not check the following:
   description does not guarantee them once the credit rule is broken (section Concurrent
   requests). The position, preamble, delimiter, burst header and XGEM headers of those bursts are
   checked.
-- burst positions after three or more heads in a row have been dropped late at the lane. The
-  reference model does not hold the lane while such a head waits for its profile words, so the
-  cases cannot check them (design review, DR-22).
+- in release 1.0, burst positions after three or more heads in a row have been dropped late at
+  the lane, which hold the lane there (design review, DR-22). Release 1.1's cases late_run,
+  late_long, late_reuse, late_behind and late_switch check them exactly, and each of them fails on
+  release 1.0's RTL.
+- a late head that was fetched ahead behind a continuation and is then dropped by the early test
+  while its fetch is in flight. No case reaches it from the ports; the RTL assertion on fetch and
+  pop of one slot watches that path in every run.
+- the guard on a change of PROFILE_SEL, which acts within the one or two cycles around a switch
+  that the interface leaves free.
 
 .. list-table::
    :header-rows: 1
@@ -907,7 +963,8 @@ The testbench does not check the following:
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9e80b5f. The freeze at d5c9e2c (the Alloc-ID row with 3M, 5M and 7M,
+The RTL of release 1.0 is frozen at commit 9e80b5f and locked. Release 1.1 changes it only
+through the patch of the late head drop, which the ECO applies to the signed-off database. The freeze at d5c9e2c (the Alloc-ID row with 3M, 5M and 7M,
 which removed the block's worst path) was lifted for three changes: the queue drops a
 continuation whose head it dropped (design review finding DR-18), ``bg_queue`` asserts that a
 continuation never attaches behind position 7 (the reasoning behind a surviving mutant), and the

@@ -1,5 +1,7 @@
-# openroad -python scripts/layout_picture.py DATABASE PNG
-# cell density in grey, macros in green, the signal pins in red
+# openroad -python scripts/layout_picture.py DATABASE PNG [PATTERN]
+# cell density in grey, macros in green, the signal pins in red, and the cells whose names match
+# PATTERN in blue
+import re
 import struct
 import sys
 import zlib
@@ -27,9 +29,17 @@ def pixels(box):
 
 
 pixel_area = (1 / scale) ** 2
+marked = re.compile(sys.argv[3]) if len(sys.argv) > 3 else None
+marks = 0
 for inst in block.getInsts():
     box = inst.getBBox()
     rows, columns = pixels(box)
+    if marked and marked.search(inst.getName()):
+        marks += 1
+        for y in rows:
+            for x in columns:
+                colour[y][x] = (30, 60, 220)
+        continue
     if inst.getMaster().isBlock():
         for y in rows:
             for x in columns:
@@ -65,6 +75,8 @@ def chunk(kind, data):
     return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
 
 
+if marked and not marks:
+    sys.exit(f"layout_picture: no cell matches {sys.argv[3]}")
 with open(sys.argv[2], "wb") as picture:
     picture.write(b"\x89PNG\r\n\x1a\n")
     picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))

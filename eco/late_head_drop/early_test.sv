@@ -1,0 +1,139 @@
+// Logic that the ECO stage adds to each lane of the signed-off database. It computes what the
+// patched bg_lane adds, from nets that the routed block already has: the lane's ports and the
+// outputs and next states of its registers. Equivalence proves it against the patched RTL.
+module bg_early_test #(
+  parameter int PORT = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        room,
+  input  logic        unit_valid,
+  input  logic        second_half,
+  input  logic        phase_pending,
+  input  logic        phase_valid,
+  input  logic [2:0]  state,
+  input  logic [15:0] pos,
+  input  logic        unit_valid_next,
+  input  logic        fetched_valid,
+  input  logic [2:0]  fetch_slot,
+  input  logic        fetch_event_q,
+  input  logic        phase_event_q,
+  input  logic [1:0]  compare_history,
+
+  input  logic        front_ok,
+  input  logic        front_valid,
+  input  logic        front_first,
+  input  logic [2:0]  front_slot,
+  input  logic [15:0] front_arrival,
+  input  logic        head_ok,
+  input  logic        head_valid,
+  input  logic [2:0]  head_slot,
+  input  logic [1:0]  head_profile,
+
+  input  logic        profile_sel,
+  input  logic        profile_we,
+  input  logic [6:0]  profile_addr,
+  input  logic [3:0]  profile_wdata,
+
+  input  logic        frozen_pop,
+  input  logic        frozen_late,
+  output logic        pop,
+  output logic        late,
+  output logic        lane_head_ok
+);
+
+  localparam int FRAME_UNITS = 38880;
+  localparam int WINDOW_MAX = 32768;
+  localparam logic [15:0] WRAP_POSITION = 16'(FRAME_UNITS - WINDOW_MAX);
+
+  logic        copy_write;
+  logic [31:0] copy_counts;
+  logic [3:0]  early_count;
+  logic [5:0]  early_offset;
+  logic [15:0] early_position;
+  logic        early_late;
+  logic        early_now;
+  logic        early_ok;
+  logic [1:0]  early_history;
+  logic        select_q;
+  logic        head_front;
+  logic        fetch_allow;
+  logic        fetch_match;
+  logic        slot;
+  logic        early_drop;
+  logic        drop_now;
+  logic        compare_ok;
+  logic        early_steady;
+  logic        early_late_next;
+  logic        select_prior;
+  logic        pos_wraps;
+  logic [15:0] pos_far;
+  logic        pos_step;
+
+  // P copy, written with the port's control words
+  assign copy_write = profile_we & (profile_addr[6:5] == 2'(PORT)) & (profile_addr[1:0] == 2'd0);
+
+  for (genvar entry = 0; entry < 8; entry++) begin : g_copy
+    always_ff @(posedge clk) begin
+      if (copy_write && profile_addr[4:2] == 3'(entry)) begin
+        copy_counts[4*entry +: 4] <= profile_wdata;
+      end
+    end
+  end
+
+  // early test
+  assign early_count = copy_counts[4*{select_q, head_profile} +: 4];
+  assign early_offset = {1'b0, early_count, 1'b0} + 6'd4;
+  assign head_front = head_valid & front_valid & front_first & (head_slot == front_slot);
+  assign early_steady = front_ok & head_ok & ~fetch_event_q & ~phase_event_q & (select_q == select_prior);
+  assign early_now = early_steady & head_front;
+  assign early_ok = early_now & early_history[0] & early_history[1];
+  assign fetch_allow = ~head_front | (early_ok & ~early_late);
+
+  // the lane emits exactly when its unit register takes a valid unit in a free slot, out of reset
+  assign pos_step = slot & unit_valid_next;
+  assign pos_wraps = pos < WRAP_POSITION;
+  assign pos_far = pos_wraps ? pos + 16'(WINDOW_MAX) : pos - WRAP_POSITION;
+
+  assign early_late_next = pos_step ? (pos_wraps ? (early_position >= pos_far || early_position <= pos)
+                                                 : (early_position >= pos_far && early_position <= pos))
+                                    : (pos_wraps ? (early_position >= pos_far || early_position < pos)
+                                                 : (early_position >= pos_far && early_position < pos));
+
+  always_ff @(posedge clk) begin
+    if (front_arrival >= 16'(early_offset)) begin
+      early_position <= front_arrival - 16'(early_offset);
+    end else begin
+      early_position <= front_arrival + 16'(FRAME_UNITS) - 16'(early_offset);
+    end
+    early_late <= early_late_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_history <= '0;
+      early_drop <= 1'b0;
+      select_q <= 1'b0;
+      select_prior <= 1'b0;
+    end else begin
+      early_history <= {early_history[0], early_now};
+      early_drop <= early_now & early_history[0] & early_late_next;
+      select_q <= profile_sel;
+      select_prior <= select_q;
+    end
+  end
+
+  // drop in any state, unless the compare of the fetched words decides in the idle branch
+  assign slot = room & (~unit_valid | second_half);
+  assign fetch_match = fetched_valid & (fetch_slot == front_slot);
+  assign compare_ok = front_ok & fetch_match & ~fetch_event_q & ~phase_event_q & compare_history[0] &
+                      compare_history[1];
+  assign drop_now = slot & ~(phase_pending & ~pos[0]) & phase_valid & early_drop & early_steady &
+                    ~(state == 3'd0 & compare_ok);
+
+  assign pop = frozen_pop | drop_now;
+  assign late = frozen_late | drop_now;
+  assign lane_head_ok = head_ok & fetch_allow;
+
+endmodule

@@ -1,0 +1,51 @@
+source flow/settings.tcl
+source flow/report.tcl
+set_thread_count $thread_count
+set eco_build $::env(ECO_FLOW_BUILD)
+
+read_db $eco_build/7_2_netlist.odb
+source flow/load.tcl
+set block [ord::get_db_block]
+
+# the added cells, which the netlist stage named after their lane
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(u_slice\d/u_lane/(eco_\d+|copy_counts|early_|select_(q|prior)\$)|eco_tap_\d+$)} $name]} {
+    lappend added $inst
+  }
+}
+puts "eco_place: [llength $added] added cells"
+
+# fill out, every cell of release 1.0 held, the added cells legalised from their first places
+remove_fillers
+set first {}
+foreach inst $added {
+  dict set first [$inst getName] [$inst getLocation]
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $first [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# displacement from the first places
+set total 0
+set worst 0
+foreach inst $added {
+  lassign [dict get $first [$inst getName]] x y
+  lassign [$inst getLocation] new_x new_y
+  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}]
+  set total [expr {$total + $distance}]
+  set worst [expr {max($worst, $distance)}]
+}
+puts [format "eco_place: legalisation moved the added cells by %.1f um on average, %.1f um at most" \
+  [expr {$total / [llength $added]}] $worst]
+write_db $eco_build/7_3_place.odb

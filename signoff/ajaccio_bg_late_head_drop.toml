@@ -1,0 +1,118 @@
+include = "signoff/ajaccio_bg.limits.toml"
+# release 1.1: the patched copy of the sources and the ECO stage's database (mk/eco.mk)
+design = "build/eco/late_head_drop/design.json"
+
+[vars]
+build = "build/eco/late_head_drop/flow"
+
+# release 1.0's synthesised top with the slices of the patched copy's synthesis (mk/eco.mk)
+[files]
+synth = "$build/1_synth_eco.v"
+odb = "$build/7_final.odb"
+gds = "$build/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ajaccio_bg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ajaccio_bg_shift.sdc"]
+
+[platform]
+lef = ["build/tech/asap7_tech_m7.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the scan ports carry no data in func (scan_en is 0); their budgets follow the core's
+# allocation link and are at least as tight as the SDC's
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# clock-domain crossings (specification, section "Clocks and resets")
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_req", "ring_ack", "u_slice*.u_fifo.read_gray", "u_slice*.u_fifo.write_gray"]
+reason = "four-phase ring request and acknowledge, and the staging FIFOs' Gray-coded pointers, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_line_n", "rst_ring_n"]
+reason = "each domain's reset is asserted asynchronously and released through its own two-flop release chain; a crossing reset clears from both domains' pins"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_addr", "ring_wdata", "ring_write"]
+reason = "the ring holds its command until acknowledged; the core captures it through the clock gate that the synchronised request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_rdata"]
+reason = "the core holds the read word until the ring drops its request; the ring loads it when its synchronised acknowledge is seen"
+
+# what the ECO keeps of the signed-off database of release 1.0
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER*", "u_slice*/u_lane/copy_counts*", "u_slice*/u_lane/early_*", "u_slice*/u_lane/select_q*", "u_slice*/u_lane/select_prior*"]
+reason = "fill is taken out for the added cells and placed again after their route; the added registers of the early test join the register tree at its leaves"
+
+# the ECO's own targets: the added logic of the four lanes and no other cell, and the bench's
+# figures as in release 1.0 (run closing_e)
+[[goal]]
+figure = "cells_added"
+max = 2400
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
+
+[[goal]]
+figure = "bench_alloc_msps"
+min = 550.055
+max = 550.055
+
+[[goal]]
+figure = "bench_line_gbps"
+min = 9.953
+max = 9.953
+
+# the early test with the shortest preamble for every head (design review, DR-25) leaves the burst
+# behind a run of late heads late
+[[fault]]
+name = "early_test_shortest_preamble"
+build = "patch -s -p1 -d build/eco/late_head_drop/src < eco/late_head_drop/faults/early_test_shortest_preamble.patch"
+fails = "bench:run/test=reset_core,late_long,cases=cases"

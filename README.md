@@ -15,6 +15,19 @@ layers M2 (blue) to M7 (teal, the vertical supply straps). The two Alloc-ID bank
 middle facing the lookup channel, and the four staging memories on the south edge beside their
 ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 
+## Releases
+
+| release | commit | run | verdict |
+|---|---|---|---|
+| v1.0 tag, first set | 99fb8bb | closing_a | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: electrical; open: slack, clocks` (setup -71 ps, hold -3 ps at the final stage, runs/closing_a.rst) |
+| 1.0 | 221f265 (RTL 9e80b5f) | closing_e | `SIGNOFF PASS ajaccio_bg: 27 passed` from one `make signoff` in a clean checkout (runs/closing_e.rst) |
+| 1.1 | not yet released | eco_late_head_drop | open: late heads dropped before their profile fetch, as a functional ECO on the database of release 1.0 (section Release 1.1) |
+
+The v1.0 tag was first set at 99fb8bb, on the database of run closing_a, which failed sign-off.
+Release 1.0 is the signed-off state of run closing_e at 221f265. Its RTL is locked: rtl/ stays as
+released and `make` rebuilds its database, and every later change to the function is made as an
+ECO on that database.
+
 ## Status
 
 The block is signed off at its targets, from one `make signoff` in a clean checkout of main at
@@ -103,7 +116,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (apt packag
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lookup latency bench, sign-off of lock, design, bench, coverage and mutants, the flow through global placement and scan stitching, the early sign-off check, the floorplan, scan, grid and SLVT checks and the four-state reset simulation |
+| `make ci` | the test command: model tests, lookup latency bench, sign-off of lock, design, bench, coverage and mutants, release 1.1's case files against their generator, its bench (`make eco-bench`) and its new cases on release 1.0's RTL (`make eco-frozen-fails`), the flow through global placement and scan stitching, the early sign-off check, the floorplan, scan, grid and SLVT checks and the four-state reset simulation |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make bench` | `signoff run signoff/ajaccio_bg.toml --only lock,design,bench`: the thirteen cases in twelve runs, every port unit against the reference model's bursts and the first burst after each PHASE write within 24 units of its position (what is not checked is listed in the specification, section Verification figures) |
 | `make place` | synthesis, floorplan, grid, scan swap, scan stitch and placement into build/flow |
@@ -111,7 +124,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (apt packag
 | `make eco` | Vt swaps, then sizes, then at most one round of clock-pin moves for the cells and registers of failing paths of the routed block, timed on its extracted parasitics (flow/eco.tcl); the ECO route stage (flow/eco_route.tcl, `5_4_eco_route.odb`) applies them to the routed database, legalises the resized cells, routes their nets again globally, then routes the whole block again in detail on the kept guides, and keeps them only if that route is clean; a Vt pass of the same script on the re-routed block (`5_3_eco_5_4_eco_route`) gives Vt swaps that the final stage applies to that database |
 | `make views` | hand-off views of the final database in build/flow/views (GDS, netlist, SPEF, abstract LEF, Liberty at the slow and fast corners, SDC of `func` and `shift`), each read back by a tool that takes it, with the summary in build/flow/reports/views.rpt |
 | `make views-faults` | six spoilt copies of the views (cut files, a missing port), each of which its check must refuse |
-| `make signoff` | `make gds`, then the whole sign-off run recorded in runs/signoff.csv, `make final-checks` and `make views` |
+| `make signoff` | `make gds`, then the whole sign-off run recorded in runs/signoff.csv, `make final-checks` and `make views`, and the same for release 1.1 (`make eco-signoff`) |
+| `make eco-src` | the copy of the sources with eco/late_head_drop's patches applied, in build/eco/late_head_drop/src |
+| `make eco-bench`, `make eco-function` | sign-off of lock, design and bench, or of those with coverage and mutants, of release 1.1's patched copy (signoff/ajaccio_bg_late_head_drop.toml) |
+| `make eco-frozen-fails`, `make eco-fault` | release 1.1's new cases on release 1.0's RTL, each of which must fail because a burst leaves late; the deliberate fault of the shortest preamble, which late_long must catch |
+| `make eco-stage` | the ECO of release 1.1 on release 1.0's routed database (runs/eco_late_head_drop.rst), into build/eco/late_head_drop/flow |
+| `make eco-signoff` | the sign-off run of release 1.1, its own checks (`make eco-final-checks`, with setup and hold of both modes at both corners before and after the ECO) and its views (`make eco-views`) |
 | `make final-checks` | scan shift, four-state reset, floorplan, scan, grid and SLVT checks on the final netlist |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
 | `make check-floorplan` | utilization, outline, macros, pins, grid tracks, routing layers and SLVT share |
@@ -133,6 +151,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (apt packag
 | tech/ | the seven-layer technology set-up and its check |
 | flow/ | synthesis, floorplan, grid, scan, placement, clock-tree, routing and GDS stages |
 | scripts/ | the project's own checks and the layout picture |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configurations of releases 1.0 and 1.1 and the locked limits |
+| eco/ | release 1.1's patches of the RTL, cases, bench and design.json, the logic the ECO adds to each lane, and the deliberate fault |
 | doc/ | specification, interface, design review, integration notes, power grid and static drop |
 | runs/ | run table and records |

@@ -413,7 +413,8 @@ Findings from the model and later reading
        one-cycle history was tried and dropped on-time heads in nine bench runs, because the
        queue's front copy is one cycle behind ``front_ok``.
      - late_behind (an on-time head right behind a late one, three variants); setup and hold of the
-       ECO database in the sign-off run of release 1.1
+       ECO database in the sign-off run of release 1.1, open: run eco_a missed setup by 98 ps and
+       hold by 12 ps (runs/eco_late_head_drop.rst)
    * - DR-25
      - With every P = 16 and heads 20 units apart behind a burst that ends at E, a test against
        the shortest preamble drops only the first head. The other two are fetched and found late,

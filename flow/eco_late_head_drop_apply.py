@@ -204,7 +204,16 @@ for module, entry in sorted(mapping.items()):
         leaf_added[clock.getName()] += 1
 
     # scan: the lane's new registers in a row, spliced in behind the nearest register of a chain
-    flops = sorted((inst for inst, flop in created if flop), key=lambda inst: position[inst.getName()])
+    # ordered by clock leaf, so that most links of the row join registers of one leaf; a link
+    # between leaves missed hold at FF by 12 ps in the first trial
+    leaf_x = collections.defaultdict(list)
+    for inst, flop in created:
+        if flop:
+            leaf_x[inst.findITerm("CLK").getNet().getName()].append(position[inst.getName()][0])
+    flops = sorted((inst for inst, flop in created if flop),
+                   key=lambda inst: (sum(leaf_x[inst.findITerm("CLK").getNet().getName()]) /
+                                     len(leaf_x[inst.findITerm("CLK").getNet().getName()]),
+                                     inst.findITerm("CLK").getNet().getName(), position[inst.getName()]))
     chained = {name: (index, offset) for index, (_, names) in enumerate(chains) for offset, name in enumerate(names)}
     ranked = sorted((inst for inst in block.getInsts() if inst.getName().replace("\\", "") in chained and
                      inst.getName().startswith(lane)), key=lambda inst: math.dist(location(inst), centre))

@@ -44,8 +44,10 @@ $(ECO_STAMPS)/place: FORCE
 	@$(STAMP) $@ flow/eco_late_head_drop_place.tcl flow/load.tcl $(FLOW_SCRIPTS)
 $(ECO_STAMPS)/route: FORCE
 	@$(STAMP) $@ flow/eco_late_head_drop_route.tcl $(ECO_DIR)/unwire.txt flow/load.tcl $(FLOW_SCRIPTS)
+$(ECO_STAMPS)/vt: FORCE
+	@$(STAMP) $@ flow/eco_late_head_drop_vt.tcl flow/report.tcl flow/load.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
 $(ECO_STAMPS)/final: FORCE
-	@$(STAMP) $@ flow/eco_late_head_drop_final.tcl flow/report.tcl flow/load.tcl $(FLOW_SCRIPTS) $(FLOW_SDC) $(SHIFT_SDC)
+	@$(STAMP) $@ flow/eco_late_head_drop_final.tcl flow/report.tcl flow/load.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
 
 # the patched copy, synthesised with the frozen script, for equivalence
 eco-synth: $(ECO_FLOW)/1_synth.v
@@ -83,9 +85,14 @@ $(ECO_FLOW)/7_4_route.odb: $(ECO_FLOW)/7_4_access.odb $(ECO_STAMPS)/route
 	  { grep -E '^eco_route:|^\[ERROR' $(ECO_FLOW)/logs/7_4_route.log; exit 1; }
 	grep '^eco_route:' $(ECO_FLOW)/logs/7_4_route.log
 
-# repair of the added and touched cells, extraction, timing of both modes at both corners, fill
-$(ECO_FLOW)/7_final.odb: $(ECO_FLOW)/7_4_route.odb $(ECO_STAMPS)/final
-	$(ECO_ENV) SHIFT_SDC=$(SHIFT_SDC) $(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/7_final.log flow/eco_late_head_drop_final.tcl > /dev/null
+# Vt swaps of the added and touched cells on the extracted route, then the final database with
+# them, fill, and its extraction
+$(ECO_FLOW)/reports/7_5_vt_swaps.rpt: $(ECO_FLOW)/7_4_route.odb $(ECO_STAMPS)/vt
+	$(ECO_ENV) $(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/7_5_vt.log flow/eco_late_head_drop_vt.tcl > /dev/null
+	grep -E '^(eco_final|stage)' $(ECO_FLOW)/logs/7_5_vt.log
+
+$(ECO_FLOW)/7_final.odb: $(ECO_FLOW)/reports/7_5_vt_swaps.rpt $(ECO_STAMPS)/final
+	$(ECO_ENV) $(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/7_final.log flow/eco_late_head_drop_final.tcl > /dev/null
 	grep -E '^(eco_final|stage)' $(ECO_FLOW)/logs/7_final.log
 
 $(ECO_FLOW)/7_final.v $(ECO_FLOW)/7_final.spef $(ECO_FLOW)/7_final.def: $(ECO_FLOW)/7_final.odb ;

@@ -71,3 +71,5 @@ closing_e,final,0.002,0.000,0.000,not run,0,19821
 eco_route_incremental,trial_eco_route,not run,not run,not run,not run,4395 (stopped: DRT-1231),19821
 eco_route_incremental,trial_eco_route_3,-0.002,-0.002,-0.000,not run,0,19821
 eco_route_incremental,trial_eco_vt_swaps_only,-0.0015,-0.0015,0.000,not run,not run,19821
+eco_a,eco_7_4_route,-0.534,-115.373,-0.013,not run,0,20072
+eco_a,eco_7_final,-0.098,-5.587,-0.012,not run,not run,20072

@@ -83,8 +83,8 @@ reason = "the core holds the read word until the ring drops its request; the rin
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "u_slice*/u_lane/copy_counts*", "u_slice*/u_lane/early_*", "u_slice*/u_lane/select_q*", "u_slice*/u_lane/select_prior*"]
-reason = "fill is taken out for the added cells and placed again after their route; the added registers of the early test join the register tree at its leaves"
+except = ["u_slice*/u_lane/copy_counts*", "u_slice*/u_lane/early_*", "u_slice*/u_lane/select_q*", "u_slice*/u_lane/select_prior*"]
+reason = "the added registers of the early test join the register tree at its leaves"
 
 # the ECO's own targets: the added logic of the four lanes and no other cell, and the bench's
 # figures as in release 1.0 (run closing_e)

@@ -21,12 +21,39 @@ ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 |---|---|---|---|
 | v1.0 tag, first set | 99fb8bb | closing_a | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: electrical; open: slack, clocks` (setup -71 ps, hold -3 ps at the final stage, runs/closing_a.rst) |
 | 1.0 | 221f265 (RTL 9e80b5f) | closing_e | `SIGNOFF PASS ajaccio_bg: 27 passed` from one `make signoff` in a clean checkout (runs/closing_e.rst) |
-| 1.1 | not yet released | eco_late_head_drop | open: late heads dropped before their profile fetch, as a functional ECO on the database of release 1.0 (section Release 1.1) |
+| 1.1 | not released | eco_a (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 23 passed; failed: frozen, routing, drc, lvs, slack, electrical, goals, record` (section Release 1.1) |
 
 The v1.0 tag was first set at 99fb8bb, on the database of run closing_a, which failed sign-off.
 Release 1.0 is the signed-off state of run closing_e at 221f265. Its RTL is locked: rtl/ stays as
 released and `make` rebuilds its database, and every later change to the function is made as an
 ECO on that database.
+
+## Release 1.1
+
+Release 1.1 drops a late head before its profile fetch, so that a run of late heads after a long
+burst no longer holds the lane for a fetch each (design review, DR-22; specification, section Late
+heads). It is made as patches on release 1.0's locked sources (eco/late_head_drop, applied to a
+copy in build/ by `make eco-src`) and as an ECO stage on release 1.0's routed database
+(`make eco-stage`). It is open: the function is closed on the patched copy, the layout is not.
+
+| target | measured | run |
+|---|---|---|
+| bench, every existing case unchanged | 17 of 17 items, alloc_msps 550.05, line_gbps 9.953 | eco_bench, sources of 8c5b90e |
+| DR-22 trial on every port, N = 1 to 7, P of 1, 8, 16, next burst on time | pass (late_run); fails on release 1.0's RTL at N = 3 | eco_bench, `make eco-frozen-fails` |
+| cases for DR-23, DR-24, DR-25 and a PROFILE_SEL switch, each failing on release 1.0 | late_reuse, late_behind, late_long, late_switch pass; each fails on release 1.0 | eco_bench, `make eco-frozen-fails` |
+| coverage, mutants | lines 98.27%, branches 97.45%; 29 of 30 and 20 of 20, every mutant in the new logic caught | eco_function |
+| deliberate fault (shortest preamble) caught | caught by late_long (sign-off faults check) | eco_a sign-off |
+| equivalence of the ECO netlist | equiv 6 of 6, rtl 7 of 7 | eco_a sign-off |
+| setup at SS, hold at FF, func and shift | setup -98.2 ps (func), hold -11.7 ps (both); release 1.0's database +2.3 and +0.08 ps | eco_a |
+| routing, DRC, LVS | fail: the router's patches were dropped by an extraction ahead of the final write | eco_a |
+| cells added and removed, nets routed again | 1,961 and 0; 3,048 by the stage, 63,205 by the sign-off's count against 3,000 | eco_a |
+| scan shift through every chain, four-state reset, floorplan | pass, pass, pass; check_scan fails on chain balance (1,402 to 1,511) | eco_a |
+| hand-off views, integration notes | not built; the notes describe release 1.0 | |
+
+The stage's scripts since 8c5b90e buffer the SRAM write pins and PROFILE_SEL once beside their
+drivers, order the new registers of each chain row by clock leaf, and apply the Vt swaps in a
+final stage that writes the database before its extraction. No run with them has reached
+sign-off. The misses of eco_a stand in signoff/pending under ajaccio_bg_late_head_drop.
 
 ## Status
 
@@ -101,7 +128,7 @@ builder's, not the designed trunk of the specification (section Clock tree). The
 would exceed 3% if the chip fed the M7 straps at their ends only (pending row strap_end_ir). A
 run of three or more heads dropped late in a row after a long burst holds the lane for a profile
 fetch each, and puts the port's next burst about 4 units late for each one after the second
-(design review, DR-22); the RTL is frozen, and the bench does not check that case. Cells are
+(design review, DR-22); release 1.0's RTL is locked, and release 1.1 (above) is not yet signed off. Cells are
 81,031 after synthesis against the plan's 50,000. The useful-skew step takes only endpoints below
 0 ps, not below its 20 ps goal, since it hands the goal to the timer in ns where the timer counts
 ps (runs/closing_b.rst). Hold closes with 0.08 ps to spare at FF, and setup with 2.3 ps at SS.

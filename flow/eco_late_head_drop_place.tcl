@@ -32,6 +32,44 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement -verbose
+
+# timing from placement parasitics, then repair by sizes and Vt swaps of the added cells alone:
+# every cell of release 1.0 is dont_touch, and no buffer is added, cloned or removed
+set build $eco_build
+file mkdir $build/reports
+source $tech_build/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* ASYNC*}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 7_3_placed
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set masters {}
+foreach inst $added {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+set resized 0
+foreach inst $added {
+  if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+    incr resized
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 7_3_place
+puts "eco_place: $resized added cells resized or swapped at placement"
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

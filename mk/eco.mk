@@ -41,7 +41,7 @@ $(ECO_STAMPS)/logic: FORCE
 $(ECO_STAMPS)/apply: FORCE
 	@$(STAMP) $@ flow/eco_late_head_drop_apply.py
 $(ECO_STAMPS)/place: FORCE
-	@$(STAMP) $@ flow/eco_late_head_drop_place.tcl flow/load.tcl $(FLOW_SCRIPTS)
+	@$(STAMP) $@ flow/eco_late_head_drop_place.tcl flow/report.tcl flow/load.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
 $(ECO_STAMPS)/route: FORCE
 	@$(STAMP) $@ flow/eco_late_head_drop_route.tcl $(ECO_DIR)/unwire.txt flow/load.tcl $(FLOW_SCRIPTS)
 $(ECO_STAMPS)/vt: FORCE
@@ -68,16 +68,23 @@ $(ECO_FLOW)/7_1_logic.v: $(FLOW_BUILD)/6_final.odb $(ECO_STAMPS)/logic $(FLOW_BU
 	$(ECO_ENV) yosys -q -c flow/eco_late_head_drop_synth.tcl -l $(ECO_FLOW)/logs/7_1_synth.log > /dev/null
 
 # the netlist patched at pop, late and head_ok, registers on the tree's leaves and in the chains
-$(ECO_FLOW)/7_2_netlist.odb: $(ECO_FLOW)/7_1_logic.v $(FLOW_BUILD)/4_1_scan.chains $(ECO_STAMPS)/apply
+# clock arrival on the leaves of release 1.0's register tree, which choose the new registers' leaves
+$(ECO_FLOW)/7_2_leaves.txt: $(FLOW_BUILD)/6_final.odb flow/eco_late_head_drop_leaves.tcl flow/load.tcl $(FLOW_SDC)
+	mkdir -p $(ECO_FLOW)/logs
+	$(ECO_ENV) $(OPENROAD) -log $(ECO_FLOW)/logs/7_2_leaves.log flow/eco_late_head_drop_leaves.tcl > /dev/null
+	grep '^eco_leaves:' $(ECO_FLOW)/logs/7_2_leaves.log
+
+$(ECO_FLOW)/7_2_netlist.odb: $(ECO_FLOW)/7_1_logic.v $(FLOW_BUILD)/4_1_scan.chains $(ECO_FLOW)/7_2_leaves.txt $(ECO_STAMPS)/apply
 	$(OPENROAD) -python flow/eco_late_head_drop_apply.py $(FLOW_BUILD)/6_final.odb $(ECO_FLOW)/7_1_cells_laneLANE.v \
-	  $(ECO_FLOW)/7_1_logic.json $(FLOW_BUILD)/4_1_scan.chains $@ $(ECO_FLOW)/7_2_scan.chains > $(ECO_FLOW)/logs/7_2_netlist.log
+	  $(ECO_FLOW)/7_1_logic.json $(FLOW_BUILD)/4_1_scan.chains $(ECO_FLOW)/7_2_leaves.txt $@ $(ECO_FLOW)/7_2_scan.chains \
+	  > $(ECO_FLOW)/logs/7_2_netlist.log
 	grep '^eco_apply:' $(ECO_FLOW)/logs/7_2_netlist.log
 
 $(ECO_FLOW)/7_2_scan.chains: $(ECO_FLOW)/7_2_netlist.odb ;
 
 $(ECO_FLOW)/7_3_place.odb: $(ECO_FLOW)/7_2_netlist.odb $(ECO_STAMPS)/place
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_FLOW)/logs/7_3_place.log flow/eco_late_head_drop_place.tcl > /dev/null
-	grep '^eco_place:' $(ECO_FLOW)/logs/7_3_place.log
+	grep -E '^(eco_place|stage)' $(ECO_FLOW)/logs/7_3_place.log
 
 $(ECO_FLOW)/7_4_route.odb: $(ECO_FLOW)/7_4_access.odb $(ECO_STAMPS)/route
 	mkdir -p $(ECO_FLOW)/reports
@@ -153,7 +160,7 @@ eco-final-checks: eco-stage $(ECO_FLOW)/reports/eco_timing.rpt
 	$(PYTHON_EXE) scripts/check_vt.py $(ECO_FLOW)/7_final.v
 
 eco-views: eco-stage
-	$(MAKE) views FLOW_BUILD=$(ECO_FLOW) VIEWS_DB=$(ECO_FLOW)/7_final.odb VIEWS_NETLIST=$(ECO_FLOW)/7_final.v \
+	$(MAKE) views VIEWS_BUILD=$(ECO_FLOW) VIEWS_DB=$(ECO_FLOW)/7_final.odb VIEWS_NETLIST=$(ECO_FLOW)/7_final.v \
 	  VIEWS_SPEF=$(ECO_FLOW)/7_final.spef VIEWS_GDS=$(ECO_FLOW)/7_final.gds
 
 # the added cells in blue on the ECO's database

@@ -1,5 +1,7 @@
-VIEWS := $(FLOW_BUILD)/views
-VIEWS_WORK := $(FLOW_BUILD)/views_work
+# the folder of the views and their logs: the final build's, or the ECO's (mk/eco.mk)
+VIEWS_BUILD ?= $(FLOW_BUILD)
+VIEWS := $(VIEWS_BUILD)/views
+VIEWS_WORK := $(VIEWS_BUILD)/views_work
 VIEWS_DB ?= $(FLOW_BUILD)/6_final.odb
 VIEWS_NETLIST ?= $(FLOW_BUILD)/6_final.v
 VIEWS_SPEF ?= $(FLOW_BUILD)/6_final.spef
@@ -40,13 +42,13 @@ $(VIEWS)/ajaccio_bg.spef: $(VIEWS_SPEF)
 	cp $< $@
 
 $(VIEWS)/ajaccio_bg.lef: $(VIEWS_DB) $(STAMPS)/views_lef
-	mkdir -p $(VIEWS) $(VIEWS_WORK) $(FLOW_BUILD)/logs
-	$(OPENROAD) -python flow/views_lef.py $(VIEWS_DB) $(VIEWS_WORK)/ajaccio_bg_abstract.lef $@ > $(FLOW_BUILD)/logs/views_lef.log
+	mkdir -p $(VIEWS) $(VIEWS_WORK) $(VIEWS_BUILD)/logs
+	$(OPENROAD) -python flow/views_lef.py $(VIEWS_DB) $(VIEWS_WORK)/ajaccio_bg_abstract.lef $@ > $(VIEWS_BUILD)/logs/views_lef.log
 
 $(VIEWS)/ajaccio_bg_%.sdc: $(VIEWS_DB) $(STAMPS)/views_sdc $(FLOW_BUILD)/lib/.unpacked
-	mkdir -p $(VIEWS) $(VIEWS_WORK) $(FLOW_BUILD)/logs
+	mkdir -p $(VIEWS) $(VIEWS_WORK) $(VIEWS_BUILD)/logs
 	VIEWS_MODE_SDC=$(MODE_SDC_$*) VIEWS_SDC=$@ VIEWS_WORK=$(VIEWS_WORK) \
-	  $(OPENROAD) -log $(FLOW_BUILD)/logs/views_sdc_$*.log flow/views_sdc.tcl > /dev/null
+	  $(OPENROAD) -log $(VIEWS_BUILD)/logs/views_sdc_$*.log flow/views_sdc.tcl > /dev/null
 
 # the functional constraints less the ports' driving cell, for the timing models
 $(VIEWS_WORK)/ajaccio_bg_model.sdc: $(FLOW_SDC)
@@ -56,9 +58,9 @@ $(VIEWS_WORK)/ajaccio_bg_model.sdc: $(FLOW_SDC)
 	! grep -q 'set_driving_cell' $@
 
 $(VIEWS)/ajaccio_bg_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_WORK)/ajaccio_bg_model.sdc $(STAMPS)/views_model $(FLOW_BUILD)/lib/.unpacked
-	mkdir -p $(VIEWS) $(FLOW_BUILD)/logs
+	mkdir -p $(VIEWS) $(VIEWS_BUILD)/logs
 	VIEWS_CORNER=$* VIEWS_LIB=$@ VIEWS_MODEL_SDC=$(VIEWS_WORK)/ajaccio_bg_model.sdc VIEWS_SPEF=$(VIEWS_SPEF) \
-	  $(OPENROAD) -log $(FLOW_BUILD)/logs/views_lib_$*.log flow/views_model.tcl > /dev/null
+	  $(OPENROAD) -log $(VIEWS_BUILD)/logs/views_lib_$*.log flow/views_model.tcl > /dev/null
 
 # each view read by a tool that takes it
 check_gds = $(PYTHON_EXE) scripts/check_gds_layers.py $(1)/ajaccio_bg.gds ajaccio_bg
@@ -67,21 +69,21 @@ check_mode = VIEWS_DIR=$(1) VIEWS_MODE=$(2) $(STA) scripts/check_views_sta.tcl
 
 # every check runs, and any failing fails the target
 views: $(VIEW_FILES) $(TECH_BUILD)/asap7_tech_m7.lef
-	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs $(VIEWS_WORK)
+	@mkdir -p $(VIEWS_BUILD)/reports $(VIEWS_BUILD)/logs $(VIEWS_WORK)
 	@status=0; \
-	$(call check_gds,$(VIEWS)) > $(FLOW_BUILD)/logs/views_gds.log 2>&1 || status=1; \
-	$(call check_block,$(VIEWS)) > $(FLOW_BUILD)/logs/views_block.log 2>&1 || status=1; \
+	$(call check_gds,$(VIEWS)) > $(VIEWS_BUILD)/logs/views_gds.log 2>&1 || status=1; \
+	$(call check_block,$(VIEWS)) > $(VIEWS_BUILD)/logs/views_block.log 2>&1 || status=1; \
 	for mode in func shift; do \
-	  $(call check_mode,$(VIEWS),$$mode) > $(FLOW_BUILD)/logs/views_$$mode.log 2>&1 || status=1; \
+	  $(call check_mode,$(VIEWS),$$mode) > $(VIEWS_BUILD)/logs/views_$$mode.log 2>&1 || status=1; \
 	done; \
 	{ echo "views of $(VIEWS_DB) ($$(sha256sum < $(VIEWS_DB) | cut -c1-16))"; \
 	  for file in $(VIEW_FILES); do echo "$$(sha256sum < $$file | cut -c1-16) $$(stat -c %s $$file) $$file"; done; \
 	  for check in gds block func shift; do \
-	    echo "$$check: $(FLOW_BUILD)/logs/views_$$check.log"; \
-	    grep -E '^(views|check_gds_layers): ' $(FLOW_BUILD)/logs/views_$$check.log | sed 's/^views: /  /; s/^check_gds_layers: /  /'; \
-	    grep -qE '^(views: .*pass$$|check_gds_layers: pass)' $(FLOW_BUILD)/logs/views_$$check.log || echo "  no pass"; \
-	  done; } > $(FLOW_BUILD)/reports/views.rpt; \
-	cat $(FLOW_BUILD)/reports/views.rpt; \
+	    echo "$$check: $(VIEWS_BUILD)/logs/views_$$check.log"; \
+	    grep -E '^(views|check_gds_layers): ' $(VIEWS_BUILD)/logs/views_$$check.log | sed 's/^views: /  /; s/^check_gds_layers: /  /'; \
+	    grep -qE '^(views: .*pass$$|check_gds_layers: pass)' $(VIEWS_BUILD)/logs/views_$$check.log || echo "  no pass"; \
+	  done; } > $(VIEWS_BUILD)/reports/views.rpt; \
+	cat $(VIEWS_BUILD)/reports/views.rpt; \
 	exit $$status
 
 # planted faults, each a spoilt copy of one view that its check must refuse: the file cut

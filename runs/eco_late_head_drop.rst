@@ -6,10 +6,11 @@ holding the lane (specification, section Late heads; design review, DR-22 to DR-
 RTL is locked, so the change is a patch (eco/late_head_drop/rtl.patch) that make applies to a copy
 of the sources in build/eco/late_head_drop/src, and the ECO stage applies the same logic to the
 signed-off routed database of release 1.0 (build/flow/6_final.odb, a copy of run closing_e's build at commit
-221f265). The function figures come from runs on the sources of commit 8c5b90e. The layout
-figures come from run eco_a, the one ECO stage that went through to a sign-off run, on a working
-tree just before 8c5b90e whose scripts differ from it in three points listed under Run eco_a.
-Release 1.1 is not signed off.
+221f265). The function figures come from runs on the sources of commit 8c5b90e, repeated in the
+sign-off run of eco_d. The layout figures come from run eco_d, the fourth ECO stage and the second
+to reach a sign-off run, made with the scripts of the commit that adds this paragraph.
+Release 1.1 is not signed off: eco_d misses hold by 9.8 ps at FF, setup by 0.05 ps at SS, and
+its own goal for nets routed again.
 
 Patched copy
 ------------
@@ -70,21 +71,25 @@ The stage (``make eco-stage``, mk/eco.mk) runs on release 1.0's routed database:
    lane: the outputs and next states of the lane's registers, the lane's ports from the queue,
    PROFILE_SEL's registers and the profile SRAM's write pins. It writes a wrapper of
    eco/late_head_drop/early_test.sv for each lane on those nets.
-2. flow/eco_late_head_drop_synth.tcl maps each wrapper as the frozen synthesis script maps.
-3. flow/eco_late_head_drop_apply.py moves the drivers of each lane's pop and late to new nets and
-   their loads to the new OR gates, moves the lane's load of head_ok behind the new gate, creates
-   the cells, makes the registers scan flops under the patched design's register names, puts each
-   on a leaf of the register tree near it (at most two on one leaf) and on that leaf's scan
-   enable, and splices each lane's new registers into one chain behind the nearest register.
-4. flow/eco_late_head_drop_place.tcl takes out the fill and legalises the new cells with every
-   cell of release 1.0 locked.
-5. flow/eco_late_head_drop_access.tcl works out pin access on the placed block.
-6. flow/eco_late_head_drop_route.tcl takes the wires off the touched nets and off the nets that
+2. flow/eco_late_head_drop_synth.tcl maps each wrapper as the frozen synthesis script maps; the
+   last gates of pop and late are instantiated cells of early_test.sv.
+3. flow/eco_late_head_drop_leaves.tcl writes the clock arrival at FF of every clock net of release
+   1.0 that reaches a register (7_2_leaves.txt).
+4. flow/eco_late_head_drop_apply.py moves the drivers of each lane's pop and late to new nets and
+   the lane's load of head_ok behind the new gate, creates the cells at the weighted mean of their
+   nets' other pins, adds tap buffers, makes the registers scan flops under the patched design's
+   register names, and puts each on a leaf of the register tree and into a chain (section Run
+   eco_b, changes 3 to 6).
+5. flow/eco_late_head_drop_place.tcl takes out the fill, legalises the new cells with every cell
+   of release 1.0 locked, times the placed block with placement parasitics, resizes added cells
+   only, and legalises again.
+6. flow/eco_late_head_drop_access.tcl works out pin access on the placed block.
+7. flow/eco_late_head_drop_route.tcl takes the wires off the touched nets and off the nets that
    eco/late_head_drop/unwire.txt names, gives the added nets guides by a global route that leaves
    wired nets alone, and routes the unwired nets in detail on the block whose other wires stay.
-7. flow/eco_late_head_drop_vt.tcl extracts the route, times it and chooses Vt swaps of the added
+8. flow/eco_late_head_drop_vt.tcl extracts the route, times it and chooses Vt swaps of the added
    cells and of the cells on their nets on failing paths (reports/7_5_vt_swaps.rpt).
-8. flow/eco_late_head_drop_final.tcl applies them to the routed database, fills, writes
+9. flow/eco_late_head_drop_final.tcl applies them to the routed database, fills, writes
    7_final.odb, .def and .v, then extracts 7_final.spef; the GDS is streamed as in release 1.0.
 
 Run eco_a
@@ -133,6 +138,133 @@ links of the scan chain between new registers on different clock leaves
 flow/eco_late_head_drop_apply.py buffers each net from outside the slices once beside its driver
 and orders each lane's row of new registers by clock leaf.
 
+Run eco_b
+---------
+
+``make eco-stage`` with the scripts of bf193b6 (tap buffers on the nets from outside the slices,
+each lane's chain row ordered by clock leaf, the Vt swaps chosen in their own session and applied
+by the final stage before its extraction), into a build folder of its own on the same database.
+It ended with the GDS; no sign-off run was made on it, since its own timing failed. Stage lines::
+
+    eco_apply: 1763 cells and 216 registers added, 12 pins moved, 112 clock leaves take new registers (at most 2)
+    eco_place: 1979 added cells
+    eco_route: 2432 nets touched by the ECO, 3067 nets to route
+    eco_route: detailed route took 2406 s
+    eco_route: 0 router markers, 0 antenna violations, 0 signal nets with two or more pins and no wire
+    stage 7_4_route: setup wns -0.220 ns, tns -20.085 ns (slow); hold wns -0.013 ns (fast), 0.004 ns (slow); area 20075 um2
+    eco_final: 49 Vt swaps applied
+    stage 7_final: setup wns -0.055 ns, tns -0.840 ns (slow); hold wns -0.013 ns (fast), 0.004 ns (slow); area 20075 um2
+
+The route ended clean, so the split of the Vt stage from the final write works. Reading its final
+database with its SPEF:
+
+- setup, -54.5 ps at SS: lane 1's ``position[0]`` (SDFHx1, 16 loads, 259 ps of slew) crossed
+  three added gates (AOI211x1, OA211x2, OA211x2) before the new OR of pop, then release 1.0's
+  pop logic to ``q0_length[11]``. The added AOI211x1 alone took 117 ps into a 12 fF wire.
+  Release 1.0 had 47 to 92 ps of slack at pop in each lane; the new OR cost 18 and 26 ps of it in
+  lanes 0 and 2.
+- slew, 68 pins over 320 ps at SS: each tap buffer beside a driver outside the slices drove the
+  loads of all four lanes along the block (417 ps at lane 0's copy registers), and lane 1's
+  ``position[12]`` took 17 added loads (342 ps).
+- hold, -12.7 ps at FF: scan links between new registers on leaves 19 ps apart in clock arrival
+  (54 ps with OCV), and ``front_arrival`` into ``early_position`` (-6.7 ps), whose new register
+  sat on a leaf 70 um from its buffer.
+- chains: each lane's 54 registers still went into one chain.
+
+Changes for the next run, each from one of these causes:
+
+1. eco/late_head_drop/early_test.sv puts the lane's latest inputs at the last gate: pop and late
+   are each one AO31x2 of the frozen driver, ``room``, the position's low bit (through one NAND2)
+   and the rest of the drop, which comes from registers. Equivalence still proves it against the
+   patched RTL (6 of 6, ``--only equiv`` on the placed netlist of eco_c).
+2. In lane 3 of release 1.0 the driver of pop reads late, so the path crossed both new gates. That
+   driver now reads the frozen late net: pop = F(late | drop) | drop equals F(late) | drop for any
+   F.
+3. A net from outside the slices goes through a BUFx12f beside its driver and one BUFx4f at the
+   middle of each lane's loads; a net of a slice with more than four added loads through one
+   BUFx4f beside its driver.
+4. The first places are a weighted mean over all the cells on each added cell's nets (each net
+   weighted by one over its other pins), iterated with the added cells free.
+5. The place stage times the placed block with placement parasitics and resizes the added cells
+   only (repair_timing with every cell of release 1.0 dont_touch and no buffering), then legalises
+   again.
+6. The added registers are spread over the 13 chains of ``clk_core`` so that they end 1,419 or
+   1,420 long. Each goes behind a chained register within 40 um, on that register's leaf and scan
+   enable, choosing a leaf no later at FF than the registers that feed it (flow/
+   eco_late_head_drop_leaves.tcl writes every clock net's arrival on release 1.0). The chains in
+   the middle of the block pass no lane, so the rest go there in rows with two slow buffers on each
+   long link.
+
+Run eco_c
+---------
+
+``make eco-stage`` with changes 1 to 6 of eco_b, except that a register chose, among the chained
+registers within 40 um, the leaf with the earliest mean arrival. Stage lines::
+
+    eco_apply: 152 added registers each behind a chained register within 40 um, 64 in 6 rows with buffered links
+    eco_apply: 216 added registers behind 92 chained registers in 13 chains; clk_core chains 1419 to 1420 long
+    eco_place: 2102 added cells
+    stage 7_3_place: setup wns -0.053 ns, tns -3.085 ns (slow); hold wns -0.018 ns (fast), 0.011 ns (slow); area 20092 um2
+    eco_route: 2655 nets touched by the ECO, 3272 nets to route
+    eco_route: detailed route took 1677 s
+    eco_route: 0 router markers, 0 antenna violations, 0 signal nets with two or more pins and no wire
+    stage 7_4_route: setup wns -0.041 ns, tns -0.917 ns (slow); hold wns -0.018 ns (fast), 0.004 ns (slow); area 20092 um2
+    eco_final: 49 Vt swaps applied
+    stage 7_final: setup wns -0.014 ns, tns -0.019 ns (slow); hold wns -0.014 ns (fast), 0.004 ns (slow); area 20092 um2
+
+No pin over the slew limit. Release 1.0's database read with placement parasitics in the same
+way gave -26.4 ps of setup, against +2.3 ps routed, so the place stage's figures read about 28 ps
+pessimistic. The misses:
+
+- hold, -14.5 ps at FF: ``front_arrival[10]`` (on the front queue's gated leaf, 214 ps) into
+  lane 1's ``early_position[10]``, whose leaf (mean 241.7 ps) had its buffer 51.5 um away; the
+  clock pin's own wire took 14.7 ps. The two added gates of the path were already at RVT.
+- setup, -13.5 ps at SS: a counter of ``u_config`` launched from a leaf that had taken an added
+  register far from its buffer, so that the leaf's other registers were clocked later.
+
+The change for the next run: a register's arrival on a leaf counts as the leaf's mean plus
+0.0055 ps per square um of distance from the leaf's buffer (calibrated on that pin), and the
+registers with the earliest feeding clock choose first.
+
+Run eco_d
+---------
+
+``make eco-stage`` with the scripts of this record's commit, into a build folder of its own on
+the same database, then copied with its stamps into build/eco/late_head_drop for ``make
+eco-signoff``. Stage lines::
+
+    eco_apply: u_slice3/u_lane/_3973_, the frozen driver of u_slice3/u_lane/pop, reads the frozen late
+    eco_apply: 18 nets from outside the slices through a root tap and 54 lane taps, 60 nets of the slices through a local tap
+    eco_apply: 154 added registers each behind a chained register within 40 um, 62 in 6 rows with buffered links
+    eco_apply: 216 added registers behind 96 chained registers in 13 chains; clk_core chains 1419 to 1420 long
+    eco_apply: 1886 cells and 216 registers added, 13 pins moved, 114 clock leaves take new registers (at most 2)
+    eco_place: 2102 added cells
+    stage 7_3_place: setup wns -0.053 ns, tns -2.793 ns (slow); hold wns -0.016 ns (fast), 0.012 ns (slow); area 20092 um2
+    eco_place: 58 added cells resized or swapped at placement
+    eco_route: 2652 nets touched by the ECO, 3273 nets to route
+    eco_route: detailed route took 1703 s
+    eco_route: 0 router markers, 0 antenna violations, 0 signal nets with two or more pins and no wire
+    stage 7_4_route: setup wns -0.033 ns, tns -0.749 ns (slow); hold wns -0.010 ns (fast), 0.004 ns (slow); area 20092 um2
+    eco_final: 18 Vt swaps applied
+    stage 7_final: setup wns -0.000 ns, tns -0.000 ns (slow); hold wns -0.010 ns (fast), 0.004 ns (slow); area 20092 um2
+
+The six rows went into chains 5, 6, 7 and 12, 21 to 79 um from their lanes. Setup and hold of
+both modes at both corners (``make eco-final-checks``, flow/eco_late_head_drop_timing.tcl)::
+
+    stage release10_func: setup wns 0.002 ns, tns 0.000 ns (slow); hold wns 0.000 ns (fast), 0.003 ns (slow); area 19821 um2
+    stage release10_shift: setup wns 0.680 ns, tns 0.000 ns (slow); hold wns 0.003 ns (fast), 0.022 ns (slow); area 19821 um2
+    stage eco_func: setup wns -0.000 ns, tns -0.000 ns (slow); hold wns -0.010 ns (fast), 0.004 ns (slow); area 20092 um2
+    stage eco_shift: setup wns 0.674 ns, tns 0.000 ns (slow); hold wns 0.003 ns (fast), 0.022 ns (slow); area 20092 um2
+
+The worst setup path is -0.05 ps at SS. The worst hold path, -9.8 ps at FF in func, is the start
+link of the row in chain 5: ``u_lookup.disp[295]`` (on a gated leaf, 233.9 ps) through the two
+link buffers into the SI of lane 1's ``copy_counts[3]``, the row's latest register, whose leaf
+(clkbuf_leaf_56) has its buffer far enough that the clock pin's wire takes 12.4 ps. The row's
+leaves are chosen among the eight leaves whose registers lie nearest, by the same arrival rule,
+but the rule counts the distance from the leaf's buffer only as a cost, and none of those eight
+was near. The next three hold paths are ``front_arrival`` into ``early_position`` at -2.6,
+-1.9 and -1.3 ps.
+
 Equivalence
 -----------
 
@@ -177,15 +309,61 @@ shift cycles), the four-state reset simulation passed, utilization 52.3% and the
 passed, and check_scan failed: ``clk_core chain lengths 1402 to 1511, not balanced``, since each
 lane's 54 new registers went into one chain. The stage does not yet spread them over the chains.
 
+Sign-off of eco_d
+-----------------
+
+``make eco-signoff`` on eco_d's database (signoff run with ``--record``, then the project's own
+checks and the views)::
+
+    SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 24 passed; failed: routing, drc, lvs, electrical, record; open: slack, goals; not applicable: antenna, rebuilt, levels
+
+routing, drc, lvs, electrical and record failed only on their pending rows from eco_a, which
+matched nothing any more ("nothing fails under the pending row ...: remove the row"); every item
+of those checks passed: 0 opens, shorts and rule violations in routing, the DRC deck's item
+(258 rules run), 0 database wires missing from the GDS, LVS with 0 opens and shorts over 95,855 nets, no pin over the slew or
+capacitance limits (worst slew 285.6 ps against 320 at SS). Those rows are removed. The figures
+of the other checks:
+
+=======================================  ==============  ==============
+figure                                   release 1.0     eco_d
+=======================================  ==============  ==============
+cells added, removed, resized                            2,102, 0, 7
+nets with changed wires (sign-off)                       6,822 (goal 3,000)
+setup WNS at SS, func                    +2.3 ps         -0.05 ps (1 endpoint)
+hold WNS at FF, func and shift           +0.08 ps        -9.8 ps (8 endpoints, -17.4 ps)
+clock pin slew at TT                     25.7 ps         58.7 ps (limit 60)
+port skew, clk_core at SS                                30.3 ps (limit 45.5)
+equiv, rtl                                               6 of 6, 7 of 7
+bench, gatesim, coverage, mutants                        17 of 17, 24 of 24, 98.27%/97.45%, 29 of 30 and 20 of 20
+shortest-preamble fault                                  caught by late_long
+power at TT, workload                    78.01 mW        78.65 mW
+static IR drop                           2.93%           2.94% (20.6 mV)
+frozen pins, order, outline,                             0 changes each
+placement, clock tree
+cell area                                19,821 um2      20,092 um2
+=======================================  ==============  ==============
+
+The clock pin slew at TT is now 58.7 ps at ``u_slice1/u_lane/copy_counts[7]``, 1.3 ps inside the
+60 ps limit: an added register far from its leaf's buffer, as in the hold miss. The project's own
+checks on eco_d's netlist and database passed: scan shift through all 16 chains (longest 1,420,
+1,487 shift cycles), the four-state reset simulation, utilization 52.3% and the floorplan check,
+check_scan (chains of ``clk_core`` 1,419 to 1,420), the grid check (M5 9.8%, M6 8.9%, M7 13.3% of
+tracks) and SLVT 19.4% of 95,113 logic cells. ``make eco-views`` wrote the eight views of eco_d's
+database and read each back (build/eco/late_head_drop/flow/reports/views.rpt: LEF with 386 pins
+and the M7 straps, Liberty at SS and FF with 483 arc sets, both SDCs with 0 warnings, SPEF with no
+unannotated loaded driver).
+
+The open items stand in signoff/pending. For the next run: choose a row register's leaf by the
+distance from the leaf's buffer rather than from its registers, and judge the unwire list of the
+scan-enable tree against the nets routed again.
+
 Not run or not checked
 ----------------------
 
-- No ECO stage with the scripts of 8c5b90e or later has reached its sign-off run. A run with
-  the tap buffers, the leaf order and the split Vt stage was started on the same database and is
-  not part of this record.
-- The new registers are not spread over the chains, so check_scan fails.
-- The hand-off views of release 1.1 (``make eco-views``) were not built, and the integration notes
-  still describe release 1.0.
+- No ECO stage has closed timing, so release 1.1 is not signed off (section Sign-off of eco_d).
+- Runs eco_b, eco_c and eco_d ran in build folders of their own on the same database of release
+  1.0; eco_d's results were copied with the stage's stamps into build/eco/late_head_drop for its
+  sign-off. No run has yet gone from a clean checkout through ``make eco-stage``.
 - One ``make signoff`` from a clean checkout, which now also runs release 1.1's ECO and sign-off,
   has not been run.
 - The stale-fetch path of the early test (a late head fetched ahead behind a continuation) is not
@@ -194,4 +372,8 @@ Not run or not checked
   in the last 7 units of its burst, the next burst leaves late on the patched copy (a sweep of
   late_long, not in the committed case).
 - flow/eco_late_head_drop_final.tcl and _route.tcl repeat about twenty lines of flow/final.tcl and
-  flow/eco_route.tcl, because changing those would change the inputs of release 1.0's stages.
+  flow/eco_route.tcl, and _place.tcl the six set-up lines of flow/cts_repair.tcl (parasitics,
+  layers, dont_use, SDC), because changing those would change the inputs of release 1.0's stages.
+- The place stage's timing uses placement parasitics for every net, the clock's too, and reads
+  about 28 ps pessimistic on release 1.0's own database; it is used to compare, not to sign off.
+- The ECO picture (``make picture-eco``) was not made for this record.

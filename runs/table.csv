@@ -73,3 +73,12 @@ eco_route_incremental,trial_eco_route_3,-0.002,-0.002,-0.000,not run,0,19821
 eco_route_incremental,trial_eco_vt_swaps_only,-0.0015,-0.0015,0.000,not run,not run,19821
 eco_a,eco_7_4_route,-0.534,-115.373,-0.013,not run,0,20072
 eco_a,eco_7_final,-0.098,-5.587,-0.012,not run,not run,20072
+eco_b,eco_7_4_route,-0.220,-20.085,-0.013,not run,0,20075
+eco_b,eco_7_final,-0.055,-0.840,-0.013,not run,not run,20075
+eco_c,eco_7_3_place,-0.053,-3.085,-0.018,not run,not run,20092
+eco_c,eco_7_4_route,-0.041,-0.917,-0.018,not run,0,20092
+eco_c,eco_7_final,-0.014,-0.019,-0.014,not run,not run,20092
+eco_d,eco_7_3_place,-0.053,-2.793,-0.016,not run,not run,20092
+eco_d,eco_7_4_route,-0.033,-0.749,-0.010,not run,0,20092
+eco_d,eco_7_final,-0.000,-0.000,-0.010,not run,not run,20092
+eco_d,signoff,-0.00005,-0.00005,-0.0098,not run,0,20092

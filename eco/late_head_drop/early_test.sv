@@ -62,7 +62,6 @@ module bg_early_test #(
   logic        fetch_match;
   logic        slot;
   logic        early_drop;
-  logic        drop_now;
   logic        compare_ok;
   logic        early_steady;
   logic        early_late_next;
@@ -129,11 +128,24 @@ module bg_early_test #(
   assign fetch_match = fetched_valid & (fetch_slot == front_slot);
   assign compare_ok = front_ok & fetch_match & ~fetch_event_q & ~phase_event_q & compare_history[0] &
                       compare_history[1];
-  assign drop_now = slot & ~(phase_pending & ~pos[0]) & phase_valid & early_drop & early_steady &
-                    ~(state == 3'd0 & compare_ok);
-
-  assign pop = frozen_pop | drop_now;
-  assign late = frozen_late | drop_now;
+  // pop and late take the patched lane's drop, slot & ~(phase_pending & ~pos[0]) & phase_valid &
+  // early_drop & early_steady & ~(state == 0 & compare_ok), with the lane's latest inputs (room
+  // from the staging FIFO and the position's low bit) at the last gate, which also takes the
+  // frozen driver. Mapped freely, the low bit crossed three gates ahead of pop and missed setup
+  // at SS by 55 ps.
+  logic drop_ready;
+  logic pos_ok;
+  assign drop_ready = (~unit_valid | second_half) & phase_valid & early_drop & early_steady &
+                      ~(state == 3'd0 & compare_ok);
+`ifdef SYNTHESIS
+  NAND2x1_ASAP7_75t_SL u_pos_ok (.A(phase_pending), .B(~pos[0]), .Y(pos_ok));
+  AO31x2_ASAP7_75t_SL u_pop (.A1(drop_ready), .A2(room), .A3(pos_ok), .B(frozen_pop), .Y(pop));
+  AO31x2_ASAP7_75t_SL u_late (.A1(drop_ready), .A2(room), .A3(pos_ok), .B(frozen_late), .Y(late));
+`else
+  assign pos_ok = ~(phase_pending & ~pos[0]);
+  assign pop = frozen_pop | (drop_ready & room & pos_ok);
+  assign late = frozen_late | (drop_ready & room & pos_ok);
+`endif
   assign lane_head_ok = head_ok & fetch_allow;
 
 endmodule

@@ -21,7 +21,7 @@ ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 |---|---|---|---|
 | v1.0 tag, first set | 99fb8bb | closing_a | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: electrical; open: slack, clocks` (setup -71 ps, hold -3 ps at the final stage, runs/closing_a.rst) |
 | 1.0 | 221f265 (RTL 9e80b5f) | closing_e | `SIGNOFF PASS ajaccio_bg: 27 passed` from one `make signoff` in a clean checkout (runs/closing_e.rst) |
-| 1.1 | not released | eco_a (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 23 passed; failed: frozen, routing, drc, lvs, slack, electrical, goals, record` (section Release 1.1) |
+| 1.1 | not released | eco_d (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 24 passed; failed: routing, drc, lvs, electrical, record; open: slack, goals` (the four failed checks on pending rows of eco_a that no longer match; section Release 1.1) |
 
 The v1.0 tag was first set at 99fb8bb, on the database of run closing_a, which failed sign-off.
 Release 1.0 is the signed-off state of run closing_e at 221f265. Its RTL is locked: rtl/ stays as
@@ -34,26 +34,31 @@ Release 1.1 drops a late head before its profile fetch, so that a run of late he
 burst no longer holds the lane for a fetch each (design review, DR-22; specification, section Late
 heads). It is made as patches on release 1.0's locked sources (eco/late_head_drop, applied to a
 copy in build/ by `make eco-src`) and as an ECO stage on release 1.0's routed database
-(`make eco-stage`). It is open: the function is closed on the patched copy, the layout is not.
+(`make eco-stage`). It is open: the function is closed on the patched copy; the layout of run
+eco_d misses hold by 9.8 ps and setup by 0.05 ps, and its goal for nets routed again. The layout
+figures below come from run eco_d, made with the scripts of the commit that adds this section,
+on release 1.0's database of run closing_e, and its sign-off run (`make eco-signoff`).
 
 | target | measured | run |
 |---|---|---|
-| bench, every existing case unchanged | 17 of 17 items, alloc_msps 550.05, line_gbps 9.953 | eco_bench, sources of 8c5b90e |
-| DR-22 trial on every port, N = 1 to 7, P of 1, 8, 16, next burst on time | pass (late_run); fails on release 1.0's RTL at N = 3 | eco_bench, `make eco-frozen-fails` |
-| cases for DR-23, DR-24, DR-25 and a PROFILE_SEL switch, each failing on release 1.0 | late_reuse, late_behind, late_long, late_switch pass; each fails on release 1.0 | eco_bench, `make eco-frozen-fails` |
-| coverage, mutants | lines 98.27%, branches 97.45%; 29 of 30 and 20 of 20, every mutant in the new logic caught | eco_function |
-| deliberate fault (shortest preamble) caught | caught by late_long (sign-off faults check) | eco_a sign-off |
-| equivalence of the ECO netlist | equiv 6 of 6, rtl 7 of 7 | eco_a sign-off |
-| setup at SS, hold at FF, func and shift | setup -98.2 ps (func), hold -11.7 ps (both); release 1.0's database +2.3 and +0.08 ps | eco_a |
-| routing, DRC, LVS | fail: the router's patches were dropped by an extraction ahead of the final write | eco_a |
-| cells added and removed, nets routed again | 1,961 and 0; 3,048 by the stage, 63,205 by the sign-off's count against 3,000 | eco_a |
-| scan shift through every chain, four-state reset, floorplan | pass, pass, pass; check_scan fails on chain balance (1,402 to 1,511) | eco_a |
-| hand-off views, integration notes | not built; the notes describe release 1.0 | |
+| bench, every existing case unchanged | 17 of 17 items, alloc_msps 550.05, line_gbps 9.953 | eco_d sign-off (sources of 8c5b90e) |
+| DR-22 trial on every port, N = 1 to 7, P of 1, 8, 16, next burst on time | pass (late_run); fails on release 1.0's RTL at N = 3 | eco_d sign-off, `make eco-frozen-fails` |
+| cases for DR-23, DR-24, DR-25 and a PROFILE_SEL switch, each failing on release 1.0 | late_reuse, late_behind, late_long, late_switch pass; each fails on release 1.0 | eco_d sign-off, `make eco-frozen-fails` |
+| coverage, mutants | lines 98.27%, branches 97.45%; 29 of 30 and 20 of 20 | eco_d sign-off |
+| deliberate fault (shortest preamble) caught | caught by late_long | eco_d sign-off |
+| equivalence of the ECO netlist, gate-level bench | equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24 | eco_d sign-off |
+| setup at SS, func and shift | -0.05 ps in func at one endpoint (open); +673 ps in shift; release 1.0 +2.3 ps | eco_d sign-off |
+| hold at FF, func and shift | -9.8 ps, 8 endpoints (open): a scan link into a register far from its leaf's buffer, and front_arrival into early_position; release 1.0 +0.08 ps | eco_d sign-off |
+| routing, DRC, LVS, slew, capacitance | pass (0 opens, shorts, rule violations; deck, GDS wires, LVS opens and shorts; no pin over a limit) | eco_d sign-off |
+| clock pin slew at most 60 ps at TT | 58.7 ps | eco_d sign-off |
+| frozen pins, pin order, outline, placement, clock tree | 0 changes each | eco_d sign-off |
+| cells added, removed; nets with changed wires | 2,102 (goal 2,400) and 0; 6,822 against the goal of 3,000 (open) | eco_d sign-off |
+| scan shift through every chain, four-state reset, floorplan, scan, grid, SLVT | all pass; chains of clk_core 1,419 to 1,420, 1,487 shift cycles; SLVT 19.4% | eco_d, `make eco-final-checks` |
+| power at TT, static IR drop | 78.65 mW (estimate, typical-only SRAM models); 2.94% | eco_d sign-off |
+| hand-off views read back, integration notes | all eight written and read back; notes, section Release 1.1 | eco_d, `make eco-views` |
 
-The stage's scripts since 8c5b90e buffer the SRAM write pins and PROFILE_SEL once beside their
-drivers, order the new registers of each chain row by clock leaf, and apply the Vt swaps in a
-final stage that writes the database before its extraction. No run with them has reached
-sign-off. The misses of eco_a stand in signoff/pending under ajaccio_bg_late_head_drop.
+The misses stand in signoff/pending under ajaccio_bg_late_head_drop. One `make signoff` from a
+clean checkout, which also runs the ECO and its sign-off, has not been run for release 1.1.
 
 ## Status
 

@@ -353,9 +353,15 @@ database and read each back (build/eco/late_head_drop/flow/reports/views.rpt: LE
 and the M7 straps, Liberty at SS and FF with 483 arc sets, both SDCs with 0 warnings, SPEF with no
 unannotated loaded driver).
 
-The open items stand in signoff/pending. For the next run: choose a row register's leaf by the
-distance from the leaf's buffer rather than from its registers, and judge the unwire list of the
-scan-enable tree against the nets routed again.
+The open items stand in signoff/pending. A trial after eco_d chose each row register's leaf among
+the eight leaves whose buffers lie nearest, instead of whose registers lie nearest, and was
+stopped after its place stage: the same start link read -16.4 ps there (eco_d -16.1 ps), so the
+leaf choice is not the cause. The row starts with its latest register, behind a chained register
+on a gated leaf about 50 ps earlier, and the two link buffers give about 32 ps at FF. The next
+run is to start each row behind a register no earlier than the row's first, or to size the start
+link's delay from the two arrivals; the trial's change is not kept. The unwire list of the
+scan-enable tree (619 nets beyond the touched ones) is to be judged against the nets routed
+again.
 
 Not run or not checked
 ----------------------

@@ -260,15 +260,28 @@ print(f"eco_apply: {len(roots)} nets from outside the slices through a root tap 
 # one row a chain, behind the chained register nearest to their lane, with a buffer beside each end
 # of the two long links; the row runs from the latest leaf to the earliest, so that each link inside
 # it launches no earlier than it captures.
+# A leaf whose registers capture with less than HOLD_GUARD_PS of hold at FF, or launch paths with
+# less than SETUP_GUARD_PS of setup at SS, takes no added register, since the added load makes the
+# leaf later (3.3 ps on a leaf with two added registers in run eco_d, which turned 4.4 ps of setup
+# into a miss).
 LOCAL_UM = 40.0
+HOLD_GUARD_PS = 5.0
+SETUP_GUARD_PS = 8.0
 leaf_arrival = {}
+guarded = set()
 with open(leaves_path) as handle:
     for line in handle:
-        name, arrival, _ = line.split()
+        name, arrival, _, hold, setup = line.split()
         leaf_arrival[name] = float(arrival)
-eligible = {name for name in leaf_arrival if re.fullmatch(r"clknet_leaf_\d+_clk_core_regs", name)}
+        if float(hold) < HOLD_GUARD_PS or float(setup) < SETUP_GUARD_PS:
+            guarded.add(name)
+tree_leaves = {name for name in leaf_arrival if re.fullmatch(r"clknet_leaf_\d+_clk_core_regs", name)}
+eligible = tree_leaves - guarded
 if not eligible:
-    sys.exit(f"eco_apply: {leaves_path} names no leaf of the core's register tree")
+    sys.exit(f"eco_apply: {leaves_path} names no leaf of the core's register tree with the margins")
+print(f"eco_apply: {len(eligible)} of {len(tree_leaves)} leaves of the core's register tree may take a register "
+      f"({len(tree_leaves & guarded)} kept off with hold under {HOLD_GUARD_PS:.0f} ps or setup under "
+      f"{SETUP_GUARD_PS:.0f} ps)")
 
 domains = {}
 for index, (header, members) in enumerate(chains):

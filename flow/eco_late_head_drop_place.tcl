@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^(u_slice\d/u_lane/(eco_\d+|copy_counts|early_|select_(q|prior)\$)|eco_tap_\d+$)} $name]} {
+  if {[regexp {^(u_slice\d/u_lane/(eco_\d+|copy_counts|early_|select_(q|prior)\$)|eco_(tap|hold)_\d+$)} $name]} {
     lappend added $inst
   }
 }
@@ -60,6 +60,51 @@ foreach inst $added {
     incr resized
   }
 }
+
+# Hold by buffers in front of the added cells' inputs alone: every other net is dont_touch, and
+# so is every cell of release 1.0, so a buffer goes only between a driver and the added loads of
+# a net that an added cell drives or reads (in run eco_e an added register read a frozen
+# inverter's net and missed hold at placement by 5.7 ps). The placement estimate read run eco_d's
+# worst hold 6 ps below its routed database (-16.0 against -9.8 ps, a scan row's start link), so
+# a small margin here leaves some at sign-off. The buffers take the names eco_hold_N, which the
+# later stages match.
+set own_nets {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set own_nets [$net getName] 1
+    }
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $own_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin 3 -skip_last_gasp
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      error "eco_place: hold repair added [$inst getName], a [[$inst getMaster] getName]"
+    }
+    $inst rename eco_hold_$hold_buffers
+    lappend added $inst
+    dict set first [$inst getName] [$inst getLocation]
+    incr hold_buffers
+  }
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+puts "eco_place: $hold_buffers hold buffers on the added cells' nets"
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 # points (runs/eco_route_incremental.rst).
 set nets {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(u_slice\d/u_lane/(eco_\d+|copy_counts|early_|select_(q|prior)\$)|eco_tap_\d+$)} [$inst getName]]} continue
+  if {![regexp {^(u_slice\d/u_lane/(eco_\d+|copy_counts|early_|select_(q|prior)\$)|eco_(tap|hold)_\d+$)} [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

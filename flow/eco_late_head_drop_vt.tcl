@@ -25,7 +25,7 @@ report_stage 7_4_route
 # A swap keeps footprint, pins and wires, so the extraction stands.
 set allowed {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(u_slice\d/u_lane/(eco_\d+|copy_counts|early_|select_(q|prior)\$)|eco_tap_\d+$)} [$inst getName]]} continue
+  if {![regexp {^(u_slice\d/u_lane/(eco_\d+|copy_counts|early_|select_(q|prior)\$)|eco_(tap|hold)_\d+$)} [$inst getName]]} continue
   dict set allowed [$inst getName] 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

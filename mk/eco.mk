@@ -166,4 +166,4 @@ eco-views: eco-stage
 # the added cells in blue on the ECO's database
 picture-eco: $(ECO_FLOW)/7_final.odb
 	$(OPENROAD) -python scripts/layout_picture.py $< doc/images/ajaccio_bg_eco_cells.png \
-	  '^(u_slice[0-3]/u_lane/(eco_[0-9]+$$|copy_counts|early_|select_(q|prior)\$$)|eco_tap_[0-9]+$$)'
+	  '^(u_slice[0-3]/u_lane/(eco_[0-9]+$$|copy_counts|early_|select_(q|prior)\$$)|eco_(tap|hold)_[0-9]+$$)'

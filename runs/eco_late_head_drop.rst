@@ -74,19 +74,24 @@ The stage (``make eco-stage``, mk/eco.mk) runs on release 1.0's routed database:
 2. flow/eco_late_head_drop_synth.tcl maps each wrapper as the frozen synthesis script maps; the
    last gates of pop and late are instantiated cells of early_test.sv.
 3. flow/eco_late_head_drop_leaves.tcl writes the clock arrival at FF of every clock net of release
-   1.0 that reaches a register (7_2_leaves.txt).
+   1.0 that reaches a register (7_2_leaves.txt), with the worst hold slack into its registers and
+   the worst setup slack of the paths that they launch.
 4. flow/eco_late_head_drop_apply.py moves the drivers of each lane's pop and late to new nets and
    the lane's load of head_ok behind the new gate, creates the cells at the weighted mean of their
    nets' other pins, adds tap buffers, makes the registers scan flops under the patched design's
    register names, and puts each on a leaf of the register tree and into a chain (section Run
-   eco_b, changes 3 to 6).
+   eco_b, changes 3 to 6); a leaf with less than 5 ps of hold or 8 ps of setup there takes none
+   (section Run eco_e).
 5. flow/eco_late_head_drop_place.tcl takes out the fill, legalises the new cells with every cell
    of release 1.0 locked, times the placed block with placement parasitics, resizes added cells
-   only, and legalises again.
+   only, repairs hold with buffers in front of added cells' inputs only (every other net and cell
+   dont_touch, a margin of 3 ps), and legalises again.
 6. flow/eco_late_head_drop_access.tcl works out pin access on the placed block.
 7. flow/eco_late_head_drop_route.tcl takes the wires off the touched nets and off the nets that
    eco/late_head_drop/unwire.txt names, gives the added nets guides by a global route that leaves
    wired nets alone, and routes the unwired nets in detail on the block whose other wires stay.
+   A route with every other net held (flow/trial_eco_held_route.py, sections Held route and Run
+   eco_f) is a trial, not a stage: its result had shorts in LVS.
 8. flow/eco_late_head_drop_vt.tcl extracts the route, times it and chooses Vt swaps of the added
    cells and of the cells on their nets on failing paths (reports/7_5_vt_swaps.rpt).
 9. flow/eco_late_head_drop_final.tcl applies them to the routed database, fills, writes
@@ -264,6 +269,148 @@ leaves are chosen among the eight leaves whose registers lie nearest, by the sam
 but the rule counts the distance from the leaf's buffer only as a cost, and none of those eight
 was near. The next three hold paths are ``front_arrival`` into ``early_position`` at -2.6,
 -1.9 and -1.3 ps.
+
+Run eco_e
+---------
+
+Two changes after eco_d, both read off eco_d's sign-off paths:
+
+1. Leaves. eco_d's setup miss at SS (-0.05 ps, ``u_slice2/ev_phase`` into
+   ``u_config.g_port_counter[2].g_counter[1].value_q[30]``) launches from
+   clkbuf_leaf_208_clk_core_regs, which took two added registers and was 3.3 ps later than in
+   release 1.0, where the path had +4.4 ps. flow/eco_late_head_drop_leaves.tcl now also writes,
+   for each clock net, the worst hold slack into its registers (FF) and the worst setup slack of
+   the paths that they launch (SS), from release 1.0's database, and a leaf under 5 ps or 8 ps
+   takes no added register: 18 of the 333 leaves of the register tree.
+2. Hold at placement. After the sizing, the place stage runs ``repair_timing -hold`` with a
+   margin of 3 ps while every cell of release 1.0 and every net that no added cell drives is
+   dont_touch, so a buffer (named eco_hold_N) can go only between an added driver and added
+   loads. It placed 10 buffers, and hold at placement rose from -16 to -6 ps.
+
+``make eco-stage`` into a build folder of its own; the route was still eco_d's. Stage lines::
+
+    eco_apply: 315 of 333 leaves of the core's register tree may take a register (18 kept off with hold under 5 ps or setup under 8 ps)
+    eco_apply: 1886 cells and 216 registers added, 13 pins moved, 112 clock leaves take new registers (at most 2)
+    stage 7_3_place: setup wns -0.053 ns, tns -2.781 ns (slow); hold wns -0.006 ns (fast), 0.012 ns (slow); area 20092 um2
+    eco_place: 10 hold buffers on the added cells' nets
+    eco_route: 2657 nets touched by the ECO, 3279 nets to route
+    eco_route: detailed route took 1694 s
+    eco_route: 0 router markers, 0 antenna violations, 0 signal nets with two or more pins and no wire
+    stage 7_4_route: setup wns -0.036 ns, tns -0.767 ns (slow); hold wns -0.003 ns (fast), 0.004 ns (slow); area 20092 um2
+    eco_final: 13 Vt swaps applied
+    stage 7_final: setup wns 0.001 ns, tns 0.000 ns (slow); hold wns -0.003 ns (fast), 0.004 ns (slow); area 20092 um2
+
+Setup met (+0.7 ps); eco_d's start-link miss was gone. Four hold paths at FF failed in the stage's
+own timing, and eco_e was not signed off:
+
+- ``front_arrival[0]`` into ``early_position[0]`` of lanes 0 and 3, -3.2 and -1.4 ps. The added
+  register's D reads a frozen inverter's net directly, which the hold repair could not buffer,
+  since only nets that added cells drive were free. The place stage now frees every net that an
+  added cell drives or reads; release 1.0's cells stay dont_touch, so the repair still buffers
+  only in front of added loads.
+- ``front_onu_id[3]`` into ``u_lookup.disp[2918]`` (-1.2 ps) and ``g_slot[3].desc_q[119]`` into
+  ``front_valid`` (-1.2 ps), paths of release 1.0 only. Timed on eco_d's database against
+  release 1.0's, the first path's capture clock came 1.6 ps later through the clock trunk:
+  clkbuf_4_0__f_clk_core and delaybuf_96_clk_core drove 1.0 and 1.5 fF more, though no added
+  register sits behind them. The route had changed their wires (next section).
+
+Held route
+----------
+
+eco_d's sign-off counted 6,822 nets with changed wires. Its DEF against release 1.0's (the
+frozen check's two DEFs, compared net by net by a script in a scratch folder, not committed)
+has 4,588 nets of release 1.0 with other wires, 3,418 of them neither touched nor on the unwire
+list. Of those 3,418, 1,390 are clock nets: the root net ``clknet_0_clk_core`` lost the TAPER
+mark on six segments at pins (so they now take the clock rule's width), and leaf nets were
+rerouted in part; 1,644 changed only more than 15 um away from any added cell. The detailed
+router routes the unwired nets first and leaves wired nets alone for three iterations, but from
+the fourth it rips up every net of a marker (6,914 markers after the third iteration in eco_d).
+
+The held route keeps those nets out of reach. Every routed net that is not to be routed has its
+wire detached and kept in the block, its shapes (the wire path's segments and vias, and the
+patches, read from the block's DEF since the path iterator leaves them out) written as special
+wiring, its cells' pins taken off it, and, where it has a port, its guides taken off too. The
+router reads such a net as fixed shapes. After the route each held net gets its wire, pins and
+guides back, and the script compares every held wire with its shapes before the route. Trials on
+a copy of eco_d's database after pin access (7_4_access.odb, in a scratch folder, 6 to 14
+threads), in order:
+
+- With the held nets' cells' pins on them, the router stopped in its first iteration with
+  DRT-0053 (a worker's pin on a net it does not route), with the patches left out and with them.
+- With the ports taken off too, the router crashed reading the design (a port without a net,
+  in its handling of ports above the top layer); ports stay on their nets.
+- With guides on a held net with a port, it stopped with DRT-0222 (the port not visited by a
+  guide).
+- Then it routed: 2,654 nets (the touched ones and the two of the unwire list; the scan enable
+  tree is no longer unwired), 93,196 nets held with 1.9 million shapes and 139,662 patches, in
+  about 20 s. After 10 iterations 677 markers were left (331 shorts, 174 end-of-line keep-outs,
+  98 corner spacings, most on M2, between an added net and a held one), naming 351 nets of
+  release 1.0. With no iteration limit the count fell by about 30 an iteration (580 after 15).
+- Routing again only the nets that the markers named, the others held, left 125 markers after
+  10 iterations, and a third such round 240: it does not converge.
+- The router's normal repair pass on that result, no net held, stopped with DRT-1231 on
+  ``u_lookup.disp[204]/SE``, the pin that made eco_d's stage unwire the scan enable tree.
+- A repair of the third round's result with every net held except those with a shape within
+  5 um of a marker (2,525 nets left free for 240 markers) ended with 0 markers in 447 s at 6
+  threads, with every held wire back as before. Against release 1.0's DEF, 1,123 nets of release
+  1.0 then had other wires (157 of them clock nets), against eco_d's 4,588, and 2,102 nets were
+  new.
+
+The trial script (flow/trial_eco_held_route.py) therefore routes in rounds: the touched nets for
+20 iterations with every other net held, then, while markers are left, a repair with only the
+nets near them free, run to the router's end. Run eco_f used it.
+
+Run eco_f
+---------
+
+eco_e's netlist and placement inputs (7_1 and 7_2, whose scripts have since changed only in
+comments) with the place stage that frees every net an added cell drives or reads for the hold
+repair, and the held route. How it was run, since the route took shape during the run:
+
+- ``make eco-stage`` into a build folder of its own ran the place stage, pin access and round 1
+  of the route (20 iterations, the committed round 1 but for one printed line). Its first repair
+  round, with every net within 5 um of a marker free, stopped after 316 s with DRT-1231 on
+  ``u_slice3/u_queue/arrive_desc[96]/SE``, a pin of the scan enable tree.
+- Round 2 was then run by hand, as mk/eco.mk now runs it, with 3 um, the scan enable tree held in
+  full and that pin's net held: a second try stopped with DRT-1231 on
+  ``u_slice2/u_lane/copy_counts[6]/SI`` (an added register's scan input); the third ended with one
+  marker, a corner spacing between ``scan_en_tree_net_538`` and an added net, that the held tree
+  could not give way to.
+- Round 3, with the committed script (the tree held unless a marker names its net), ended clean,
+  and flow/eco_late_head_drop_route.tcl wrote 7_4_route.odb. The committed round 2 frees the
+  tree's nets that round 1's markers name, so it is not the round 2 that eco_f ran.
+- ``make eco-stage ... -o 7_4_route.odb`` ran the Vt, final and GDS stages; the sign-off ran as
+  ``signoff run signoff/ajaccio_bg_late_head_drop.toml -j 8 --record --out
+  build/signoff/eco_full`` on a copy in build/eco/late_head_drop, and the project's own checks
+  and the views by the commands of ``make eco-final-checks`` and ``make views`` with the ECO's
+  folder, not through ``make eco-signoff`` (whose stage would have run again from its changed
+  scripts).
+
+Stage lines::
+
+    eco_place: 12 hold buffers on the added cells' nets
+    stage 7_3_place: setup wns -0.053 ns, tns -2.781 ns (slow); hold wns 0.001 ns (fast), 0.012 ns (slow); area 20092 um2
+    eco_route: round 1: 2659 nets touched by the ECO, 2661 nets to route
+    eco_route: 93201 routed nets held, 1909239 shapes, in 18 s
+    eco_route: detailed route took 1955 s
+    eco_route: round 1: 916 router markers left with the other nets held, 0 signal nets with two or more pins and no wire
+    eco_route: 85661 routed nets held, 1707768 shapes, 10201 left free near the markers, in 16 s
+    eco_route: detailed route took 1192 s
+    eco_route: round 2: 1 router markers left with the other nets held, 0 signal nets with two or more pins and no wire
+    eco_route: 95507 routed nets held, 2016257 shapes, 355 left free near the markers, in 16 s
+    eco_route: detailed route took 94 s
+    eco_route: 3 rounds; 0 router markers in 7_4_route_held3_drc.rpt, 0 antenna violations, 0 signal nets with two or more pins and no wire
+    stage 7_4_route: setup wns -0.040 ns, tns -0.904 ns (slow); hold wns -0.001 ns (fast), 0.004 ns (slow); area 20092 um2
+    eco_final: 15 Vt swaps applied
+    stage 7_final: setup wns 0.001 ns, tns 0.000 ns (slow); hold wns -0.001 ns (fast), 0.004 ns (slow); area 20092 um2
+
+Against release 1.0's DEF (the same scratch comparison as above), 1,699 nets of release 1.0 have
+other wires after the route (eco_d: 4,588), 233 of them clock nets, and 2,114 nets are new. The
+added paths all meet hold; the four hold misses at FF in the stage's timing (-1.0 to -0.5 ps)
+are paths of release 1.0 alone: ``g_slot[3].desc_q[119]`` into ``front_valid`` of lane 1,
+``u_lookup.s5_onu_id[0]`` into ``fetch_preamble[63]``, ``front_onu_id[3]`` into
+``u_lookup.disp[2918]`` and ``word_q[79]`` into ``lane_desc[439]``, none of whose cells the Vt
+pass may change.
 
 Equivalence
 -----------

@@ -82,3 +82,9 @@ eco_d,eco_7_3_place,-0.053,-2.793,-0.016,not run,not run,20092
 eco_d,eco_7_4_route,-0.033,-0.749,-0.010,not run,0,20092
 eco_d,eco_7_final,-0.000,-0.000,-0.010,not run,not run,20092
 eco_d,signoff,-0.00005,-0.00005,-0.0098,not run,0,20092
+eco_e,eco_7_3_place,-0.053,-2.781,-0.006,not run,not run,20092
+eco_e,eco_7_4_route,-0.036,-0.767,-0.003,not run,0,20092
+eco_e,eco_7_final,0.001,0.000,-0.003,not run,not run,20092
+eco_f,eco_7_3_place,-0.053,-2.781,0.001,not run,not run,20092
+eco_f,eco_7_4_route,-0.040,-0.904,-0.001,not run,0,20092
+eco_f,eco_7_final,0.001,0.000,-0.001,not run,not run,20092

@@ -7,10 +7,12 @@ RTL is locked, so the change is a patch (eco/late_head_drop/rtl.patch) that make
 of the sources in build/eco/late_head_drop/src, and the ECO stage applies the same logic to the
 signed-off routed database of release 1.0 (build/flow/6_final.odb, a copy of run closing_e's build at commit
 221f265). The function figures come from runs on the sources of commit 8c5b90e, repeated in the
-sign-off run of eco_d. The layout figures come from run eco_d, the fourth ECO stage and the second
-to reach a sign-off run, made with the scripts of the commit that adds this paragraph.
+sign-off run of eco_d. The layout figures of the sections on eco_d come from that run (scripts of 4946c26); runs eco_e
+and eco_f ran on working trees after d212426, as their sections tell, and their figures are
+theirs.
 Release 1.1 is not signed off: eco_d misses hold by 9.8 ps at FF, setup by 0.05 ps at SS, and
-its own goal for nets routed again.
+its own goal for nets routed again; the latest run, eco_f, misses hold by 1.04 ps on paths of
+release 1.0 and the nets goal (3,770 against 3,000), and its trial route has shorts.
 
 Patched copy
 ------------
@@ -510,10 +512,54 @@ link's delay from the two arrivals; the trial's change is not kept. The unwire l
 scan-enable tree (619 nets beyond the touched ones) is to be judged against the nets routed
 again.
 
+Sign-off of eco_f
+-----------------
+
+``signoff run signoff/ajaccio_bg_late_head_drop.toml -j 8 --record`` on eco_f's database::
+
+    SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 26 passed; failed: routing, lvs; open: slack, goals; not applicable: antenna, rebuilt, levels, record
+
+- routing and lvs failed on the held route: 23 shorts on M2 and single spacing markers, and 16
+  shorts in the GDS (LVS reports 10 groups), every one with a net of the scan enable tree: its
+  wire over the pin of an added register (``u_slice1/u_lane/copy_counts[15]`` and
+  ``scan_en_tree_net_171``), over an added or touched net, over another net of the tree on V2,
+  or too near VSS on M3. Those wires were held, and the router ended with no marker, so it
+  appears not to report a conflict between a held net's shapes and a cell's pin off its net.
+  eco_d's route, which unwired the scan enable tree against DRT-1231, had none of these. A held
+  route has to free every net with a shape on or beside an added cell's pins before round 1;
+  that is the next trial, and the stage keeps its own route until one passes.
+- slack: setup met (+1.2 ps at SS); hold -1.04 ps at FF in func and shift at 4 endpoints,
+  -2.7 ps in all, each a path between cells of release 1.0 (section Run eco_f). Every path
+  through an added cell met hold.
+- goals: nets_rerouted 3,770 against 3,000 (eco_d 6,822). The touched nets alone are 2,659, since
+  the router routes a net in full once it has a new pin, so the goal leaves about 340 nets for the
+  repair of the markers that the added cells' places leave.
+- Passed: lock, size, placement, structure, design, bench (17 of 17), crossings, grid, frozen
+  (0 changes to pins, pin order, outline, placement and clock tree), coverage, parasitics,
+  electrical, corners, equiv (6 of 6), constrained, exceptions, clocks, sdc, power (78.64 mW),
+  ir (2.94%), gatesim (24 of 24), macros, drc, mutants, rtl (7 of 7), faults. cells_added 2,114
+  (12 of them hold buffers), removed 0, resized 9. The run wrote its figures to runs/signoff.csv.
+
+The project's own checks on eco_f's netlist and database, by the commands of ``make
+eco-final-checks``, passed: scan shift through all 16 chains (longest 1,420, 1,487 shift
+cycles), the four-state reset simulation, the floorplan check, check_scan (chains of
+``clk_core`` 1,419 to 1,420), the grid check and SLVT 19.4% of 95,125 logic cells. Timed before
+and after the ECO (flow/eco_late_head_drop_timing.tcl)::
+
+    stage release10_func: setup wns 0.002 ns, tns 0.000 ns (slow); hold wns 0.000 ns (fast), 0.003 ns (slow); area 19821 um2
+    stage eco_func: setup wns 0.001 ns, tns 0.000 ns (slow); hold wns -0.001 ns (fast), 0.004 ns (slow); area 20092 um2
+    stage eco_shift: setup wns 0.672 ns, tns 0.000 ns (slow); hold wns 0.003 ns (fast), 0.022 ns (slow); area 20092 um2
+
+The views were not written for eco_f, since its database fails routing and LVS.
+
 Not run or not checked
 ----------------------
 
-- No ECO stage has closed timing, so release 1.1 is not signed off (section Sign-off of eco_d).
+- No ECO stage has closed timing, so release 1.1 is not signed off (sections Sign-off of eco_d
+  and Sign-off of eco_f).
+- The committed stage (eco_e's leaves and eco_f's place stage with the route of eco_d and eco_e)
+  has not run from end to end as it stands; eco_f's route is the trial script's, and eco_f ran as
+  told in its section, partly by hand.
 - Runs eco_b, eco_c and eco_d ran in build folders of their own on the same database of release
   1.0; eco_d's results were copied with the stage's stamps into build/eco/late_head_drop for its
   sign-off. No run has yet gone from a clean checkout through ``make eco-stage``.

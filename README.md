@@ -21,7 +21,8 @@ ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 |---|---|---|---|
 | v1.0 tag, first set | 99fb8bb | closing_a | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: electrical; open: slack, clocks` (setup -71 ps, hold -3 ps at the final stage, runs/closing_a.rst) |
 | 1.0 | 221f265 (RTL 9e80b5f) | closing_e | `SIGNOFF PASS ajaccio_bg: 27 passed` from one `make signoff` in a clean checkout (runs/closing_e.rst) |
-| 1.1 | not released | eco_d (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 24 passed; failed: routing, drc, lvs, electrical, record; open: slack, goals` (the four failed checks on pending rows of eco_a that no longer match; section Release 1.1) |
+| 1.1 | not released | eco_f, latest (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 26 passed; failed: routing, lvs; open: slack, goals` (routing and LVS on the shorts of a trial route; section Release 1.1) |
+| 1.1 | not released | eco_d (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 24 passed; failed: routing, drc, lvs, electrical, record; open: slack, goals` (the four failed checks on pending rows of eco_a that no longer match) |
 
 The v1.0 tag was first set at 99fb8bb, on the database of run closing_a, which failed sign-off.
 Release 1.0 is the signed-off state of run closing_e at 221f265. Its RTL is locked: rtl/ stays as
@@ -36,8 +37,25 @@ heads). It is made as patches on release 1.0's locked sources (eco/late_head_dro
 copy in build/ by `make eco-src`) and as an ECO stage on release 1.0's routed database
 (`make eco-stage`). It is open: the function is closed on the patched copy; the layout of run
 eco_d misses hold by 9.8 ps and setup by 0.05 ps, and its goal for nets routed again. The layout
-figures below come from run eco_d, made with the scripts of the commit that adds this section,
-on release 1.0's database of run closing_e, and its sign-off run (`make eco-signoff`).
+figures of the first table come from run eco_d, made with the scripts of 4946c26, on release
+1.0's database of run closing_e, and its sign-off run (`make eco-signoff`).
+
+The latest run, eco_f (second table), adds to the stage a guard that keeps added registers off
+clock leaves with little hold or setup margin in release 1.0, and hold buffers in front of the
+added loads at placement; it was routed by a trial route that holds every other net's wires
+(flow/trial_eco_held_route.py), which the stage does not use, since its result has shorts. eco_f
+ran partly by hand on working trees after d212426 (runs/eco_late_head_drop.rst, section Run
+eco_f); the committed stage, eco_f's placement with eco_d's route, has not run from end to end.
+
+| target | eco_f | run |
+|---|---|---|
+| setup at SS, func and shift | +1.2 ps in func; +672 ps in shift | eco_f sign-off |
+| hold at FF, func and shift | -1.04 ps, 4 endpoints, -2.7 ps in all (open), all on paths between cells of release 1.0; every path through an added cell meets hold | eco_f sign-off |
+| routing, LVS | fail: 28 router-rule markers and 16 shorts, each with a held net of the scan enable tree (trial route) | eco_f sign-off |
+| cells added, removed; nets with changed wires | 2,114 (goal 2,400) and 0; 3,770 against the goal of 3,000 (open) | eco_f sign-off |
+| frozen, equiv, rtl, bench, gatesim, coverage, mutants, fault, DRC deck, slew and capacitance, power, IR | pass; 78.64 mW, 2.94% | eco_f sign-off |
+| scan shift through every chain, four-state reset, floorplan, scan, grid, SLVT | all pass; SLVT 19.4% | eco_f, commands of `make eco-final-checks` |
+| hand-off views | not written for eco_f | |
 
 | target | measured | run |
 |---|---|---|
@@ -57,8 +75,9 @@ on release 1.0's database of run closing_e, and its sign-off run (`make eco-sign
 | power at TT, static IR drop | 78.65 mW (estimate, typical-only SRAM models); 2.94% | eco_d sign-off |
 | hand-off views read back, integration notes | all eight written and read back; notes, section Release 1.1 | eco_d, `make eco-views` |
 
-The misses stand in signoff/pending under ajaccio_bg_late_head_drop. One `make signoff` from a
-clean checkout, which also runs the ECO and its sign-off, has not been run for release 1.1.
+The misses stand in signoff/pending under ajaccio_bg_late_head_drop, with eco_f's figures. One
+`make signoff` from a clean checkout, which also runs the ECO and its sign-off, has not been run
+for release 1.1.
 
 ## Status
 

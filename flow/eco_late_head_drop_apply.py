@@ -255,7 +255,7 @@ print(f"eco_apply: {len(roots)} nets from outside the slices through a root tap 
 # chained register of release 1.0 within LOCAL_UM of it, on that register's leaf of the core's
 # register tree and its scan enable, so that the link into it stays inside one leaf; of those, a
 # leaf no later at FF than the registers that feed it is taken, the earliest first, since in the
-# second trial a leaf 19 ps later than its launching leaf (with OCV, 54 ps) missed hold by 12.7 ps. At most two added registers go to a
+# second trial a leaf 19 ps later than its launching leaf (with OCV, 54 ps) missed hold by 12.7 ps. At most LEAF_MAX added registers go to a
 # leaf. The chains in the middle of the block pass no lane, so the registers left over go there in
 # one row a chain, behind the chained register nearest to their lane, with a buffer beside each end
 # of the two long links; the row runs from the latest leaf to the earliest, so that each link inside
@@ -264,15 +264,38 @@ print(f"eco_apply: {len(roots)} nets from outside the slices through a root tap 
 # less than SETUP_GUARD_PS of setup at SS, takes no added register, since the added load makes the
 # leaf later (3.3 ps on a leaf with two added registers in run eco_d, which turned 4.4 ps of setup
 # into a miss).
+# A register's leaf is then the one, of those allowed, whose nearest register of release 1.0 lies
+# closest to the register's place, with a leaf later than the register's feeding clock counted as
+# LATE_UM_PER_PS further: in run eco_f, which took the earliest leaf within LOCAL_UM, an added
+# register lay 27 um from its leaf's nearest register at the median (71 um at most), leaf nets
+# grew by up to 10 fF, and clknet_leaf_320_clk_core_regs came 6.2 ps later at front_valid of lane
+# 1, which had 6.6 ps of hold in release 1.0 and missed by 1.0 ps. The place stage mends the
+# added registers' own hold with buffers in front of their inputs. A leaf also needs
+# REACH_PS_PER_UM more hold for each um from its nearest register to the added one.
 LOCAL_UM = 40.0
 HOLD_GUARD_PS = 5.0
 SETUP_GUARD_PS = 8.0
+LATE_UM_PER_PS = 1.0
+REACH_PS_PER_UM = 0.15
+# A leaf takes up to LEAF_MAX added registers, each asking REGISTER_PS more of its hold: in run eco_f
+# the leaves near the lanes ran out at two each, and the last registers of a lane went to leaves
+# up to 100 um away.
+LEAF_MAX = 4
+REGISTER_PS = 1.0
+# A leaf takes at most FAR_MAX registers more than SHARE_UM from its nearest register: in run
+# eco_g four registers of lane 3's copy of P, 40 um from clknet_leaf_164_clk_core_regs's nearest
+# register, took that leaf's slew at copy_counts[13] to 62.4 ps at TT against 60 ps.
+SHARE_UM = 15.0
+FAR_MAX = 2
+leaf_far = collections.Counter()
 leaf_arrival = {}
+leaf_hold = {}
 guarded = set()
 with open(leaves_path) as handle:
     for line in handle:
         name, arrival, _, hold, setup = line.split()
         leaf_arrival[name] = float(arrival)
+        leaf_hold[name] = float(hold)
         if float(hold) < HOLD_GUARD_PS or float(setup) < SETUP_GUARD_PS:
             guarded.add(name)
 tree_leaves = {name for name in leaf_arrival if re.fullmatch(r"clknet_leaf_\d+_clk_core_regs", name)}
@@ -370,9 +393,26 @@ def arrival_at(leaf, here):
     return leaf_arrival[leaf] + 0.0055 * (math.dist(leaf_buffer[leaf], here) / 1000) ** 2
 
 
+def reach_um(leaf, here):
+    return min(math.dist(point, here) for point in leaf_points[leaf]) / 1000
+
+
+def leaf_allowed(leaf, here):
+    reach = reach_um(leaf, here)
+    if reach > SHARE_UM and leaf_far[leaf] >= FAR_MAX:
+        return False
+    return leaf_added[leaf] < LEAF_MAX and leaf_hold[leaf] >= HOLD_GUARD_PS + REACH_PS_PER_UM * reach + \
+        REGISTER_PS * (leaf_added[leaf] + 1)
+
+
+def leaf_take(leaf, here):
+    leaf_added[leaf] += 1
+    leaf_far[leaf] += reach_um(leaf, here) > SHARE_UM
+
+
 def leaf_key(leaf, target, here, distance):
     arrival = arrival_at(leaf, here)
-    return (max(0.0, arrival - target), arrival, distance)
+    return (reach_um(leaf, here) + LATE_UM_PER_PS * max(0.0, arrival - target), distance)
 
 
 behind = collections.defaultdict(list)
@@ -386,10 +426,11 @@ for lane, (created, position, nets) in sorted(lane_cells.items()):
             targets[inst.getName()] = fan_in_arrival(inst)
             order.append((targets[inst.getName()], lane, inst.getName(), inst, position))
 order.sort(key=lambda entry: entry[:3])
+reaches = []
 for hold_target, lane, _, inst, position in order:
     here = position[inst.getName()]
     near = [item for item in local if math.dist(item[0], here) <= LOCAL_UM * 1000 and quota[item[1]] > 0 and
-            leaf_added[item[3].findITerm("CLK").getNet().getName()] < 2]
+            leaf_allowed(item[3].findITerm("CLK").getNet().getName(), here)]
     if not near:
         left[lane].append(inst)
         continue
@@ -397,7 +438,8 @@ for hold_target, lane, _, inst, position in order:
         item[3].findITerm("CLK").getNet().getName(), hold_target, here, math.dist(item[0], here)))
     clock = register.findITerm("CLK").getNet()
     quota[index] -= 1
-    leaf_added[clock.getName()] += 1
+    reaches.append(reach_um(clock.getName(), here))
+    leaf_take(clock.getName(), here)
     inst.findITerm("CLK").connect(clock)
     enable = register.findITerm("SE").getNet()
     inst.findITerm("SE").connect(enable if enable is not None else scan_enable)
@@ -431,11 +473,13 @@ while any(left.values()) and any(quota[index] > 0 for index in core):
     quota[index] -= take
     for inst in row:
         here = location(inst)
-        reach_leaf = {name: min(math.dist(point, here) for point in leaf_points[name])
-                      for name in leaf_points if leaf_added[name] < 2}
+        reach_leaf = {name: reach_um(name, here) for name in leaf_points if leaf_allowed(name, here)}
+        if not reach_leaf:
+            sys.exit(f"eco_apply: no leaf may take {inst.getName()}")
         leaves = sorted(reach_leaf, key=reach_leaf.get)[:8]
         clock = leaf_nets[min(leaves, key=lambda name: leaf_key(name, targets[inst.getName()], here, reach_leaf[name]))]
-        leaf_added[clock.getName()] += 1
+        reaches.append(reach_um(clock.getName(), here))
+        leaf_take(clock.getName(), here)
         inst.findITerm("CLK").connect(clock)
         inst.findITerm("SE").connect(leaf_enable.get(clock.getName(), scan_enable))
     row.sort(key=lambda inst: -arrival_at(inst.findITerm("CLK").getNet().getName(), location(inst)))
@@ -470,6 +514,9 @@ for name, flops in behind.items():
     after_si.disconnect()
     after_si.connect(previous)
     members[offset + 1:offset + 1] = [inst.getName().replace("\\", "") for inst in flops if not isinstance(inst, tuple)]
+reaches.sort()
+print(f"eco_apply: an added register lies {reaches[len(reaches) // 2]:.1f} um from its leaf's nearest other register "
+      f"at the median, {reaches[-1]:.1f} um at most")
 print(f"eco_apply: {local_count} added registers each behind a chained register within {LOCAL_UM:.0f} um, "
       f"{counts['flops'] - local_count} in {rows} rows with buffered links")
 

@@ -43,7 +43,7 @@ $(ECO_STAMPS)/apply: FORCE
 $(ECO_STAMPS)/place: FORCE
 	@$(STAMP) $@ flow/eco_late_head_drop_place.tcl flow/report.tcl flow/load.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
 $(ECO_STAMPS)/route: FORCE
-	@$(STAMP) $@ flow/eco_late_head_drop_route.tcl $(ECO_DIR)/unwire.txt flow/load.tcl $(FLOW_SCRIPTS)
+	@$(STAMP) $@ flow/eco_late_head_drop_route.py flow/eco_late_head_drop_route.sh flow/eco_late_head_drop_check.tcl $(ECO_DIR)/unwire.txt flow/load.tcl $(FLOW_SCRIPTS)
 $(ECO_STAMPS)/vt: FORCE
 	@$(STAMP) $@ flow/eco_late_head_drop_vt.tcl flow/report.tcl flow/load.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
 $(ECO_STAMPS)/final: FORCE
@@ -86,11 +86,18 @@ $(ECO_FLOW)/7_3_place.odb: $(ECO_FLOW)/7_2_netlist.odb $(ECO_STAMPS)/place
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_FLOW)/logs/7_3_place.log flow/eco_late_head_drop_place.tcl > /dev/null
 	grep -E '^(eco_place|stage)' $(ECO_FLOW)/logs/7_3_place.log
 
-$(ECO_FLOW)/7_4_route.odb: $(ECO_FLOW)/7_4_access.odb $(ECO_STAMPS)/route
+# the router's DRC check of release 1.0's database, against which the route's checks count
+$(ECO_FLOW)/reports/7_4_route_baseline.rpt: $(FLOW_BUILD)/6_final.odb flow/eco_late_head_drop_check.tcl
+	mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs
+	$(ECO_ENV) CHECK_DB=$< CHECK_OUT=$@.tmp $(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/7_4_route_baseline.log \
+	  flow/eco_late_head_drop_check.tcl > /dev/null
+	grep '^eco_check:' $(ECO_FLOW)/logs/7_4_route_baseline.log
+	mv $@.tmp $@
+
+# the touched nets with every other net held, in rounds (flow/eco_late_head_drop_route.py)
+$(ECO_FLOW)/7_4_route.odb: $(ECO_FLOW)/7_4_access.odb $(ECO_FLOW)/reports/7_4_route_baseline.rpt $(ECO_STAMPS)/route
 	mkdir -p $(ECO_FLOW)/reports
-	$(ECO_ENV) $(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/7_4_route.log flow/eco_late_head_drop_route.tcl > /dev/null || \
-	  { grep -E '^eco_route:|^\[ERROR' $(ECO_FLOW)/logs/7_4_route.log; exit 1; }
-	grep '^eco_route:' $(ECO_FLOW)/logs/7_4_route.log
+	FLOW_BUILD=$(FLOW_BUILD) ROUTE_THREADS=$(ROUTE_THREADS) flow/eco_late_head_drop_route.sh $(ECO_FLOW)
 
 # Vt swaps of the added and touched cells on the extracted route, then the final database with
 # them, fill, and its extraction

@@ -21,7 +21,10 @@
 # report covers it: the check reads 368 markers on release 1.0's signed-off database, where the
 # sign-off's routing check finds none, and on a trial repair of eco_f's database it read five
 # markers between nets that the router had just routed and left with none. Markers that name one
-# net are printed and counted but are not the ECO's.
+# net, or only nets held in every round and supply nets, are printed and counted but are not the
+# ECO's, and neither is a router marker against an obstruction alone (a shield, which goes after
+# the route). A repair round holds the clock nets and the scan enable tree unless a marker names
+# the net.
 #
 # Round 1 routes the touched nets for HELD_ITERATIONS of the router. Rounds 2 on repair the check's
 # markers with every net held that has no shape within FREE_UM of one, run to the router's end.
@@ -182,17 +185,33 @@ else:
         name = source[4:].replace("\\", "")
         return name in held_names or name in ("VDD", "VSS")
 
+    # nets held in every round so far have release 1.0's wires, and a marker between such nets and
+    # supply nets alone is not the ECO's: the check reads markers of that kind that move with the
+    # block around them (run eco_i's round 3, corner spacing between net9342 and position[30])
+    unchanged = set(held_names)
+    for earlier in range(1, ROUND - 1):
+        unchanged &= set(open(f"{eco_build}/reports/7_4_route_held{earlier}_names.txt").read().split())
+
+    def release10(source):
+        name = source[4:].replace("\\", "")
+        return source.startswith("net:") and (name in unchanged or name in ("VDD", "VSS"))
+
     checked = [marker for marker in read_markers(f"{eco_build}/reports/7_4_route_check{ROUND - 1}_all.rpt")
                if marker[:3] not in baseline]
-    counted = [marker for marker in checked if len(marker[3]) > 1 and any(fixed(source) for source in marker[3])]
-    router = read_markers(f"{eco_build}/reports/7_4_route_held{ROUND - 1}_drc.rpt")
+    counted = [marker for marker in checked if len(marker[3]) > 1 and any(fixed(source) for source in marker[3])
+               and not all(release10(source) for source in marker[3])]
+    # a router marker against an obstruction alone is against a shield, which goes after the route,
+    # and the wire beside it is release 1.0's (run eco_i's round 2 ended so)
+    router = [marker for marker in read_markers(f"{eco_build}/reports/7_4_route_held{ROUND - 1}_drc.rpt")
+              if not any(source.startswith("obstruction") for source in marker[3])]
     print(f"eco_route: round {ROUND - 1}: {len(router)} router markers; the check finds {len(checked)} markers "
           f"not in release 1.0's, {len(counted)} of them the ECO's "
           f"({sum(1 for marker in checked if len(marker[3]) == 1)} on one net, "
-          f"{sum(1 for marker in checked if len(marker[3]) > 1) - len(counted)} between nets that the round routed)",
+          f"{sum(1 for marker in checked if len(marker[3]) > 1) - len(counted)} between nets that the round routed "
+          f"or of release 1.0 alone)",
           flush=True)
     for rule, layer, coords, sources in [marker for marker in checked if len(marker[3]) > 1][:30]:
-        print(f"eco_route:   {'counts' if any(fixed(source) for source in sources) else 'routed'}: {rule} on {layer} "
+        print(f"eco_route:   {'counts' if (rule, layer, coords, sources) in counted else 'left'}: {rule} on {layer} "
               f"at {coords[0] / 1000:.3f} {coords[1] / 1000:.3f}: {' '.join(sources)}")
     with open(f"{eco_build}/reports/7_4_route_check{ROUND - 1}.rpt", "w") as handle:
         for rule, layer, (x1, y1, x2, y2), sources in counted:
@@ -264,6 +283,8 @@ held = []
 boxes = 0
 free = 0
 shields = []
+wanted = []
+free_shapes = {}
 SHIELD_LAYERS = {"M4", "M5", "M6", "M7"}
 for net in block.getNets():
     if net.isSpecial() or net.getName() in nets or net.getWire() is None:
@@ -271,11 +292,16 @@ for net in block.getNets():
     wire = net.getWire()
     signature = wire_signature(wire)
     # in a repair round the scan enable tree stays held unless a marker names its net, since its SE
-    # pins stopped eco_f's repair rounds with DRT-1231 when it was free near the markers
+    # pins stopped eco_f's repair rounds with DRT-1231 when it was free near the markers, and so
+    # does every clock net, since run eco_i's third round, with the clock nets near the markers
+    # free, routed gated-clock roots of release 1.0 again and left new markers on them
     if ROUND > 1 and net.getName() not in keep and (net.getName() in named or (
-            not net.getName().startswith("scan_en_tree_net_") and
+            not net.getName().startswith("scan_en_tree_net_") and net.getSigType() != "CLOCK" and
             any(free_grid.near(*item_box(item)) for item in signature))):
         free += 1
+        for item in signature:
+            if item[0] in SHIELD_LAYERS:
+                free_shapes.setdefault(item[0], []).append(item[1:])
         continue
     swire = odb.dbSWire_create(net, "ROUTED")
     for item in signature + tuple(patches.get(net.getName(), ())):
@@ -291,9 +317,9 @@ for net in block.getNets():
                 pitch = layer.getPitch()
                 x1, y1, x2, y2 = item[1:]
                 if layer.getDirection() == "HORIZONTAL":
-                    shields.append(odb.dbObstruction_create(block, layer, x1, y1 - pitch, x2, y2 + pitch))
+                    wanted.append((layer, (x1, y1 - pitch, x2, y2 + pitch)))
                 else:
-                    shields.append(odb.dbObstruction_create(block, layer, x1 - pitch, y1, x2 + pitch, y2))
+                    wanted.append((layer, (x1 - pitch, y1, x2 + pitch, y2)))
         boxes += 1
     # its cells' pins leave it for the route, since a worker that finds a pin of a cell on a
     # special net stops (DRT-0053); the pins stay where they are and block as before. Its ports
@@ -312,6 +338,18 @@ for net in block.getNets():
                            guide.isConnectedToTerm(), guide.isJumper()))
         net.clearGuides()
     held.append((net, wire, signature, iterms, guides))
+# A shield goes only where no free net has a wire: in a repair round a free net's wire of release
+# 1.0 may lie on the next track of a held clock net, and a shield over it made 2,305 router
+# markers at the start of eco_i's fourth round, by hand.
+free_grids = {name: Grid(boxes_of, 0) for name, boxes_of in free_shapes.items()}
+skipped = 0
+for layer, box in wanted:
+    grid = free_grids.get(layer.getName())
+    if grid is not None and grid.near(*box):
+        skipped += 1
+        continue
+    shields.append(odb.dbObstruction_create(block, layer, *box))
+print(f"eco_route: {skipped} shields left out over free nets' wires", flush=True)
 print(f"eco_route: {len(held)} routed nets held, {boxes} shapes, {free} left free near the markers, "
       f"{len(shields)} shields beside held clock wires, in {time.time() - started:.0f} s", flush=True)
 

@@ -89,3 +89,7 @@ eco_f,eco_7_3_place,-0.053,-2.781,0.001,not run,not run,20092
 eco_f,eco_7_4_route,-0.040,-0.904,-0.001,not run,0,20092
 eco_f,eco_7_final,0.001,0.000,-0.001,not run,not run,20092
 eco_f,signoff,0.0012,0.000,-0.00104,not run,28 (routing check; trial route),20092
+eco_g,eco_7_3_place,-0.053,-2.673,0.002,not run,not run,20093
+eco_g,eco_7_4_route,-0.042,-0.639,-0.001,not run,0,20093
+eco_g,eco_7_final,-0.002,-0.002,-0.001,not run,not run,20093
+eco_g,signoff,-0.001665,-0.002,-0.000625,not run,10 (routing check),20093

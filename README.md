@@ -21,7 +21,8 @@ ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 |---|---|---|---|
 | v1.0 tag, first set | 99fb8bb | closing_a | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: electrical; open: slack, clocks` (setup -71 ps, hold -3 ps at the final stage, runs/closing_a.rst) |
 | 1.0 | 221f265 (RTL 9e80b5f) | closing_e | `SIGNOFF PASS ajaccio_bg: 27 passed` from one `make signoff` in a clean checkout (runs/closing_e.rst) |
-| 1.1 | not released | eco_f, latest (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 26 passed; failed: routing, lvs; open: slack, goals` (routing and LVS on the shorts of a trial route; section Release 1.1) |
+| 1.1 | not released | eco_g, latest (runs/eco_late_head_drop.rst, scripts before ded0b4f) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 25 passed; failed: routing, lvs, clocks; open: slack, goals` (shorts of scan enable nets over added cells, one clock pin's slew; section Release 1.1) |
+| 1.1 | not released | eco_f (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 26 passed; failed: routing, lvs; open: slack, goals` (routing and LVS on the shorts of a trial route; section Release 1.1) |
 | 1.1 | not released | eco_d (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 24 passed; failed: routing, drc, lvs, electrical, record; open: slack, goals` (the four failed checks on pending rows of eco_a that no longer match) |
 
 The v1.0 tag was first set at 99fb8bb, on the database of run closing_a, which failed sign-off.
@@ -37,25 +38,32 @@ heads). It is made as patches on release 1.0's locked sources (eco/late_head_dro
 copy in build/ by `make eco-src`) and as an ECO stage on release 1.0's routed database
 (`make eco-stage`). It is open: the function is closed on the patched copy; the layout of run
 eco_d misses hold by 9.8 ps and setup by 0.05 ps, and its goal for nets routed again. The layout
-figures of the first table come from run eco_d, made with the scripts of 4946c26, on release
+figures of the second table come from run eco_d, made with the scripts of 4946c26, on release
 1.0's database of run closing_e, and its sign-off run (`make eco-signoff`).
 
-The latest run, eco_f (second table), adds to the stage a guard that keeps added registers off
-clock leaves with little hold or setup margin in release 1.0, and hold buffers in front of the
-added loads at placement; it was routed by a trial route that holds every other net's wires
-(flow/trial_eco_held_route.py), which the stage does not use, since its result has shorts. eco_f
-ran partly by hand on working trees after d212426 (runs/eco_late_head_drop.rst, section Run
-eco_f); the committed stage, eco_f's placement with eco_d's route, has not run from end to end.
+The latest run with a sign-off, eco_g (first table), chooses each added register's clock leaf by
+its distance to the leaf's nearest register and keeps new wires off the tracks beside clock trunks
+on M4 to M7, which removed three of eco_f's four hold misses, and routes the touched nets with
+every other net's wires held (flow/eco_late_head_drop_route.py). It ran with the scripts just
+before ded0b4f, whose stage differs in three points that eco_g's sign-off called for: the route's
+DRC check runs in a session of its own (in eco_g's session it missed the shorts below), the
+shields stand in every round, and a leaf takes at most two registers from over 15 um. Run eco_i,
+with the stage of ded0b4f, found none of the ECO's markers in its check after two rounds, but
+its repair rounds then routed clock nets of release 1.0 again and did not end, and it was stopped
+in its route; the route script has changed since (repair rounds hold the clock nets, shields stay
+off free nets' wires) and has not run in a full route (runs/eco_late_head_drop.rst, sections Run
+eco_g and Run eco_i). The committed stage has not yet run from end to end into a sign-off.
 
-| target | eco_f | run |
+| target | eco_g | run |
 |---|---|---|
-| setup at SS, func and shift | +1.2 ps in func; +672 ps in shift | eco_f sign-off |
-| hold at FF, func and shift | -1.04 ps, 4 endpoints, -2.7 ps in all (open), all on paths between cells of release 1.0; every path through an added cell meets hold | eco_f sign-off |
-| routing, LVS | fail: 28 router-rule markers and 16 shorts, each with a held net of the scan enable tree (trial route) | eco_f sign-off |
-| cells added, removed; nets with changed wires | 2,114 (goal 2,400) and 0; 3,770 against the goal of 3,000 (open) | eco_f sign-off |
-| frozen, equiv, rtl, bench, gatesim, coverage, mutants, fault, DRC deck, slew and capacitance, power, IR | pass; 78.64 mW, 2.94% | eco_f sign-off |
-| scan shift through every chain, four-state reset, floorplan, scan, grid, SLVT | all pass; SLVT 19.4% | eco_f, commands of `make eco-final-checks` |
-| hand-off views | not written for eco_f | |
+| setup at SS, func and shift | -1.67 ps in func at one endpoint (open), an added path into lane 3's early_drop | eco_g sign-off |
+| hold at FF, func and shift | -0.63 ps at one endpoint (open), a path of release 1.0 with 0.08 ps there; eco_f's other three misses are gone | eco_g sign-off |
+| routing, LVS | fail: 7 markers and 3 shorts in routing, 5 shorts in LVS, each with a net of the scan enable tree | eco_g sign-off |
+| clock pin slew at most 60 ps at TT | 62.4 ps at one added register (fail) | eco_g sign-off |
+| cells added, removed; nets with changed wires | 2,121 (goal 2,400) and 0; 3,606 against the goal of 3,000 (open) | eco_g sign-off |
+| frozen, equiv, rtl, bench, gatesim, coverage, mutants, fault, DRC deck, power, IR | pass; 78.53 mW, 2.94% | eco_g sign-off |
+| scan shift through every chain, four-state reset, floorplan, scan, grid, SLVT | all pass; SLVT 19.4% | eco_g, `make eco-final-checks` |
+| hand-off views read back | all written and read back | eco_g, `make eco-views` |
 
 | target | measured | run |
 |---|---|---|
@@ -75,9 +83,10 @@ eco_f); the committed stage, eco_f's placement with eco_d's route, has not run f
 | power at TT, static IR drop | 78.65 mW (estimate, typical-only SRAM models); 2.94% | eco_d sign-off |
 | hand-off views read back, integration notes | all eight written and read back; notes, section Release 1.1 | eco_d, `make eco-views` |
 
-The misses stand in signoff/pending under ajaccio_bg_late_head_drop, with eco_f's figures. One
-`make signoff` from a clean checkout, which also runs the ECO and its sign-off, has not been run
-for release 1.1.
+The misses stand in signoff/pending under ajaccio_bg_late_head_drop, with eco_g's figures. One
+`make signoff` from a clean checkout, which also runs the ECO and its sign-off, has not been run to
+its end for release 1.1: a start on a clean clone of b998cae was killed for want of memory in
+release 1.0's 5_4_eco_route stage, with other runs beside it on the machine.
 
 ## Status
 

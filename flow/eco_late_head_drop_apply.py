@@ -211,7 +211,12 @@ for module, entry in sorted(mapping.items()):
 # trial the SRAM's write enable took 92 fF and 1.4 ns of slew at SS, and in the second one shared
 # buffer still left 417 ps at the lanes. A net driven inside the slice with more than four added
 # loads reaches them through one buffer beside its driver; in the second trial a position bit
-# took 17 added loads and 342 ps of slew.
+# took 17 added loads and 342 ps of slew. So does a net whose driver is a cell of the smallest drive
+# (x1 or xp) with an added load more than WEAK_REACH_UM from it: in run eco_k's placement lane 3's
+# room, from an INVx1 in the staging FIFO, took three added loads up to 70 um away, 22 fF, and
+# 349 ps of slew, on the frozen path into the lane's ctx_words (-79 ps at placement).
+WEAK_REACH_UM = 30.0
+WEAK_DRIVER = re.compile(r"(x1|xp\d+)_ASAP7_75t_(R|L|SL)$")
 added_names = set()
 for created, _, _ in lane_cells.values():
     added_names.update(inst.getName() for inst, _ in created)
@@ -230,8 +235,11 @@ for lane, (created, position, nets) in sorted(lane_cells.items()):
         if not loads:
             continue
         outside = not driver.getName().startswith(slice_prefix)
-        if not outside and len(loads) <= 4:
+        far = max(math.dist(location(driver), position[iterm.getInst().getName()]) for iterm in loads) / 1000
+        weak = WEAK_DRIVER.search(driver.getMaster().getName()) is not None and far > WEAK_REACH_UM
+        if not outside and len(loads) <= 4 and not weak:
             continue
+        tapped["weak"] += weak and len(loads) <= 4 and not outside
         x, y = location(driver)
         if outside:
             if net.getName() not in roots:
@@ -247,7 +255,7 @@ for lane, (created, position, nets) in sorted(lane_cells.items()):
             iterm.disconnect()
             iterm.connect(out)
 print(f"eco_apply: {len(roots)} nets from outside the slices through a root tap and {tapped['lane']} lane taps, "
-      f"{tapped['local']} nets of the slices through a local tap")
+      f"{tapped['local']} nets of the slices through a local tap ({tapped['weak']} of them for a weak driver's far loads)")
 
 
 # Scan and clock. The added registers are spread over the chains of their clock so that the chains

@@ -68,7 +68,6 @@ module bg_early_test #(
   logic        select_prior;
   logic        pos_wraps;
   logic [15:0] pos_far;
-  logic        pos_step;
 
   // P copy, written with the port's control words
   assign copy_write = profile_we & (profile_addr[6:5] == 2'(PORT)) & (profile_addr[1:0] == 2'd0);
@@ -90,15 +89,32 @@ module bg_early_test #(
   assign early_ok = early_now & early_history[0] & early_history[1];
   assign fetch_allow = ~head_front | (early_ok & ~early_late);
 
-  // the lane emits exactly when its unit register takes a valid unit in a free slot, out of reset
-  assign pos_step = slot & unit_valid_next;
+  // the lane emits, and its position steps, exactly when its unit register takes a valid unit in a
+  // free slot, out of reset: pos_step = slot & unit_valid_next
   assign pos_wraps = pos < WRAP_POSITION;
   assign pos_far = pos_wraps ? pos + 16'(WINDOW_MAX) : pos - WRAP_POSITION;
 
-  assign early_late_next = pos_step ? (pos_wraps ? (early_position >= pos_far || early_position <= pos)
-                                                 : (early_position >= pos_far && early_position <= pos))
-                                    : (pos_wraps ? (early_position >= pos_far || early_position < pos)
-                                                 : (early_position >= pos_far && early_position < pos));
+  // early_late_next is pos_step ? late_le : late_lt, the test against the position after or before
+  // this cycle's step, where late_le is late_lt with early_position == pos taken as late too:
+  // late_lt | (pos_step & late_eq), with late_eq = early_position == pos & (pos_wraps | early_position
+  // >= pos_far). The step's unit_valid_next, which carries the reset through the frozen unit logic,
+  // comes last, at one gate ahead of each register's D: mapped freely, it entered the comparator as
+  // its carry in and crossed seven gates ahead of early_drop, which missed setup at SS by 1.66 ps in
+  // run eco_g.
+  logic late_lt;
+  logic late_eq;
+  logic early_drop_next;
+  assign late_lt = pos_wraps ? (early_position >= pos_far || early_position < pos)
+                             : (early_position >= pos_far && early_position < pos);
+  assign late_eq = (early_position == pos) & (pos_wraps | (early_position >= pos_far));
+`ifdef SYNTHESIS
+  AO21x1_ASAP7_75t_SL u_late_next (.A1(slot & late_eq), .A2(unit_valid_next), .B(late_lt), .Y(early_late_next));
+  AO21x1_ASAP7_75t_SL u_drop_next (.A1(early_now & early_history[0] & slot & late_eq), .A2(unit_valid_next),
+                                   .B(early_now & early_history[0] & late_lt), .Y(early_drop_next));
+`else
+  assign early_late_next = late_lt | (slot & unit_valid_next & late_eq);
+  assign early_drop_next = early_now & early_history[0] & early_late_next;
+`endif
 
   always_ff @(posedge clk) begin
     if (front_arrival >= 16'(early_offset)) begin
@@ -117,7 +133,7 @@ module bg_early_test #(
       select_prior <= 1'b0;
     end else begin
       early_history <= {early_history[0], early_now};
-      early_drop <= early_now & early_history[0] & early_late_next;
+      early_drop <= early_drop_next;
       select_q <= profile_sel;
       select_prior <= select_q;
     end

@@ -27,7 +27,7 @@
 # the net.
 #
 # Round 1 routes the touched nets for HELD_ITERATIONS of the router. Rounds 2 on repair the check's
-# markers with every net held that has no shape within FREE_UM of one, run to the router's end.
+# markers with every net held that has no shape within FREE_UM of one, for REPAIR_ITERATIONS.
 # In every round the held clock nets' wires on M4 to M7 are shielded by obstructions one track to
 # each side, so that no new wire runs beside a clock trunk: in run eco_f eco_tap_net_40 ran beside
 # clknet_3_4_0_clk_core_regs and added 4.75 fF to it, and the leaves below came 3.4 ps later. In
@@ -51,12 +51,28 @@ from openroad import Design, Tech
 
 tech = Tech()
 design = Design(tech)
-tcl = design.evalTclString
+
+
+def tcl(command):
+    """A Tcl command whose error stops the route: evalTclString alone returns and goes on, and in
+    run eco_k's first resumed round flow/settings.tcl failed unseen (no TECH_BUILD in the
+    environment), so the router ran on one thread and the libraries went unread."""
+    design.evalTclString(f"set ::eco_tcl_rc [catch {{{command}}} ::eco_tcl_result]")
+    result = design.evalTclString("set ::eco_tcl_result")
+    if design.evalTclString("set ::eco_tcl_rc") != "0":
+        raise RuntimeError(result)
+    return result
+
+
 eco_build = os.environ["ECO_FLOW_BUILD"]
 unwire_path = os.environ.get("ECO_UNWIRE", "eco/late_head_drop/unwire.txt")
 HELD_ITERATIONS = int(os.environ.get("ECO_ROUTE_END_ITER", "20"))
+# A repair round ends after REPAIR_ITERATIONS of the router: run eco_k's second round was down to its
+# last three markers by the 32nd iteration and then spent over 30 minutes on one worker in the
+# 60th; what a round leaves, the next round repairs with the nets near it free.
+REPAIR_ITERATIONS = 32
 ROUND = int(sys.argv[1])
-END_ITER = f"-droute_end_iter {HELD_ITERATIONS}" if ROUND == 1 else ""
+END_ITER = f"-droute_end_iter {HELD_ITERATIONS if ROUND == 1 else REPAIR_ITERATIONS}"
 FREE_UM = 3.0
 SOURCE = "7_4_access.odb" if ROUND == 1 else "7_4_route_held.odb"
 tcl("source flow/settings.tcl")

@@ -93,3 +93,5 @@ eco_g,eco_7_3_place,-0.053,-2.673,0.002,not run,not run,20093
 eco_g,eco_7_4_route,-0.042,-0.639,-0.001,not run,0,20093
 eco_g,eco_7_final,-0.002,-0.002,-0.001,not run,not run,20093
 eco_g,signoff,-0.001665,-0.002,-0.000625,not run,10 (routing check),20093
+eco_k_no_weak_tap,eco_7_3_place,-0.079,-5.649,0.002,not run,not run,20101
+eco_k,eco_7_3_place,-0.051,-0.723,0.002,not run,not run,20101

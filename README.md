@@ -54,6 +54,15 @@ in its route; the route script has changed since (repair rounds hold the clock n
 off free nets' wires) and has not run in a full route (runs/eco_late_head_drop.rst, sections Run
 eco_g and Run eco_i). The committed stage has not yet run from end to end into a sign-off.
 
+Run eco_k (stage of 5b62167, route of 88603b9 resumed by hand after its round 1; no sign-off)
+takes unit_valid_next into early_drop at one gate ahead of D, where eco_g's mapping had it seven
+gates deep, and gives a weak frozen driver's far added loads a local tap; at placement its setup
+tns fell from -2.59 ns (eco_i) to -0.72 ns and early_drop left the failing endpoints. Its repair
+round, with 11,171 nets free within 3 um of round 1's markers, left release 1.0's nets with
+changed wires at 2,303 beside 2,189 new nets (4,492, a probe's count, against the goal of 3,000),
+so the goal needs a repair that frees far fewer nets (runs/eco_late_head_drop.rst, section Run
+eco_k).
+
 | target | eco_g | run |
 |---|---|---|
 | setup at SS, func and shift | -1.67 ps in func at one endpoint (open), an added path into lane 3's early_drop | eco_g sign-off |

@@ -60,8 +60,8 @@ gates deep, and gives a weak frozen driver's far added loads a local tap; at pla
 tns fell from -2.59 ns (eco_i) to -0.72 ns and early_drop left the failing endpoints. Its repair
 round, with 11,171 nets free within 3 um of round 1's markers, left release 1.0's nets with
 changed wires at 2,303 beside 2,189 new nets (4,492, a probe's count, against the goal of 3,000),
-so the goal needs a repair that frees far fewer nets (runs/eco_late_head_drop.rst, section Run
-eco_k).
+and round 1 alone already stands at 2,696; the goal needs round 1 to leave markers on far fewer
+held nets (runs/eco_late_head_drop.rst, section Run eco_k).
 
 | target | eco_g | run |
 |---|---|---|

@@ -21,7 +21,7 @@ ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 |---|---|---|---|
 | v1.0 tag, first set | 99fb8bb | closing_a | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: electrical; open: slack, clocks` (setup -71 ps, hold -3 ps at the final stage, runs/closing_a.rst) |
 | 1.0 | 221f265 (RTL 9e80b5f) | closing_e | `SIGNOFF PASS ajaccio_bg: 27 passed` from one `make signoff` in a clean checkout (runs/closing_e.rst) |
-| 1.1 | not released | eco_g, latest (runs/eco_late_head_drop.rst, scripts before ded0b4f) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 25 passed; failed: routing, lvs, clocks; open: slack, goals` (shorts of scan enable nets over added cells, one clock pin's slew; section Release 1.1) |
+| 1.1 | not released | eco_g, latest with a sign-off (runs/eco_late_head_drop.rst, scripts before ded0b4f; eco_k since, without one) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 25 passed; failed: routing, lvs, clocks; open: slack, goals` (shorts of scan enable nets over added cells, one clock pin's slew; section Release 1.1) |
 | 1.1 | not released | eco_f (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 26 passed; failed: routing, lvs; open: slack, goals` (routing and LVS on the shorts of a trial route; section Release 1.1) |
 | 1.1 | not released | eco_d (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 24 passed; failed: routing, drc, lvs, electrical, record; open: slack, goals` (the four failed checks on pending rows of eco_a that no longer match) |
 
@@ -61,7 +61,9 @@ tns fell from -2.59 ns (eco_i) to -0.72 ns and early_drop left the failing endpo
 round, with 11,171 nets free within 3 um of round 1's markers, left release 1.0's nets with
 changed wires at 2,303 beside 2,189 new nets (4,492, a probe's count, against the goal of 3,000),
 and round 1 alone already stands at 2,696; the goal needs round 1 to leave markers on far fewer
-held nets (runs/eco_late_head_drop.rst, section Run eco_k).
+held nets. Its third repair round ended with more of the check's markers (50) than the second
+(30), and the run had no routed database when this was written (runs/eco_late_head_drop.rst,
+section Run eco_k).
 
 | target | eco_g | run |
 |---|---|---|

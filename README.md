@@ -62,8 +62,11 @@ round, with 11,171 nets free within 3 um of round 1's markers, left release 1.0'
 changed wires at 2,303 beside 2,189 new nets (4,492, a probe's count, against the goal of 3,000),
 and round 1 alone already stands at 2,696; the goal needs round 1 to leave markers on far fewer
 held nets. Its third repair round ended with more of the check's markers (50) than the second
-(30), and the run had no routed database when this was written (runs/eco_late_head_drop.rst,
-section Run eco_k).
+(30), and the run had no routed database when this was written. Timed before the Vt pass, that
+round's database has early_drop at +114 ps or more in every lane, setup at -30.5 ps on a frozen
+path that eco_g's Vt pass mended from the same point, and hold at -2.32 ps into
+u_lookup.disp[2918], the path of eco_g's hold miss (runs/eco_late_head_drop.rst, section Run
+eco_k).
 
 | target | eco_g | run |
 |---|---|---|

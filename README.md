@@ -63,8 +63,9 @@ changed wires at 2,303 beside 2,189 new nets (4,492, a probe's count, against th
 and round 1 alone already stands at 2,696; the goal needs round 1 to leave markers on far fewer
 held nets. Its third repair round ended with more of the check's markers (50) than the second
 (30), and the run had no routed database when this was written. Timed before the Vt pass, that
-round's database has early_drop at +114 ps or more in every lane, setup at -30.5 ps on a frozen
-path that eco_g's Vt pass mended from the same point, and hold at -2.32 ps into
+round's database has early_drop at +114 ps or more in every lane and setup at -30.5 ps on a
+frozen path, which the Vt stage's script, run on it by hand, took to +0.3 ps with four swaps; hold
+stays at -2.3 ps into
 u_lookup.disp[2918], the path of eco_g's hold miss (runs/eco_late_head_drop.rst, section Run
 eco_k).
 

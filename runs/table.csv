@@ -95,3 +95,5 @@ eco_g,eco_7_final,-0.002,-0.002,-0.001,not run,not run,20093
 eco_g,signoff,-0.001665,-0.002,-0.000625,not run,10 (routing check),20093
 eco_k_no_weak_tap,eco_7_3_place,-0.079,-5.649,0.002,not run,not run,20101
 eco_k,eco_7_3_place,-0.051,-0.723,0.002,not run,not run,20101
+eco_k,eco_7_4_route_round3,-0.031,-0.243,-0.002,not run,55 (route check),20101
+eco_k,eco_7_5_vt_round3,0.0003,0.000,-0.0023,not run,55 (route check),20101

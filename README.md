@@ -61,8 +61,8 @@ tns fell from -2.59 ns (eco_i) to -0.72 ns and early_drop left the failing endpo
 round, with 11,171 nets free within 3 um of round 1's markers, left release 1.0's nets with
 changed wires at 2,303 beside 2,189 new nets (4,492, a probe's count, against the goal of 3,000),
 and round 1 alone already stands at 2,696; the goal needs round 1 to leave markers on far fewer
-held nets. Its third repair round ended with more of the check's markers (50) than the second
-(30), and the run had no routed database when this was written. Timed before the Vt pass, that
+held nets. Its later repair rounds left 50 and 40 markers after the second's 30, and the run had
+no routed database that passes its check when this was written. Timed before the Vt pass, that
 round's database has early_drop at +114 ps or more in every lane and setup at -30.5 ps on a
 frozen path, which the Vt stage's script, run on it by hand, took to +0.3 ps with four swaps; hold
 stays at -2.3 ps into

@@ -2,7 +2,7 @@ source flow/settings.tcl
 set_thread_count $thread_count
 set eco_build $::env(ECO_FLOW_BUILD)
 
-read_db $eco_build/7_3_place.odb
+read_db $eco_build/7_3_clear.odb
 source flow/load.tcl
 
 # Pin access on the placed block with its wires in place, kept in the database. It must go ahead

@@ -73,7 +73,9 @@ HELD_ITERATIONS = int(os.environ.get("ECO_ROUTE_END_ITER", "20"))
 REPAIR_ITERATIONS = 32
 ROUND = int(sys.argv[1])
 END_ITER = f"-droute_end_iter {HELD_ITERATIONS if ROUND == 1 else REPAIR_ITERATIONS}"
-FREE_UM = 3.0
+# the nets within FREE_UM of a marker go free in a repair round, beside those that the markers name:
+# with 3 um, run eco_k's second round freed 11,171 nets and changed about 1,800 of release 1.0's
+FREE_UM = 1.0
 SOURCE = "7_4_access.odb" if ROUND == 1 else "7_4_route_held.odb"
 tcl("source flow/settings.tcl")
 tcl("source flow/report.tcl")
@@ -135,14 +137,20 @@ class Grid:
                     self.cells.setdefault((gx, gy), []).append(index)
 
     def near(self, x1, y1, x2, y2):
+        return bool(self.overlapping(x1, y1, x2, y2, first=True))
+
+    def overlapping(self, x1, y1, x2, y2, first=False):
         m = self.margin
+        found = set()
         for gx in range(x1 // 10000, x2 // 10000 + 1):
             for gy in range(y1 // 10000, y2 // 10000 + 1):
                 for index in self.cells.get((gx, gy), ()):
                     bx1, by1, bx2, by2 = self.boxes[index]
                     if x1 <= bx2 + m and x2 >= bx1 - m and y1 <= by2 + m and y2 >= by1 - m:
-                        return True
-        return False
+                        found.add(index)
+                        if first:
+                            return found
+        return [self.boxes[index] for index in found]
 
 
 def item_box(item):
@@ -156,9 +164,10 @@ keep = set()
 if ROUND == 1:
     # every net on an added cell, which takes in the moved pins of pop, late and head_ok, the
     # clock leaves, scan enables and resets that gained loads; then the nets that the unwire list
-    # names, each with the reason that it gives. A held wire that lies over an added cell's pin is
-    # left to the repair rounds, which the check finds it for: freeing every net with a shape on M1
-    # or M2 within 0.1 um of an added cell, tried in run eco_g's first start, took 2,827 nets more.
+    # names, each with the reason that it gives, and the held nets that an added cell meets where
+    # flow/eco_late_head_drop_clear.py found it no clear place (7_3_clear_nets.txt). Freeing every
+    # net with a shape on M1 or M2 within 0.1 um of an added cell, tried in run eco_g's first start,
+    # took 2,827 nets more.
     for inst in block.getInsts():
         if not ADDED.match(inst.getName()):
             continue
@@ -181,8 +190,14 @@ if ROUND == 1:
         if not count:
             sys.exit(f"eco_route: no net matches {pattern}")
     listed = len(nets)
-    print(f"eco_route: round 1: {touched} nets touched by the ECO, {listed - touched} listed, {len(nets)} nets to route",
-          flush=True)
+    # the held nets that an added cell still meets after flow/eco_late_head_drop_clear.py moved it
+    for name in open(f"{eco_build}/7_3_clear_nets.txt").read().split():
+        net = block.findNet(name)
+        if net is None or net.isSpecial():
+            sys.exit(f"eco_route: 7_3_clear_nets.txt names {name}, which is no signal net")
+        nets[name] = net
+    print(f"eco_route: round 1: {touched} nets touched by the ECO, {listed - touched} listed, "
+          f"{len(nets) - listed} met by moved cells, {len(nets)} nets to route", flush=True)
     # The global route leaves the nets with wires alone, so it gives guides to the added nets only,
     # and the block's nets to route keep theirs (runs/eco_late_head_drop.rst); their wires go after it.
     tcl("set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer 0.25")
@@ -354,18 +369,38 @@ for net in block.getNets():
                            guide.isConnectedToTerm(), guide.isJumper()))
         net.clearGuides()
     held.append((net, wire, signature, iterms, guides))
-# A shield goes only where no free net has a wire: in a repair round a free net's wire of release
+# A shield leaves a gap where a free net has a wire: in a repair round a free net's wire of release
 # 1.0 may lie on the next track of a held clock net, and a shield over it made 2,305 router
-# markers at the start of eco_i's fourth round, by hand.
+# markers at the start of eco_i's fourth round, by hand. Up to run eco_l such a wire took the
+# whole shield of that clock wire away, and in eco_l's second round u_slice1/u_queue/net9312, free
+# near a marker, ran 18 um on M6 on the next track of delaynet_97_clk_core (2.2 fF, 0 in release
+# 1.0) on the capture clock of u_lookup.disp[2918], whose hold then missed by 1.9 ps. So the shield
+# now stops two pitches short of each free wire on its layer and goes on beyond it.
 free_grids = {name: Grid(boxes_of, 0) for name, boxes_of in free_shapes.items()}
 skipped = 0
 for layer, box in wanted:
     grid = free_grids.get(layer.getName())
-    if grid is not None and grid.near(*box):
+    x1, y1, x2, y2 = box
+    horizontal = layer.getDirection() == "HORIZONTAL"
+    start, end = (x1, x2) if horizontal else (y1, y2)
+    gaps = []
+    if grid is not None:
+        gap = 2 * layer.getPitch()
+        for fx1, fy1, fx2, fy2 in grid.overlapping(*box):
+            gaps.append((fx1 - gap, fx2 + gap) if horizontal else (fy1 - gap, fy2 + gap))
+    pieces = []
+    for low, high in sorted(gaps):
+        if low > start:
+            pieces.append((start, min(low, end)))
+        start = max(start, high)
+    if start < end:
+        pieces.append((start, end))
+    if gaps:
         skipped += 1
-        continue
-    shields.append(odb.dbObstruction_create(block, layer, *box))
-print(f"eco_route: {skipped} shields left out over free nets' wires", flush=True)
+    for low, high in pieces:
+        if high - low >= layer.getPitch():
+            shields.append(odb.dbObstruction_create(block, layer, *((low, y1, high, y2) if horizontal else (x1, low, x2, high))))
+print(f"eco_route: {skipped} shields with gaps at free nets' wires", flush=True)
 print(f"eco_route: {len(held)} routed nets held, {boxes} shapes, {free} left free near the markers, "
       f"{len(shields)} shields beside held clock wires, in {time.time() - started:.0f} s", flush=True)
 

@@ -42,6 +42,8 @@ $(ECO_STAMPS)/apply: FORCE
 	@$(STAMP) $@ flow/eco_late_head_drop_apply.py
 $(ECO_STAMPS)/place: FORCE
 	@$(STAMP) $@ flow/eco_late_head_drop_place.tcl flow/report.tcl flow/load.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
+$(ECO_STAMPS)/clear: FORCE
+	@$(STAMP) $@ flow/eco_late_head_drop_clear.py $(ECO_DIR)/unwire.txt flow/load.tcl $(FLOW_SCRIPTS)
 $(ECO_STAMPS)/route: FORCE
 	@$(STAMP) $@ flow/eco_late_head_drop_route.py flow/eco_late_head_drop_route.sh flow/eco_late_head_drop_check.tcl $(ECO_DIR)/unwire.txt flow/load.tcl $(FLOW_SCRIPTS)
 $(ECO_STAMPS)/vt: FORCE
@@ -86,6 +88,14 @@ $(ECO_FLOW)/7_3_place.odb: $(ECO_FLOW)/7_2_netlist.odb $(ECO_STAMPS)/place
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_FLOW)/logs/7_3_place.log flow/eco_late_head_drop_place.tcl > /dev/null
 	grep -E '^(eco_place|stage)' $(ECO_FLOW)/logs/7_3_place.log
 
+# the added cells moved off the wires that the route holds, or the held nets that they still meet
+# routed again (flow/eco_late_head_drop_clear.py)
+$(ECO_FLOW)/7_3_clear.odb: $(ECO_FLOW)/7_3_place.odb $(ECO_STAMPS)/clear
+	$(ECO_ENV) $(OPENROAD) -python flow/eco_late_head_drop_clear.py > $(ECO_FLOW)/logs/7_3_clear.log
+	grep '^eco_clear:' $(ECO_FLOW)/logs/7_3_clear.log
+
+$(ECO_FLOW)/7_3_clear_nets.txt: $(ECO_FLOW)/7_3_clear.odb ;
+
 # the router's DRC check of release 1.0's database, against which the route's checks count
 $(ECO_FLOW)/reports/7_4_route_baseline.rpt: $(FLOW_BUILD)/6_final.odb flow/eco_late_head_drop_check.tcl
 	mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs
@@ -95,7 +105,8 @@ $(ECO_FLOW)/reports/7_4_route_baseline.rpt: $(FLOW_BUILD)/6_final.odb flow/eco_l
 	mv $@.tmp $@
 
 # the touched nets with every other net held, in rounds (flow/eco_late_head_drop_route.py)
-$(ECO_FLOW)/7_4_route.odb: $(ECO_FLOW)/7_4_access.odb $(ECO_FLOW)/reports/7_4_route_baseline.rpt $(ECO_STAMPS)/route
+$(ECO_FLOW)/7_4_route.odb: $(ECO_FLOW)/7_4_access.odb $(ECO_FLOW)/7_3_clear_nets.txt $(ECO_FLOW)/reports/7_4_route_baseline.rpt \
+  $(ECO_STAMPS)/route
 	mkdir -p $(ECO_FLOW)/reports
 	FLOW_BUILD=$(FLOW_BUILD) ROUTE_THREADS=$(ROUTE_THREADS) flow/eco_late_head_drop_route.sh $(ECO_FLOW)
 
@@ -148,7 +159,7 @@ $(ECO_FLOW)/reports/eco_timing.rpt: $(ECO_TIMING)
 $(ECO_FLOW)/1_synth_eco.v: $(FLOW_BUILD)/1_synth.v $(ECO_FLOW)/1_synth.v scripts/eco_synth_netlist.py
 	$(PYTHON_EXE) scripts/eco_synth_netlist.py $(FLOW_BUILD)/1_synth.v $(ECO_FLOW)/1_synth.v $@
 
-$(ECO_FLOW)/7_4_access.odb: $(ECO_FLOW)/7_3_place.odb flow/eco_late_head_drop_access.tcl
+$(ECO_FLOW)/7_4_access.odb: $(ECO_FLOW)/7_3_clear.odb flow/eco_late_head_drop_access.tcl
 	$(ECO_ENV) $(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/7_4_access.log flow/eco_late_head_drop_access.tcl > /dev/null
 
 # sign-off of release 1.1, the project's own checks on its netlist and database, and its views

@@ -40,6 +40,9 @@ def tcl(command):
 
 eco_build = os.environ["ECO_FLOW_BUILD"]
 unwire_path = os.environ.get("ECO_UNWIRE", "eco/late_head_drop/unwire.txt")
+# added cells that must not take a place (lower left in um), each with the reason: a marker that the
+# route could not mend there in an earlier run
+move_path = os.environ.get("ECO_MOVE", "eco/late_head_drop/move.txt")
 # a held shape's reach: along its M2 track (line ends, end-of-line keep-out, a via's patch) and
 # across it (less than one track pitch of 36 nm, so that a wire on the next track is no conflict)
 ALONG = 40
@@ -319,13 +322,25 @@ for number, blockage in enumerate(block.getBlockages()):
     for index in levels_of(box.yMin(), box.yMax()):
         take(index, box.xMin(), box.xMax(), f"blockage {number}")
 
+listed = {}
+for line in open(move_path):
+    fields = line.split("#")[0].split()
+    if not fields:
+        continue
+    name = fields[0]
+    inst = block.findInst(name)
+    if inst is None or not ADDED.match(name) or len(fields) != 3:
+        sys.exit(f"eco_clear: {move_path}: {line.strip()} is no added cell with the place that it must leave")
+    listed[name] = (round(float(fields[1]) * 1000), round(float(fields[2]) * 1000))
 before = {}
 for inst in added:
     x, y = inst.getLocation()
     nets_met, blocked = conflicts(inst, x, y, inst.getOrient())
-    if nets_met or blocked:
+    if nets_met or blocked or listed.get(inst.getName(), (None, None))[1] == y and \
+            abs(listed[inst.getName()][0] - x) < inst.getMaster().getWidth():
         before[inst.getName()] = (nets_met, blocked)
-print(f"eco_clear: {held_nets} held nets; {len(before)} of {len(added)} added cells in conflict with held wires "
+print(f"eco_clear: {len(listed)} cells listed to move; {held_nets} held nets; {len(before)} of {len(added)} added cells "
+      f"in conflict with held wires or listed "
       f"({sum(1 for f in before.values() if f[0])} by their shapes, "
       f"{sum(1 for f in before.values() if f[1])} with a pin whose access point or every track a held wire blocks)",
       flush=True)
@@ -353,6 +368,10 @@ for inst in added:
         step = site.getWidth()
         first = rx1 + max(0, (x0 - round(SIDE_UM * 1000) - rx1) // step) * step
         for x in range(first, min(x0 + round(SIDE_UM * 1000), rx2 - width) + 1, step):
+            # a listed cell takes none of the sites of the place that it must leave
+            if inst.getName() in listed and ry1 == listed[inst.getName()][1] and \
+                    abs(x - listed[inst.getName()][0]) < width:
+                continue
             if is_free(index, x, x + width):
                 candidates.append((abs(x - x0) + abs(ry1 - y0), x, ry1, index, row.getOrient()))
     candidates.sort()

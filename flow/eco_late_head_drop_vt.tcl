@@ -4,7 +4,7 @@ set_thread_count $thread_count
 set build $::env(ECO_FLOW_BUILD)
 file mkdir $build/reports
 
-read_db $build/7_4_route.odb
+read_db $build/7_4_restore.odb
 source flow/load.tcl
 set block [ord::get_db_block]
 

@@ -43,7 +43,9 @@ $(ECO_STAMPS)/apply: FORCE
 $(ECO_STAMPS)/place: FORCE
 	@$(STAMP) $@ flow/eco_late_head_drop_place.tcl flow/report.tcl flow/load.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
 $(ECO_STAMPS)/clear: FORCE
-	@$(STAMP) $@ flow/eco_late_head_drop_clear.py $(ECO_DIR)/unwire.txt flow/load.tcl $(FLOW_SCRIPTS)
+	@$(STAMP) $@ flow/eco_late_head_drop_clear.py $(ECO_DIR)/unwire.txt $(ECO_DIR)/move.txt flow/load.tcl $(FLOW_SCRIPTS)
+$(ECO_STAMPS)/restore: FORCE
+	@$(STAMP) $@ flow/eco_late_head_drop_restore.py flow/eco_late_head_drop_check.tcl $(FLOW_SCRIPTS)
 $(ECO_STAMPS)/route: FORCE
 	@$(STAMP) $@ flow/eco_late_head_drop_route.py flow/eco_late_head_drop_route.sh flow/eco_late_head_drop_check.tcl $(ECO_DIR)/unwire.txt flow/load.tcl $(FLOW_SCRIPTS)
 $(ECO_STAMPS)/vt: FORCE
@@ -110,9 +112,17 @@ $(ECO_FLOW)/7_4_route.odb: $(ECO_FLOW)/7_4_access.odb $(ECO_FLOW)/7_3_clear_nets
 	mkdir -p $(ECO_FLOW)/reports
 	FLOW_BUILD=$(FLOW_BUILD) ROUTE_THREADS=$(ROUTE_THREADS) flow/eco_late_head_drop_route.sh $(ECO_FLOW)
 
+# release 1.0's wires back on the nets that the repair rounds changed where the check allows
+# (flow/eco_late_head_drop_restore.py)
+$(ECO_FLOW)/7_4_restore.odb: $(ECO_FLOW)/7_4_route.odb $(FLOW_BUILD)/6_final.odb \
+  $(ECO_FLOW)/reports/7_4_route_baseline.rpt $(ECO_STAMPS)/restore
+	$(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -exit -python flow/eco_late_head_drop_restore.py \
+	  > $(ECO_FLOW)/logs/7_4_restore.log
+	grep '^eco_restore:' $(ECO_FLOW)/logs/7_4_restore.log
+
 # Vt swaps of the added and touched cells on the extracted route, then the final database with
 # them, fill, and its extraction
-$(ECO_FLOW)/reports/7_5_vt_swaps.rpt: $(ECO_FLOW)/7_4_route.odb $(ECO_STAMPS)/vt
+$(ECO_FLOW)/reports/7_5_vt_swaps.rpt: $(ECO_FLOW)/7_4_restore.odb $(ECO_STAMPS)/vt
 	$(ECO_ENV) $(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/7_5_vt.log flow/eco_late_head_drop_vt.tcl > /dev/null
 	grep -E '^(eco_final|stage)' $(ECO_FLOW)/logs/7_5_vt.log
 

@@ -317,6 +317,31 @@ shields = []
 wanted = []
 free_shapes = {}
 SHIELD_LAYERS = {"M4", "M5", "M6", "M7"}
+# the boxes that shields take beside the clock nets' wires; in a repair round a net with a wire
+# inside one stays held unless a marker names it, so that no gap opens in a shield for a net that
+# is free only for being near a marker (run eco_m: u_slice0/u_lane/net7997, free near a marker,
+# ran 9.8 um beside delaynet_96_clk_core in such a gap and took hold into u_lookup.disp[2918] to
+# -0.59 ps)
+shield_boxes = {}
+if ROUND > 1:
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() != "CLOCK" or net.getWire() is None:
+            continue
+        for item in wire_signature(net.getWire()):
+            if item[0] in SHIELD_LAYERS:
+                layer = db_tech.findLayer(item[0])
+                pitch = layer.getPitch()
+                x1, y1, x2, y2 = item[1:]
+                shield_boxes.setdefault(item[0], []).append(
+                    (x1, y1 - pitch, x2, y2 + pitch) if layer.getDirection() == "HORIZONTAL" else
+                    (x1 - pitch, y1, x2 + pitch, y2))
+shield_grids = {name: Grid(boxes_of, 0) for name, boxes_of in shield_boxes.items()}
+
+
+def beside_clock(signature):
+    return any(item[0] in shield_grids and shield_grids[item[0]].near(*item[1:]) for item in signature)
+
+
 for net in block.getNets():
     if net.isSpecial() or net.getName() in nets or net.getWire() is None:
         continue
@@ -328,7 +353,7 @@ for net in block.getNets():
     # free, routed gated-clock roots of release 1.0 again and left new markers on them
     if ROUND > 1 and net.getName() not in keep and (net.getName() in named or (
             not net.getName().startswith("scan_en_tree_net_") and net.getSigType() != "CLOCK" and
-            any(free_grid.near(*item_box(item)) for item in signature))):
+            any(free_grid.near(*item_box(item)) for item in signature) and not beside_clock(signature))):
         free += 1
         for item in signature:
             if item[0] in SHIELD_LAYERS:

@@ -16,16 +16,16 @@ ajaccio_bg,timed_endpoints,78409
 ajaccio_bg,wire_length_um,671093
 ajaccio_bg_late_head_drop,bench_alloc_msps,550.055
 ajaccio_bg_late_head_drop,bench_line_gbps,9.953
-ajaccio_bg_late_head_drop,cell_area_um2,15140.2
+ajaccio_bg_late_head_drop,cell_area_um2,15148.6
 ajaccio_bg_late_head_drop,core_area_um2,34506.8
 ajaccio_bg_late_head_drop,die_area_um2,35514.5
 ajaccio_bg_late_head_drop,excepted_endpoints,604
 ajaccio_bg_late_head_drop,exceptions,24
-ajaccio_bg_late_head_drop,hold_slack_ns,-0.000625
+ajaccio_bg_late_head_drop,hold_slack_ns,-6.5e-05
 ajaccio_bg_late_head_drop,max_delays_ns,0.909
 ajaccio_bg_late_head_drop,period_ns,0.909
-ajaccio_bg_late_head_drop,power_mw,78.5285
-ajaccio_bg_late_head_drop,setup_slack_ns,-0.001665
+ajaccio_bg_late_head_drop,power_mw,78.611
+ajaccio_bg_late_head_drop,setup_slack_ns,0.002882
 ajaccio_bg_late_head_drop,synth_cells,82563
 ajaccio_bg_late_head_drop,timed_endpoints,79273
-ajaccio_bg_late_head_drop,wire_length_um,697705
+ajaccio_bg_late_head_drop,wire_length_um,707934

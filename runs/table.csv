@@ -97,3 +97,8 @@ eco_k_no_weak_tap,eco_7_3_place,-0.079,-5.649,0.002,not run,not run,20101
 eco_k,eco_7_3_place,-0.051,-0.723,0.002,not run,not run,20101
 eco_k,eco_7_4_route_round3,-0.031,-0.243,-0.002,not run,55 (route check),20101
 eco_k,eco_7_5_vt_round3,0.0003,0.000,-0.0023,not run,55 (route check),20101
+eco_l,eco_7_4_route_round3,-0.034,-0.305,-0.002,not run,1 (router),20101
+eco_m,eco_7_4_restore_round3,-0.032,-0.597,-0.001,not run,1 (router),20101
+eco_o,eco_7_4_route,-0.031,-0.621,-0.0000,not run,0 (router),20101
+eco_o,eco_7_final,0.003,0.000,-0.0001,not run,0 (router),20101
+eco_o,signoff,0.002882,0.000,-0.000065,not run,0 (routing check),20101

@@ -21,7 +21,8 @@ ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 |---|---|---|---|
 | v1.0 tag, first set | 99fb8bb | closing_a | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: electrical; open: slack, clocks` (setup -71 ps, hold -3 ps at the final stage, runs/closing_a.rst) |
 | 1.0 | 221f265 (RTL 9e80b5f) | closing_e | `SIGNOFF PASS ajaccio_bg: 27 passed` from one `make signoff` in a clean checkout (runs/closing_e.rst) |
-| 1.1 | not released | eco_g, latest with a sign-off (runs/eco_late_head_drop.rst, scripts before ded0b4f; eco_k since, without one) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 25 passed; failed: routing, lvs, clocks; open: slack, goals` (shorts of scan enable nets over added cells, one clock pin's slew; section Release 1.1) |
+| 1.1 | not released | eco_o, latest (runs/eco_late_head_drop.rst, stage of e2be48b) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 25 passed; failed: routing, lvs, clocks, goals; open: slack` (the four failed checks only on pending rows of eco_g that no longer match, since removed; open: hold -0.065 ps at one scan link of release 1.0; section Release 1.1) |
+| 1.1 | not released | eco_g (runs/eco_late_head_drop.rst, scripts before ded0b4f) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 25 passed; failed: routing, lvs, clocks; open: slack, goals` (shorts of scan enable nets over added cells, one clock pin's slew; section Release 1.1) |
 | 1.1 | not released | eco_f (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 26 passed; failed: routing, lvs; open: slack, goals` (routing and LVS on the shorts of a trial route; section Release 1.1) |
 | 1.1 | not released | eco_d (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 24 passed; failed: routing, drc, lvs, electrical, record; open: slack, goals` (the four failed checks on pending rows of eco_a that no longer match) |
 
@@ -36,49 +37,36 @@ Release 1.1 drops a late head before its profile fetch, so that a run of late he
 burst no longer holds the lane for a fetch each (design review, DR-22; specification, section Late
 heads). It is made as patches on release 1.0's locked sources (eco/late_head_drop, applied to a
 copy in build/ by `make eco-src`) and as an ECO stage on release 1.0's routed database
-(`make eco-stage`). It is open: the function is closed on the patched copy; the layout of run
-eco_d misses hold by 9.8 ps and setup by 0.05 ps, and its goal for nets routed again. The layout
-figures of the second table come from run eco_d, made with the scripts of 4946c26, on release
-1.0's database of run closing_e, and its sign-off run (`make eco-signoff`).
+(`make eco-stage`). It is open. The function is closed on the patched copy (second table, run
+eco_d; eco_o's sign-off repeats its bench, coverage, mutant and fault figures). The layout of the latest run, eco_o (stage of e2be48b; first table, from its sign-off),
+passes every sign-off check but one: hold misses by 0.065 ps at FF at one endpoint. That endpoint,
+`u_lookup.disp[2918]` at SI, is a scan link of release 1.0 with 0.08 ps of hold there, and
+neither of its cells is one that the ECO may change. Its capture clock nets carry about 0.3 fF more
+coupling than in release 1.0.
 
-The latest run with a sign-off, eco_g (first table), chooses each added register's clock leaf by
-its distance to the leaf's nearest register and keeps new wires off the tracks beside clock trunks
-on M4 to M7, which removed three of eco_f's four hold misses, and routes the touched nets with
-every other net's wires held (flow/eco_late_head_drop_route.py). It ran with the scripts just
-before ded0b4f, whose stage differs in three points that eco_g's sign-off called for: the route's
-DRC check runs in a session of its own (in eco_g's session it missed the shorts below), the
-shields stand in every round, and a leaf takes at most two registers from over 15 um. Run eco_i,
-with the stage of ded0b4f, found none of the ECO's markers in its check after two rounds, but
-its repair rounds then routed clock nets of release 1.0 again and did not end, and it was stopped
-in its route; the route script has changed since (repair rounds hold the clock nets, shields stay
-off free nets' wires) and has not run in a full route (runs/eco_late_head_drop.rst, sections Run
-eco_g and Run eco_i). The committed stage has not yet run from end to end into a sign-off.
+What closed the route and the nets goal (runs/eco_late_head_drop.rst, sections Run eco_l to Run
+eco_o):
 
-Run eco_k (stage of 5b62167, route of 88603b9 resumed by hand after its round 1; no sign-off)
-takes unit_valid_next into early_drop at one gate ahead of D, where eco_g's mapping had it seven
-gates deep, and gives a weak frozen driver's far added loads a local tap; at placement its setup
-tns fell from -2.59 ns (eco_i) to -0.72 ns and early_drop left the failing endpoints. Its repair
-round, with 11,171 nets free within 3 um of round 1's markers, left release 1.0's nets with
-changed wires at 2,303 beside 2,189 new nets (4,492, a probe's count, against the goal of 3,000),
-and round 1 alone already stands at 2,696; the goal needs round 1 to leave markers on far fewer
-held nets. Its later repair rounds left 50 and 40 markers after the second's 30, and the run had
-no routed database that passes its check when this was written. Timed before the Vt pass, that
-round's database has early_drop at +114 ps or more in every lane and setup at -30.5 ps on a
-frozen path, which the Vt stage's script, run on it by hand, took to +0.3 ps with four swaps; hold
-stays at -2.3 ps into
-u_lookup.disp[2918], the path of eco_g's hold miss (runs/eco_late_head_drop.rst, section Run
-eco_k).
+- A clear step after placement (flow/eco_late_head_drop_clear.py) moves the added cells off the
+  wires that the route holds. It tests each cell's M1 and M2 shapes and its pins' preferred access
+  points, which pin access picks blind to the held wires. Round 1 then left 49 router markers
+  (eco_k: 1,172).
+- The repair rounds free only the nets within 1 um of a marker. A net with a wire beside a clock
+  wire stays held, and the shields beside held clock wires leave gaps only at free wires.
+- A restore step (flow/eco_late_head_drop_restore.py) gives release 1.0's wires back to 143 nets
+  that the repair changed, checked by the router's DRC check. Nets with other wires then stand at
+  2,944 against the goal of 3,000 (eco_g: 3,606).
 
-| target | eco_g | run |
+| target | eco_o | run |
 |---|---|---|
-| setup at SS, func and shift | -1.67 ps in func at one endpoint (open), an added path into lane 3's early_drop | eco_g sign-off |
-| hold at FF, func and shift | -0.63 ps at one endpoint (open), a path of release 1.0 with 0.08 ps there; eco_f's other three misses are gone | eco_g sign-off |
-| routing, LVS | fail: 7 markers and 3 shorts in routing, 5 shorts in LVS, each with a net of the scan enable tree | eco_g sign-off |
-| clock pin slew at most 60 ps at TT | 62.4 ps at one added register (fail) | eco_g sign-off |
-| cells added, removed; nets with changed wires | 2,121 (goal 2,400) and 0; 3,606 against the goal of 3,000 (open) | eco_g sign-off |
-| frozen, equiv, rtl, bench, gatesim, coverage, mutants, fault, DRC deck, power, IR | pass; 78.53 mW, 2.94% | eco_g sign-off |
-| scan shift through every chain, four-state reset, floorplan, scan, grid, SLVT | all pass; SLVT 19.4% | eco_g, `make eco-final-checks` |
-| hand-off views read back | all written and read back | eco_g, `make eco-views` |
+| setup at SS, func and shift | +2.9 ps in func, +672 ps in shift; release 1.0 +2.3 ps | eco_o sign-off |
+| hold at FF, func and shift | -0.065 ps at one endpoint of 39,238 (open), a scan link of release 1.0 with +0.08 ps there | eco_o sign-off |
+| routing, DRC, LVS | pass: 0 router violations, deck clean, LVS clean | eco_o sign-off |
+| clock pin slew at most 60 ps at TT | 59.05 ps | eco_o sign-off |
+| cells added, removed; nets with changed wires | 2,189 (goal 2,400) and 0, 6 resized; 2,944 (goal 3,000) | eco_o sign-off |
+| frozen, equiv, rtl, bench, gatesim, coverage, mutants, fault, power, IR | pass; 78.61 mW, 2.94% | eco_o sign-off |
+| scan shift through every chain, four-state reset, floorplan, scan, grid, SLVT | all pass; 16 chains, longest 1,420 flops, 1,487 shift cycles; SLVT 19.4% of 95,200 | eco_o, `make eco-final-checks` |
+| hand-off views read back | all eight written and read back | eco_o, `make eco-views` |
 
 | target | measured | run |
 |---|---|---|
@@ -98,7 +86,7 @@ eco_k).
 | power at TT, static IR drop | 78.65 mW (estimate, typical-only SRAM models); 2.94% | eco_d sign-off |
 | hand-off views read back, integration notes | all eight written and read back; notes, section Release 1.1 | eco_d, `make eco-views` |
 
-The misses stand in signoff/pending under ajaccio_bg_late_head_drop, with eco_g's figures. One
+The hold miss stands in signoff/pending under ajaccio_bg_late_head_drop, with eco_o's figure. One
 `make signoff` from a clean checkout, which also runs the ECO and its sign-off, has not been run to
 its end for release 1.1: a start on a clean clone of b998cae was killed for want of memory in
 release 1.0's 5_4_eco_route stage, with other runs beside it on the machine.

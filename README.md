@@ -21,7 +21,7 @@ ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 |---|---|---|---|
 | v1.0 tag, first set | 99fb8bb | closing_a | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: electrical; open: slack, clocks` (setup -71 ps, hold -3 ps at the final stage, runs/closing_a.rst) |
 | 1.0 | 221f265 (RTL 9e80b5f) | closing_e | `SIGNOFF PASS ajaccio_bg: 27 passed` from one `make signoff` in a clean checkout (runs/closing_e.rst) |
-| 1.1 | not released | eco_o, latest (runs/eco_late_head_drop.rst, stage of e2be48b) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 25 passed; failed: routing, lvs, clocks, goals; open: slack` (the four failed checks only on pending rows of eco_g that no longer match, since removed; open: hold -0.065 ps at one scan link of release 1.0; section Release 1.1) |
+| 1.1 | not released | eco_o, latest (runs/eco_late_head_drop.rst, stage of e2be48b) | not signed off: `SIGNOFF OPEN ajaccio_bg_late_head_drop (not signed off): 30 passed; open: slack; not applicable: antenna, rebuilt, levels` (second sign-off run, with the four pending rows of eco_g that the recorded run failed on removed; open: hold -0.065 ps at one scan link of release 1.0; section Release 1.1) |
 | 1.1 | not released | eco_g (runs/eco_late_head_drop.rst, scripts before ded0b4f) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 25 passed; failed: routing, lvs, clocks; open: slack, goals` (shorts of scan enable nets over added cells, one clock pin's slew; section Release 1.1) |
 | 1.1 | not released | eco_f (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 26 passed; failed: routing, lvs; open: slack, goals` (routing and LVS on the shorts of a trial route; section Release 1.1) |
 | 1.1 | not released | eco_d (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 24 passed; failed: routing, drc, lvs, electrical, record; open: slack, goals` (the four failed checks on pending rows of eco_a that no longer match) |

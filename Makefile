@@ -12,8 +12,6 @@ include mk/views.mk
 -include mk/model.mk
 include mk/trial.mk
 include mk/checks.mk
-include mk/eco.mk
--include mk/eco_function.mk
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -34,13 +32,12 @@ bench-full:
 early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
 
-# the landing check: model and benches with coverage and mutants, the bench of release 1.1's patched
-# copy and its new cases on release 1.0's RTL, beside the flow through global placement and scan
-# stitching, which the early sign-off check and the floorplan and scan checks judge
+# the landing check: model and bench with coverage and mutants, beside the flow through global
+# placement and scan stitching, which the early sign-off check and the floorplan and scan checks judge
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
 
-ci-function: test-model test-unit bench-full eco-cases eco-bench eco-frozen-fails
+ci-function: test-model test-unit bench-full
 
 ci-flow: $(FLOW_BUILD)/3_2_scan.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_2_scan.odb --out build/signoff/early
@@ -50,11 +47,10 @@ ci-flow: $(FLOW_BUILD)/3_2_scan.odb
 	$(PYTHON_EXE) scripts/check_vt.py $(FLOW_BUILD)/1_synth.v
 	$(PYTHON_EXE) scripts/reset_sim.py $(FLOW_BUILD)/1_synth.v --out $(FLOW_BUILD)/reset_sim
 
-# the whole sign-off run of release 1.0, recorded in runs/signoff.csv, the project's own checks of
-# what it does not measure and the hand-off views, then the same for release 1.1, the ECO of the late
-# head drop on that database (mk/eco.mk); all run, and any failing fails the target
+# the whole sign-off run, recorded in runs/signoff.csv, the project's own checks of what it does not
+# measure and the hand-off views; all run, and any failing fails the target
 signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
-	$(MAKE) -k -j 4 signoff-run final-checks views eco-signoff
+	$(MAKE) -k -j 3 signoff-run final-checks views
 
 signoff-run: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) -j 8 --record --out build/signoff/full

@@ -72,15 +72,15 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=basic",
+   "+test=basic,late_run",
    "+test=workload",
-   "+test=reset_core",
-   "+test=reset_line",
+   "+test=reset_core,late_long",
+   "+test=reset_line,late_behind",
    "+test=reset_ring",
    "+test=errors",
    "+test=same_alloc",
-   "+test=ring_load",
-   "+test=wrap",
+   "+test=ring_load,late_switch",
+   "+test=wrap,late_reuse",
    "+test=credits,queue_full",
    "+test=table",
    "+test=short_reset"

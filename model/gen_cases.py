@@ -1016,8 +1016,220 @@ def case_short_reset():
     return case
 
 
+# late heads at the lane (release 1.1)
+
+LATE_PROFILES = ((0, 1), (1, 8), (2, 16))
+LONG_GRANT = 162
+
+
+def late_ports(case, ports, profiles=LATE_PROFILES):
+    return simple_ports(case, ports=ports, lengths=(200, 64), profiles=profiles)
+
+
+def late_heads(case, port, alloc_id, end, count, spacing=20, profiles=(2, 1, 0)):
+    # the last head starts one unit before the burst ends, the others spacing units apart in
+    # arrival, with P = 16, 8 and 1 in turn from the last one back
+    heads = []
+    for k in reversed(range(count)):
+        profile = profiles[k % len(profiles)]
+        heads.append(case.head(port, 0, alloc_id, end + 33 - spacing * k, 4, profile))
+    return heads
+
+
+def long_burst(case, ids, port, start, grant=LONG_GRANT):
+    return case.head(port, 0, ids[port][0], start + 4, grant), start + burst_span(1, [grant])
+
+
+def case_late_run():
+    case = Case("late_run", "on every port, long bursts with one to seven late heads behind each, two of the runs "
+                "across the frame wrap")
+    ids = late_ports(case, range(4))
+    # these phases end port 3's third long burst 10 units before the frame wrap and port 2's
+    # fourth one 20 units after it
+    start_ports(case, [(0, 3000), (1, 13000), (2, 36530), (3, 36954)])
+    wraps = {(3, 3): FRAME_UNITS - 10, (2, 4): 20}
+
+    # each run of late heads is offered once the run before it has been dropped, so that no
+    # insertion meets the drops. The ports run 60 units apart so that their fetches do not meet
+    ends = {}
+    first = []
+    for port in range(4):
+        burst, ends[port] = long_burst(case, ids, port, case.pos(port) + 480 + 60 * port)
+        first.append((port, burst))
+    case.train(first)
+    done = {}
+    for count in range(1, 8):
+        case.comment("%d late head%s on every port" % (count, "s" if count > 1 else ""))
+        follows = []
+        for port in range(4):
+            if count > 1:
+                sync_past(case, port, done[port], 140)
+            if (port, count) in wraps and ends[port] % FRAME_UNITS != wraps[(port, count)]:
+                raise ModelError("late_run: port %d's run of %d does not meet the frame wrap" % (port, count))
+            for word in late_heads(case, port, ids[port][1], ends[port], count):
+                case.alloc(port, word)
+            burst, following = long_burst(case, ids, port, ends[port] + 280)
+            follows.append((port, burst))
+            done[port], ends[port] = ends[port], following
+        # behind seven late heads the queue is full, and the burst after them waits for a credit
+        for port, word in follows:
+            case.alloc(port, word)
+    case.settle()
+    windows = [case.sim.lanes[port].counters[CNT_WINDOW] for port in range(4)]
+    if any(windows):
+        raise ModelError("late_run: heads dropped at the window %s" % windows)
+    case.read_counters(offsets=(CNT_WINDOW, CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def reuse_trials(case, ids, plan):
+    # the late heads go in from the last one, so the last one dropped holds the lowest slot and the
+    # head offered after the run takes it
+    ends = {}
+    words = []
+    for stagger, (port, count, profile) in enumerate(plan):
+        burst, end = long_burst(case, ids, port, case.pos(port) + 400 + 60 * stagger)
+        heads = late_heads(case, port, ids[port][1], end, count)
+        words += [(port, word) for word in [heads[-1], burst] + heads[-2::-1]]
+        ends[port] = end
+    case.train(words)
+    for port, end in ends.items():
+        sync_past(case, port, end, 150)
+    arrivals = {}
+    for port, count, profile in plan:
+        arrivals[port] = case.pos(port) + 300
+        case.alloc(port, case.head(port, 0, ids[port][0], arrivals[port], 40, profile))
+    for port, arrival in arrivals.items():
+        sync_past(case, port, arrival + 100)
+
+
+def case_late_reuse():
+    case = Case("late_reuse", "a run of late heads, then a head of another profile in the slot of the last one "
+                "dropped")
+    ids = late_ports(case, range(2))
+    start_ports(case, [(0, 5000), (1, 30000)])
+    case.comment("port 0: five late heads, the last one dropped without a fetch; port 1: one, fetched before it "
+                 "is dropped")
+    reuse_trials(case, ids, [(0, 5, 0), (1, 1, 1)])
+    case.comment("port 0: one late head; port 1: five")
+    reuse_trials(case, ids, [(0, 1, 1), (1, 5, 0)])
+    case.settle(range(2))
+    case.read_counters(ports=range(2), offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def behind_trials(case, ids, plan):
+    ends = {}
+    words = []
+    for stagger, (port, offset, profile) in enumerate(plan):
+        burst, end = long_burst(case, ids, port, case.pos(port) + 400 + 60 * stagger)
+        heads = late_heads(case, port, ids[port][1], end, 4)
+        follow = case.head(port, 0, ids[port][0], end + 33 + offset, 30, profile)
+        words += [(port, word) for word in [burst] + heads + [follow]]
+        ends[port] = end
+    case.train(words)
+    for port, end in ends.items():
+        sync_past(case, port, end, 150)
+
+
+def case_late_behind():
+    case = Case("late_behind", "an on-time head right behind the last of four late heads")
+    ids = late_ports(case, (2, 3))
+    start_ports(case, [(2, 9000), (3, 38000)])
+    case.comment("port 2: P = 16 from the unit after the long burst on; port 3: P = 8 at the late head's arrival")
+    behind_trials(case, ids, [(2, 1, 2), (3, 0, 1)])
+    case.comment("port 2: P = 1 at the late head's arrival; port 3: P = 16 from the unit after the long burst on")
+    behind_trials(case, ids, [(2, 0, 0), (3, 1, 2)])
+    case.settle((2, 3))
+    case.read_counters(ports=(2, 3), offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def case_late_switch():
+    case = Case("late_switch", "late heads around a refused profile write, a profile copy switch and a phase write")
+    ids = late_ports(case, range(2))
+    case.comment("port 0: copy 0 holds other preamble counts: profile 0 P = 16, profile 1 P = 1, profile 2 P = 8")
+    for profile, count in ((0, 16), (1, 1), (2, 8)):
+        preamble, delimiter = pattern(0, profile)
+        case.load_profile(0, profile, count, preamble, delimiter, 0)
+    case.comment("port 0: a control word of P = 16 for profile 0 of the active copy is refused")
+    case.stage_words(15, 2)
+    case.write(REG_MEMCMD, memcmd(OP_WRITE, TARGET_PROFILE, profile_address(0, 1, 0, 0)))
+    case.read(REG_ERR)
+    case.write(REG_ERR, 1)
+    start_ports(case, [(0, 2000), (1, 12000)])
+
+    case.comment("port 0: a P = 1 head at the arrival of the last late head, after the refused write")
+    burst, end = long_burst(case, ids, 0, case.pos(0) + 400)
+    heads = late_heads(case, 0, ids[0][1], end, 4)
+    case.train([(0, word) for word in [burst] + heads + [case.head(0, 0, ids[0][0], end + 33, 30, 0)]])
+    sync_past(case, 0, end, 150)
+
+    case.comment("port 0: copy 0 made active in a long burst, behind which profile 0 heads are late on copy 0 "
+                 "only and a profile 2 head is late on copy 1 only")
+    burst, end = long_burst(case, ids, 0, case.pos(0) + 400, 860)
+    heads = [case.head(0, 0, ids[0][1], end + 3, 4, 2)]
+    heads += [case.head(0, 0, ids[0][1], end + 13 + 10 * k, 4, 0) for k in range(3)]
+    heads.append(case.head(0, 0, ids[0][0], end + 33, 30, 2))
+    case.train([(0, word) for word in [burst] + heads])
+    sync_past(case, 0, end - 700, 0)
+    case.write(port_reg(0, PROFILE_SEL), 0)
+    sync_past(case, 0, end, 150)
+
+    case.comment("port 1: a burst, then a queued head and three behind it that a phase write 900 units ahead makes "
+                 "late, and a head beyond them")
+    base = case.pos(1)
+    case.alloc(1, case.head(1, 0, ids[1][0], base + 400, 30))
+    sync_past(case, 1, base + 500)
+    base = case.pos(1)
+    words = [case.head(1, 0, ids[1][1], base + 500 + 40 * k, 4, k % 3) for k in range(4)]
+    target = (base + 900) & ~1
+    words.append(case.head(1, 0, ids[1][0], target + 400, 30, 1))
+    case.train([(1, word) for word in words])
+    case.phase(1, target % FRAME_UNITS)
+    case.sync(1, 20)
+    case.alloc(1, case.head(1, 0, ids[1][0], case.pos(1) + 700, 40, 2))
+    case.settle(range(2))
+    case.read_counters(ports=range(2), offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def late_long_trial(case, ids, first, gap):
+    # the long bursts of the four ports end together, so that the fetches behind them queue at the
+    # shared profile memory. Each starts on an even position and so ends on a line-word boundary,
+    # where a hold behind it shows at the next burst's first unit.
+    words = []
+    for port in ids:
+        start = (case.pos(port) + 400) & ~1
+        burst = case.head(port, 0, ids[port][0], start + 34, LONG_GRANT, 2)
+        end = start + burst_span(16, [LONG_GRANT])
+        heads = [case.head(port, 0, ids[port][0], end + first + 20 * k, 4, 2) for k in range(3)]
+        heads.append(case.head(port, 0, ids[port][0], end + 34 + gap, 30, 2))
+        words += [(port, word) for word in [burst] + heads]
+    case.train(words)
+
+
+def case_late_long():
+    case = Case("late_long", "on all four ports at once, a long burst ending at E, three late heads and a burst due "
+                "right after them, all with P = 16")
+    ids = simple_ports(case, lengths=(200,), profiles=((2, 16),))
+    start_ports(case, [(0, 7000), (1, 16000), (2, 25000), (3, 34000)])
+    case.comment("heads at E - 15, E + 5 and E + 25 that start before E, the last two after E if taken as P = 1, "
+                 "then a burst at E + 2")
+    late_long_trial(case, ids, -15, 2)
+    case.settle()
+    case.read_counters(offsets=(CNT_LATE,))
+    case.end()
+    return case
+
+
 CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
-         case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset]
+         case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset,
+         case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long]
 
 
 def main():

@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ajaccio_bg.toml
 
-.PHONY: doc-tables handoff-figures final-checks all cases test-model test-unit bench bench-full early ci ci-function ci-flow signoff signoff-run model picture picture-routed
+.PHONY: doc-tables strap-sources handoff-figures final-checks all cases test-model test-unit bench bench-full early ci ci-function ci-flow signoff signoff-run model picture picture-routed
 
 all: place
 
@@ -76,6 +76,10 @@ picture-routed: $(FLOW_BUILD)/6_final.gds
 doc-tables: $(FLOW_BUILD)/2_floorplan.odb
 	$(OPENROAD) -python scripts/pin_table.py $< doc/generated
 	$(OPENROAD) -python scripts/grid_table.py $< flow/pdn.tcl doc/generated/grid.inc
+
+# the sign-off drop check's feed points, both ends of every M7 strap, from the floorplan
+strap-sources: $(FLOW_BUILD)/2_floorplan.odb
+	$(OPENROAD) -python scripts/strap_sources.py $< signoff/ajaccio_bg.sources.toml
 
 # the closing run's figures for the same documents, from the whole sign-off run, and its drop picture
 SIGNOFF_OUT ?= build/signoff/full

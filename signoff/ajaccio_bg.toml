@@ -1,4 +1,4 @@
-include = "signoff/ajaccio_bg.limits.toml"
+include = ["signoff/ajaccio_bg.limits.toml", "signoff/ajaccio_bg.sources.toml"]
 design = "design.json"
 
 [vars]

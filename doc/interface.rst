@@ -189,7 +189,7 @@ continues after the frames it would have carried.
      - unchanged
    * - lookup
      - continuation with no head since the core reset, whose head was dropped at the parser or
-       lookup, or whose ONU differs from its head's
+       lookup, or whose ONU index differs from its head's
      - CNT_MISS
      - unchanged
    * - queue
@@ -220,34 +220,43 @@ continues after the frames it would have carried.
 Lead window
 ~~~~~~~~~~~
 
-Each lane keeps ``pos``, the lane position of the next unit it writes (0 to 38,879), which runs
-about 16 units ahead of its port output. N line cycles after a PHASE write of value V has been
-accepted, pos is V + 2N + 16 units to within 24 units. The arrival position of a head is
+Each lane keeps ``pos``, the lane position of the next unit it writes (0 to 38,879). pos runs at
+most 24 units ahead of the port output. Let N count line cycles from the one in which the status
+byte of a PHASE write of value V is answered 8'h01. From the first word that the lane writes at
+the new position, and unless the core clock has stopped since (section Core clock stop), the port
+output carries position V + 2N - 24 to V + 2N - 18 in bits 63:32 of its word, and pos lies within
+24 units of V + 2N - 10. In ``make bench`` the port output lies 20 or 22 units behind V + 2N.
+The arrival position of a head is
 A = (StartTime + EqD + fiber delay - EQREF[port]) modulo 38,880, using the ONU context and the
 port's EQREF. A continuation takes the A of its port's previous descriptor. At insertion the queue
-computes d = (A - pos) modulo 38,880 and takes a head only when 64 <= d < 32,768. A head with d
-within 24 units of either edge, with pos estimated in this way, may be inserted or dropped (the
+computes d = (A - pos) modulo 38,880 and takes a head only when 64 <= d < 32,768. A head whose d,
+with pos taken as V + 2N - 10, lies within 24 units of either edge may be inserted or dropped (the
 outcome is free). Continuations are not checked against the window. The specification derives
 the window (section Time base and ordering).
 
 Queue and lane
 ~~~~~~~~~~~~~~
 
-Each port queue holds 8 entries. A head is inserted behind every queued entry whose current signed
-distance (A - pos, mapped to -6,112 to 32,767) is at most its own, so heads with equal arrival keep
-their acceptance order. A continuation is inserted right behind the port's most recently inserted
-entry if that entry is still queued, else at the front. A continuation whose head the queue dropped
-is dropped as well (section Drops).
+Each port queue holds 8 entries. A head is inserted right behind the last queued entry whose
+current signed distance (A - pos, mapped to -6,112 to 32,767) is at most its own, or at the front
+if there is none, so heads with equal arrival keep their acceptance order. The queue need not be
+in distance order after a PHASE write. A continuation is inserted right behind the port's most
+recently inserted entry if that entry is still queued, else at the front. A queued continuation
+whose A lies behind pos stays ahead of every head inserted after it, however long it waits. A
+continuation whose head the queue dropped is dropped as well (section Drops).
 
 In every unit slot outside a burst the lane looks at the front entry:
 
 - a continuation is dropped (CNT_LATE)
 - a head whose profile words have arrived gives S = A - 2P - 2 (modulo 38,880, P from the control
-  word), and with the signed difference dS = S - pos the burst starts at dS = 0, an idle unit is
-  written for dS > 0, and the head is dropped (CNT_LATE) for dS < 0
+  word), and with dS = S - pos mapped to -6,112 to 32,767 as a head's distance in the queue, the
+  burst starts at dS = 0, an idle unit is written for dS > 0, and the head is dropped (CNT_LATE)
+  for dS < 0
 - with no entry, an idle unit is written
 - a head still waiting for its profile words is not started, and the lane waits for them without
   changing the port output (specification, section Time base and ordering)
+
+A drop writes no unit, so the next entry is judged at the same position.
 
 From release 1.1, a head at the front whose start, with P taken from the port's active profile
 copy, is already behind (dS < 0) is dropped (CNT_LATE) in any unit slot, also during a burst,
@@ -256,8 +265,10 @@ for the words of a late head, and dropped it only outside a burst.
 
 At the end of an allocation inside a burst, a continuation at the front continues the burst with
 no gap. Otherwise the trailer and the last parity follow and the burst ends, and the next head may
-start on the very next unit. A continuation accepted at least 32 cycles before the last unit of
-the allocation before it is always taken into the burst. CNT_BURSTS counts started bursts.
+start on the very next unit. A continuation accepted at least 117 cycles before the port output
+carries the last unit of the allocation before it is always taken into the burst. The lane needs
+it 32 cycles before it writes that unit, and writes the unit up to 24 units (85 cycles) before the
+port output carries it. CNT_BURSTS counts started bursts.
 
 Port outputs and burst format
 -----------------------------
@@ -355,8 +366,9 @@ Registers
 ~~~~~~~~~
 
 Registers are 32 bits. Unmapped addresses read 0 and ignore writes, and writes to read-only
-registers are ignored. Counters are 32 bits, wrap, and are cleared by the core reset. The port
-registers of port p are at 0x0010 + 16p.
+registers are ignored. Bits outside a register's field (PHASE, EQREF, PROFILE_SEL, SALT and ERR)
+are not stored and read 0. Counters are 32 bits, wrap, and are cleared by the core reset. The
+port registers of port p are at 0x0010 + 16p.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +441,7 @@ registers of port p are at 0x0010 + 16p.
      - 128-bit staging row, STAGE0 = bits 31:0
    * - 0x0104
      - MEMCMD
-     - w
+     - w, reads 0
      - memory command, below
 
 Memory commands
@@ -567,14 +579,17 @@ affected clock after the pin rises.
        Every port outputs 0 until its PHASE is written. Frames to the node are answered busy until
        two ring cycles after the pin rises. The core side of the link leaves reset two core cycles
        after the pin rises and starts no request in its first 32 cycles.
-     - Structures in flight and queued, credits, counters and registers (STAGE, DISP and SALT
-       included) are lost. SRAM contents are kept.
+     - Structures in flight and queued, credits and counters are lost, and every register but ID
+       reads 0 after it (STAGE, EQREF, PROFILE_SEL, DISP and SALT included). SRAM contents are
+       kept.
    * - ``rst_line_n``
      - All port outputs are 0. The link runs on, and every structure reaching a queue is dropped
        (CNT_PHASE) and returns its credit.
      - Every port outputs 0 until its PHASE is written.
-     - FIFO contents, lane positions, ``phase_valid`` and a burst in progress are lost. Queued
-       entries, contexts, counters and registers are kept.
+     - FIFO contents, lane positions, ``phase_valid`` and a burst in progress are lost, with the
+       entries that the lane has taken into it (its head once the burst has begun in the lane, and
+       continuations taken into it). The lane takes an entry up to 24 units before the port
+       output shows it. Entries still queued, contexts, counters and registers are kept.
    * - ``rst_ring_n``
      - ``ring_out_valid`` and ``ring_out_data`` are 0 and nothing is forwarded. A memory command in
        progress is ended and ``alloc_ready`` returns.

@@ -76,7 +76,7 @@
    "+test=workload",
    "+test=reset_core,late_long",
    "+test=reset_line,late_behind",
-   "+test=reset_ring",
+   "+test=reset_ring,read_stop",
    "+test=errors",
    "+test=same_alloc",
    "+test=ring_load,late_switch",

@@ -342,12 +342,14 @@ cycle later), except in frames with node 8'h5A and command 8'h01 or 8'h02:
 - the status byte is replaced by 8'h01 (accepted) or 8'h02 (busy, not executed)
 - in a read frame, bytes 4 to 7 are replaced by RDR, the read data register
 
-A frame to the node is accepted only while its link to the core is idle and out of reset. The link
-is busy until the previous request has completed, and in reset while ``rst_ring_n`` or
-``rst_core_n`` is asserted and for two ring cycles after both have risen. A frame that is not
-accepted is answered 8'h02 and nothing is done. An accepted write is executed once. An accepted read
-is executed once and its result goes to RDR when it completes, so software reads twice and takes the
-data from the second frame. RDR is 0 after a ring or core reset. Bytes beyond the ninth of a longer
+A frame to the node is accepted only if its link to the core is idle and out of reset in every
+cycle from its byte 4 to its status byte. A request that is still open at byte 4 therefore makes the
+frame busy even if it completes before the status byte, because its result would change RDR while
+the data bytes pass. The link is busy until the previous request has completed, and in reset while
+``rst_ring_n`` or ``rst_core_n`` is asserted and for two ring cycles after both have risen. A frame
+that is not accepted is answered 8'h02 and nothing is done. An accepted write is executed once. An
+accepted read is executed once and its result goes to RDR when it completes, so software reads twice
+and takes the data from the second frame. RDR is 0 after a ring or core reset. Bytes beyond the ninth of a longer
 valid run are forwarded unchanged and start nothing, and a frame cut short before its status byte
 executes nothing. Software repeats a frame that was answered busy.
 

@@ -502,9 +502,9 @@ from these outputs.
      - ``bg_reset_sync`` per destination domain and per crossing reset
 
 Ring link after a reset. The ring side raises a request only for a frame that it accepts, and it
-accepts one only while the link is idle and ``ring_core_rst`` is inactive. Otherwise it answers
-8'h02 and does nothing, because ``ring_core_rst`` holds the request low and a frame taken then
-would be lost. The ring side clears its request only at its next ring edge, up to 10 ns after a
+accepts one only while the link is idle and ``ring_core_rst`` is inactive from byte 4 of the frame
+to its status byte. Otherwise it answers 8'h02 and does nothing, because ``ring_core_rst`` holds the
+request low and a frame taken then would be lost. The ring side clears its request only at its next ring edge, up to 10 ns after a
 reset pulse, so the core side ignores the request for 32 core cycles (29 ns) after
 ``core_ring_rst`` ends and then starts any request that is still raised. An earlier form waited to
 see the request low after the reset instead. It locked the link when a ring reset came while the

@@ -1227,9 +1227,32 @@ def case_late_long():
     return case
 
 
+# clock crossings
+
+def case_read_stop():
+    case = Case("read_stop", "two read frames taken while the core clock is stopped, the clock running again "
+                             "during the second")
+    value = 0x5A5A090D
+    case.write(REG_STAGE + 2, value)
+    first = [0x5A, 0x02, 0x01, 0x02, 0, 0, 0, 0, 0]
+    second = [0x5A, 0x02, 0x01, 0x03, 0, 0, 0, 0, 0]
+    data = [(value >> shift) & 0xFF for shift in (24, 16, 8, 0)]
+    case.comment("the first frame is accepted, the second passes while the first completes and is answered busy")
+    for cycles in range(132, 220, 6):
+        case.read(REG_STAGE + 2)
+        case.wait(100)
+        case.clock_stop(cycles)
+        case.add("ringx", first, first[:4] + data + [0x01])
+        case.add("ringx", second, second[:4] + data + [0x02])
+    case.read(REG_STAGE + 2)
+    case.end()
+    return case
+
+
 CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
          case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset,
-         case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long]
+         case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long,
+         case_read_stop]
 
 
 def main():

@@ -83,7 +83,7 @@
    "+test=wrap,late_reuse",
    "+test=credits,queue_full",
    "+test=table",
-   "+test=short_reset"
+   "+test=short_reset,stop_reset"
   ]
  },
  "spec": "doc/specification.rst",

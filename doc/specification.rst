@@ -452,8 +452,12 @@ Every reset passes a ``bg_reset_sync``: two flops with asynchronous clear from t
 input and synchronous release after two edges of the destination clock. The output is forced
 inactive while ``scan_mode`` is 1, and these flops are not scanned. Where two domains meet, a
 crossing reset takes the AND of both raw active-low inputs as its clear, so a pulse of any width on
-either input clears both sides of every crossing it touches. All other flops reset synchronously
-from these outputs.
+either input clears both sides of every crossing it touches. The one exception to synchronous reset
+is the Gray-coded write pointer of each staging FIFO, which ``core_line_rst`` clears asynchronously.
+The line side leaves reset on its own clock, also while ``clk_core`` is stopped, and it must then
+find this pointer equal to its cleared read pointer. Its synchronizer of the pointer is cleared by
+``line_rst``, because a first stage caught metastable by the clear could otherwise carry an old value
+out of the reset. All other flops reset synchronously from these outputs.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +499,8 @@ from these outputs.
    * - crossing
      - scheme
    * - staging FIFO pointers (core to line)
-     - Gray code, ``bg_sync`` two-flop synchronizers
+     - Gray code, two-flop synchronizers (``bg_sync`` for the read pointer, flops cleared by
+       ``line_rst`` for the write pointer)
    * - ring requests and answers
      - four-phase req/ack, command and answer held while qualified, ``bg_sync`` on req and ack
    * - reset inputs
@@ -892,7 +897,8 @@ an OpenDB script after the floorplan, and stitched by location after global plac
 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. A chain never mixes clock domains, so no lockup
 latch is needed, and never ends on the first stage of a synchronizer. At least one chain serves
 each domain and the rest serve the core domain, balanced in length. ``SDFH`` has only a QN output,
-so the chains invert. Reset synchronizer flops are not scanned.
+so the chains invert. Reset synchronizer flops and the Gray-coded write pointers of the staging
+FIFOs (28 flops) are not scanned, because the kit has no scan flop with an asynchronous clear.
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind ``bg_clock_gate``, with SE tied to
 ``scan_en``. SRAM chip enables are held at 0 while ``scan_en`` is 1. In ``func`` the constraints

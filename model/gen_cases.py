@@ -1249,10 +1249,38 @@ def case_read_stop():
     return case
 
 
+def stop_behind_bursts(case, ids, grant):
+    for port in range(4):
+        case.alloc(port, case.head(port, 0, ids[port][0], case.pos(port) + 500, grant))
+    for port in range(4):
+        sync_past(case, port, last_end(case, port))
+    case.clock_stop(3000)
+    lane = case.sim.lanes[0]
+    case.sync(0, math.ceil((case.sim.time - lane.phase_time) / LINE_NS) + 50)
+
+
+def case_stop_reset():
+    case = Case("stop_reset", "line and core reset pulses while the core clock is stopped behind bursts")
+    ids = simple_ports(case)
+    start_ports(case, [(0, 3000), (1, 11000), (2, 19000), (3, 27000)])
+    case.comment("line reset of one cycle with the staging FIFOs drained, the core clock still stopped")
+    stop_behind_bursts(case, ids, 100)
+    case.reset("line", 1)
+    case.wait(10)
+    start_ports(case, [(0, 5000), (1, 13000), (2, 21000), (3, 29000)])
+    case.comment("core reset of five cycles, the same way")
+    stop_behind_bursts(case, ids, 60)
+    case.reset("core", 5)
+    case.wait(10)
+    case.read(REG_CNT_ACCEPT)
+    case.end()
+    return case
+
+
 CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
          case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset,
          case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long,
-         case_read_stop]
+         case_read_stop, case_stop_reset]
 
 
 def main():

@@ -861,9 +861,14 @@ module ajaccio_bg_tb;
     return 0.0;
   endfunction
 
+  // with the core clock stopped, a core reset is placed by the line clock and its width counted in time
   task automatic reset_assert(string domain, real offset);
     if (domain == "core") begin
-      @(posedge clk_core);
+      if (core_stopped) begin
+        @(posedge clk_line);
+      end else begin
+        @(posedge clk_core);
+      end
       #(offset);
       rst_core_n = 1'b0;
     end else if (domain == "line") begin
@@ -887,8 +892,12 @@ module ajaccio_bg_tb;
 
   task automatic reset_release(string domain, int cycles, real offset);
     if (domain == "core") begin
-      repeat (cycles) @(posedge clk_core);
-      #(offset);
+      if (core_stopped) begin
+        #(real'(cycles) * core_period);
+      end else begin
+        repeat (cycles) @(posedge clk_core);
+        #(offset);
+      end
       rst_core_n = 1'b1;
       repeat (2) @(posedge clk_core);
     end else if (domain == "line") begin

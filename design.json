@@ -76,14 +76,14 @@
    "+test=workload",
    "+test=reset_core,late_long",
    "+test=reset_line,late_behind",
-   "+test=reset_ring",
+   "+test=reset_ring,read_stop",
    "+test=errors",
    "+test=same_alloc",
    "+test=ring_load,late_switch",
    "+test=wrap,late_reuse",
    "+test=credits,queue_full",
    "+test=table",
-   "+test=short_reset"
+   "+test=short_reset,stop_reset"
   ]
  },
  "spec": "doc/specification.rst",

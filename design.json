@@ -78,7 +78,7 @@
    "+test=reset_line,late_behind",
    "+test=reset_ring",
    "+test=errors",
-   "+test=same_alloc",
+   "+test=same_alloc,long_grant",
    "+test=ring_load,late_switch",
    "+test=wrap,late_reuse",
    "+test=credits,queue_full",

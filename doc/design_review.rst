@@ -439,3 +439,13 @@ Findings from the model and later reading
        copy and their registers. Equivalence proves the rest.
      - ECO record runs/eco_late_head_drop.rst with the counts; frozen and equiv checks of the
        sign-off run of release 1.1
+   * - DR-27
+     - A continuation waits at the front for the end of its head's allocation and carries the head's
+       A. More than 6,112 units into a long allocation its queue distance wraps to a large positive
+       value, and a head queued then is inserted in front of it, so the burst ends without the
+       continuation, which is later dropped late.
+     - medium
+     - The queue compares a new head with queued heads only and inserts it in front of the first one
+       that is further off. Continuations stay behind their heads. Modelled in the reference model.
+     - long_grant (a grant of 9,000 units, its continuation, and a head queued 7,000 units into
+       the burst): fails on the RTL before the fix at the continuation's first unit

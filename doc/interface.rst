@@ -233,9 +233,10 @@ the window (section Time base and ordering).
 Queue and lane
 ~~~~~~~~~~~~~~
 
-Each port queue holds 8 entries. A head is inserted behind every queued entry whose current signed
-distance (A - pos, mapped to -6,112 to 32,767) is at most its own, so heads with equal arrival keep
-their acceptance order. A continuation is inserted right behind the port's most recently inserted
+Each port queue holds 8 entries. A head is inserted in front of the first queued head whose current
+signed distance (A - pos, mapped to -6,112 to 32,767) is larger than its own, or at the end if there
+is none. Heads with equal arrival thus keep their acceptance order, and the continuations queued
+behind a head stay with it. A continuation is inserted right behind the port's most recently inserted
 entry if that entry is still queued, else at the front. A continuation whose head the queue dropped
 is dropped as well (section Drops).
 

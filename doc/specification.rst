@@ -375,9 +375,12 @@ run of heads dropped late after a long burst held the lane once per head. The fi
 holds, and each further one delayed the port's next burst by about 4 units (design review, DR-22).
 Release 1.1 drops such heads before their fetch (section Late heads).
 
-Upper edge, 32,768 units. The queue orders entries by signed distance A - pos mapped to -6,112 to
-32,767, so that distances fit a 16-bit signed compare. An entry thus has 6,112 units (19.6 us) to
-become late while it waits behind a burst in progress before its distance would wrap.
+Upper edge, 32,768 units. The queue orders heads by signed distance A - pos mapped to -6,112 to
+32,767, so that distances fit a 16-bit signed compare. A head thus has 6,112 units (19.6 us) to
+become late while it waits behind a burst in progress before its distance would wrap. Continuations
+are left out of the compare. A continuation carries its head's A, and one that waits at the front
+for the end of a long allocation (GrantSize allows 65,535 units) lies far behind pos, where its
+distance would wrap and a new head would be placed in front of it.
 
 Continuations of a dropped head. The queue keeps which counter, if any, took the port's last head
 (three flops per port, rewritten by every head that reaches the queue). A continuation that

@@ -599,10 +599,10 @@ class Lane:
             self.credit(time)
             return
         if entry.first:
-            index = 0
-            for i, other in enumerate(self.queue):
-                if signed_distance(other.arrival - self.pos) <= distance:
-                    index = i + 1
+            # heads are kept in order of distance and each continuation stays behind its head, so a
+            # head goes in front of the first head that is further off
+            index = next((i for i, other in enumerate(self.queue)
+                          if other.first and signed_distance(other.arrival - self.pos) > distance), len(self.queue))
         elif self.last_inserted in self.queue:
             index = self.queue.index(self.last_inserted) + 1
         else:

@@ -1227,9 +1227,27 @@ def case_late_long():
     return case
 
 
+def case_long_grant():
+    case = Case("long_grant", "a continuation behind a grant of 9,000 units, with a head queued 7,000 units into it")
+    port = 2
+    ids = simple_ports(case, ports=(port,), lengths=(1518, 64))
+    start_ports(case, [(port, 20000)])
+    arrival = case.pos(port) + 300
+    end = arrival - 6 + burst_span(2, [9000, 10])
+    case.train([(port, case.head(port, 0, ids[port][0], arrival, 9000)),
+                (port, structure(ids[port][0], CONTINUE, 10))])
+    sync_past(case, port, arrival + 7000, 0)
+    case.alloc(port, case.head(port, 0, ids[port][1], end + 506, 30))
+    case.settle((port,))
+    case.read_counters(ports=(port,), offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
 CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
          case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset,
-         case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long]
+         case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long,
+         case_long_grant]
 
 
 def main():

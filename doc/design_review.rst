@@ -449,3 +449,15 @@ Findings from the model and later reading
        that is further off. Continuations stay behind their heads. Modelled in the reference model.
      - long_grant (a grant of 9,000 units, its continuation, and a head queued 7,000 units into
        the burst): fails on the RTL before the fix at the continuation's first unit
+   * - DR-28
+     - From release 1.1 the lane drops a late head in any state. Its continuation then sits at the
+       front while another ONU's burst runs, and at the end of that burst's allocation the lane takes
+       it in. The same happens to a continuation that arrives after its head was dropped late, which
+       is inserted at the front.
+     - high
+     - The queue marks each continuation of a head that the lane dropped late, and the lane never
+       takes a marked continuation into a burst. Modelled in the reference model, where a burst
+       takes only continuations of its own head.
+     - late_orphan (the continuation queued behind the dropped head, one arriving after the drop,
+       and a continuation of the burst's own head after an older head's drop): the first two fail
+       on the RTL before the fix, the third passes on both

@@ -390,6 +390,12 @@ instead would put it behind the port's most recently inserted entry, which can e
 burst (ajaccio_bg design review, finding DR-18). Leaving it for the lane to drop as late would count
 a window or phase fault as a late structure, and would still attach it whenever an entry is queued.
 
+A head that the lane drops late, also during another burst, loses its continuations to CNT_LATE at
+the front outside a burst. The queue marks them so that no burst in progress takes them in. It
+marks the continuations queued right behind the head when it leaves, and those that arrive while
+it is still the port's most recent head (one flop per entry, and the slot of the port's most recent
+head with a lost flag).
+
 Framer lead. The framer sees the line position X of the port output, not pos. An offer at X
 reaches the queue when pos is about X + 16 + 3.4 units (FIFO fill and pipeline), so the lead
 A - X is d plus about 20 units. The FIFO fill and the synchronizers make pos uncertain by a few

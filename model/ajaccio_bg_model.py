@@ -417,6 +417,8 @@ class Entry:
         self.seq = seq
         self.grant = grant
         self.fetched = None
+        # the head that a continuation belongs to, the port's most recent head at insertion
+        self.owner = None
         # queued when its port's queue was overrun, so its payload is not guaranteed
         self.loose = False
 
@@ -463,6 +465,7 @@ class Lane:
         self.queue = []
         self.burst = None
         self.last_inserted = None
+        self.last_head = None
         self.head_drop = None
         self.fetch_entry = None
         self.counters = {CNT_WINDOW: 0, CNT_PHASE: 0, CNT_FULL: 0, CNT_LATE: 0, CNT_BURSTS: 0}
@@ -594,6 +597,9 @@ class Lane:
                 queued.loose = True
         if entry.first:
             self.head_drop = drop
+            self.last_head = entry
+        else:
+            entry.owner = self.last_head
         if drop is not None:
             counters[drop] += 1
             self.credit(time)
@@ -625,7 +631,7 @@ class Lane:
                         break
                     self.pos = max(self.pos, need)
                     front = self.queue[0] if self.queue else None
-                    if front is not None and not front.first:
+                    if front is not None and not front.first and front.owner is burst.entries[0]:
                         self.queue.pop(0)
                         self.credit()
                         burst.entries.append(front)

@@ -1227,6 +1227,51 @@ def case_late_long():
     return case
 
 
+def orphan_ports(case, port):
+    # ONU A (index 0) and ONU B (index 1), an alloc-id each and one more for ONU A
+    ids = [128 + port, 256 + port, 384 + port]
+    allocs = [(ids[0], 0, 0x600 + port, 600), (ids[1], 1, 0x610 + port, 200), (ids[2], 0, 0x620 + port, 600)]
+    setup_port(case, port, ((0, 2),), [(0, 0x30 + port, 120, 2000), (1, 0x38 + port, 150, 2100)], allocs)
+    return ids
+
+
+def case_late_orphan():
+    case = Case("late_orphan", "a head of ONU B dropped late while a burst of ONU A runs, then its continuation")
+    port = 1
+    ids = orphan_ports(case, port)
+    start_ports(case, [(port, 6000)])
+
+    case.comment("head B starts 100 units into burst A, and its continuation is queued behind it")
+    arrival = case.pos(port) + 300
+    case.train([(port, case.head(port, 0, ids[0], arrival, 300)),
+                (port, case.head(port, 1, ids[1], arrival + 100, 10)),
+                (port, structure(ids[1], CONTINUE, 20))])
+    sync_past(case, port, arrival + 400)
+
+    case.comment("head B is late behind burst X and dropped before burst A starts; its continuation comes "
+                 "during burst A")
+    arrival = case.pos(port) + 300
+    end = arrival - 6 + burst_span(2, [200])
+    case.train([(port, case.head(port, 0, ids[0], arrival, 200)),
+                (port, case.head(port, 0, ids[2], end + 100, 120)),
+                (port, case.head(port, 1, ids[1], arrival + 100, 10))])
+    sync_past(case, port, end + 140, 0)
+    case.alloc(port, structure(ids[1], CONTINUE, 20))
+    sync_past(case, port, end + 400)
+
+    case.comment("head B, offered before head A, is dropped late during burst A; the continuation of head A "
+                 "that follows still joins burst A")
+    arrival = case.pos(port) + 300
+    case.train([(port, case.head(port, 1, ids[1], arrival + 100, 10)),
+                (port, case.head(port, 0, ids[0], arrival, 300))])
+    sync_past(case, port, arrival + 150, 0)
+    case.alloc(port, structure(ids[2], CONTINUE, 20))
+    case.settle((port,))
+    case.read_counters(ports=(port,), offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
 def case_long_grant():
     case = Case("long_grant", "a continuation behind a grant of 9,000 units, with a head queued 7,000 units into it")
     port = 2
@@ -1247,7 +1292,7 @@ def case_long_grant():
 CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
          case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset,
          case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long,
-         case_long_grant]
+         case_late_orphan, case_long_grant]
 
 
 def main():

@@ -461,3 +461,14 @@ Findings from the model and later reading
      - late_orphan (the continuation queued behind the dropped head, one arriving after the drop,
        and a continuation of the burst's own head after an older head's drop): the first two fail
        on the RTL before the fix, the third passes on both
+   * - DR-29
+     - A continuation accepted less than 32 cycles before the last unit of the allocation before it
+       can reach the front just as that allocation ends, before its PRBS state has arrived. The lane
+       waits for the state, which is correct, but the assertion that the lane never waits for a
+       state fails.
+     - low
+     - The assertion is kept for heads only, which are queued at least 64 units before their start.
+       The wait for a continuation's state is no longer flagged.
+     - No bench case. The outcome of such a continuation is free, and the reference model's timing
+       scenarios disagree on it, so the case generator rejects every input that reaches the wait.
+       Shown with a delay sweep outside the bench (commit message)

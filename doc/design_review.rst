@@ -453,14 +453,16 @@ Findings from the model and later reading
      - From release 1.1 the lane drops a late head in any state. Its continuation then sits at the
        front while another ONU's burst runs, and at the end of that burst's allocation the lane takes
        it in. The same happens to a continuation that arrives after its head was dropped late, which
-       is inserted at the front.
+       is inserted at the front, and to one that arrives after its own burst has ended while a burst
+       of a head offered earlier runs.
      - high
      - The queue marks each continuation of a head that the lane dropped late, and the lane never
        takes a marked continuation into a burst. Modelled in the reference model, where a burst
        takes only continuations of its own head.
      - late_orphan (the continuation queued behind the dropped head, one arriving after the drop,
-       and a continuation of the burst's own head after an older head's drop): the first two fail
-       on the RTL before the fix, the third passes on both
+       a continuation of the burst's own head after an older head's drop, and one arriving after its
+       burst has ended, during a burst of a head offered earlier): the first, second and fourth
+       fail on the RTL before the fix, the third passes on both
    * - DR-29
      - A continuation accepted less than 32 cycles before the last unit of the allocation before it
        can reach the front just as that allocation ends, before its PRBS state has arrived. The lane

@@ -256,7 +256,7 @@ without waiting for its profile words (specification, section Late heads). Relea
 for the words of a late head, and dropped it only outside a burst.
 
 At the end of an allocation inside a burst, a continuation at the front continues the burst with
-no gap, unless the lane has dropped its head as late. Otherwise the trailer and the last parity
+no gap if it belongs to the burst's head. Otherwise the trailer and the last parity
 follow and the burst ends, and the next head may start on the very next unit. A continuation
 accepted at least 32 cycles before the last unit of the allocation before it is always taken into
 the burst. CNT_BURSTS counts started bursts.

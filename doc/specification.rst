@@ -393,8 +393,9 @@ a window or phase fault as a late structure, and would still attach it whenever 
 A head that the lane drops late, also during another burst, loses its continuations to CNT_LATE at
 the front outside a burst. The queue marks them so that no burst in progress takes them in. It
 marks the continuations queued right behind the head when it leaves, and those that arrive while
-it is still the port's most recent head (one flop per entry, and the slot of the port's most recent
-head with a lost flag).
+it is still the port's most recent head. A continuation that arrives after its head's burst has
+ended and another head has started is marked as well, so it cannot join that head's burst. The
+marks take one flop per entry, and the slot of the port's most recent head with two flags.
 
 Framer lead. The framer sees the line position X of the port output, not pos. An offer at X
 reaches the queue when pos is about X + 16 + 3.4 units (FIFO fill and pipeline), so the lead

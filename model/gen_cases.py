@@ -1266,6 +1266,16 @@ def case_late_orphan():
                 (port, case.head(port, 0, ids[0], arrival, 300))])
     sync_past(case, port, arrival + 150, 0)
     case.alloc(port, structure(ids[2], CONTINUE, 20))
+    sync_past(case, port, arrival + 500)
+
+    case.comment("burst B ends before burst A, offered earlier, starts; the continuation of head B comes "
+                 "during burst A")
+    arrival = case.pos(port) + 300
+    end = arrival - 6 + burst_span(2, [20])
+    case.train([(port, case.head(port, 0, ids[0], end + 100, 200)),
+                (port, case.head(port, 1, ids[1], arrival, 20))])
+    sync_past(case, port, end + 150, 0)
+    case.alloc(port, structure(ids[1], CONTINUE, 20))
     case.settle((port,))
     case.read_counters(ports=(port,), offsets=(CNT_LATE, CNT_BURSTS))
     case.end()

@@ -72,13 +72,13 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=basic,late_run",
+   "+test=basic,late_run,late_orphan",
    "+test=workload",
    "+test=reset_core,late_long",
    "+test=reset_line,late_behind",
    "+test=reset_ring,read_stop",
    "+test=errors",
-   "+test=same_alloc",
+   "+test=same_alloc,long_grant",
    "+test=ring_load,late_switch",
    "+test=wrap,late_reuse",
    "+test=credits,queue_full",

@@ -439,3 +439,38 @@ Findings from the model and later reading
        copy and their registers. Equivalence proves the rest.
      - ECO record runs/eco_late_head_drop.rst with the counts; frozen and equiv checks of the
        sign-off run of release 1.1
+   * - DR-27
+     - A continuation waits at the front for the end of its head's allocation and carries the head's
+       A. More than 6,112 units into a long allocation its queue distance wraps to a large positive
+       value, and a head queued then is inserted in front of it, so the burst ends without the
+       continuation, which is later dropped late.
+     - medium
+     - The queue compares a new head with queued heads only and inserts it in front of the first one
+       that is further off. Continuations stay behind their heads. Modelled in the reference model.
+     - long_grant (a grant of 9,000 units, its continuation, and a head queued 7,000 units into
+       the burst): fails on the RTL before the fix at the continuation's first unit
+   * - DR-28
+     - From release 1.1 the lane drops a late head in any state. Its continuation then sits at the
+       front while another ONU's burst runs, and at the end of that burst's allocation the lane takes
+       it in. The same happens to a continuation that arrives after its head was dropped late, which
+       is inserted at the front, and to one that arrives after its own burst has ended while a burst
+       of a head offered earlier runs.
+     - high
+     - The queue marks each continuation of a head that the lane dropped late, and the lane never
+       takes a marked continuation into a burst. Modelled in the reference model, where a burst
+       takes only continuations of its own head.
+     - late_orphan (the continuation queued behind the dropped head, one arriving after the drop,
+       a continuation of the burst's own head after an older head's drop, and one arriving after its
+       burst has ended, during a burst of a head offered earlier): the first, second and fourth
+       fail on the RTL before the fix, the third passes on both
+   * - DR-29
+     - A continuation accepted less than 32 cycles before the last unit of the allocation before it
+       can reach the front just as that allocation ends, before its PRBS state has arrived. The lane
+       waits for the state, which is correct, but the assertion that the lane never waits for a
+       state fails.
+     - low
+     - The assertion is kept for heads only, which are queued at least 64 units before their start.
+       The wait for a continuation's state is no longer flagged.
+     - No bench case. The outcome of such a continuation is free, and the reference model's timing
+       scenarios disagree on it, so the case generator rejects every input that reaches the wait.
+       Shown with a delay sweep outside the bench (commit message)

@@ -237,13 +237,13 @@ the window (section Time base and ordering).
 Queue and lane
 ~~~~~~~~~~~~~~
 
-Each port queue holds 8 entries. A head is inserted right behind the last queued entry whose
-current signed distance (A - pos, mapped to -6,112 to 32,767) is at most its own, or at the front
-if there is none, so heads with equal arrival keep their acceptance order. The queue need not be
-in distance order after a PHASE write. A continuation is inserted right behind the port's most
-recently inserted entry if that entry is still queued, else at the front. A queued continuation
-whose A lies behind pos stays ahead of every head inserted after it, however long it waits. A
-continuation whose head the queue dropped is dropped as well (section Drops).
+Each port queue holds 8 entries. A head is inserted in front of the first queued head whose current
+signed distance (A - pos, mapped to -6,112 to 32,767) is larger than its own, or at the end if there
+is none. Heads with equal arrival thus keep their acceptance order, and the continuations queued
+behind a head stay with it. The queue need not be in distance order after a PHASE write. A
+continuation is inserted right behind the port's most recently inserted entry if that entry is
+still queued, else at the front. A continuation whose head the queue dropped is dropped as well
+(section Drops).
 
 In every unit slot outside a burst the lane looks at the front entry:
 
@@ -264,11 +264,11 @@ without waiting for its profile words (specification, section Late heads). Relea
 for the words of a late head, and dropped it only outside a burst.
 
 At the end of an allocation inside a burst, a continuation at the front continues the burst with
-no gap. Otherwise the trailer and the last parity follow and the burst ends, and the next head may
-start on the very next unit. A continuation accepted at least 117 cycles before the port output
-carries the last unit of the allocation before it is always taken into the burst. The lane needs
-it 32 cycles before it writes that unit, and writes the unit up to 24 units (85 cycles) before the
-port output carries it. CNT_BURSTS counts started bursts.
+no gap if it belongs to the burst's head. Otherwise the trailer and the last parity follow and the
+burst ends, and the next head may start on the very next unit. A continuation accepted at least
+117 cycles before the port output carries the last unit of the allocation before it is always taken
+into the burst. The lane needs it 32 cycles before it writes that unit, and writes the unit up to 24
+units (85 cycles) before the port output carries it. CNT_BURSTS counts started bursts.
 
 Port outputs and burst format
 -----------------------------

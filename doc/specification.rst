@@ -375,9 +375,12 @@ run of heads dropped late after a long burst held the lane once per head. The fi
 holds, and each further one delayed the port's next burst by about 4 units (design review, DR-22).
 Release 1.1 drops such heads before their fetch (section Late heads).
 
-Upper edge, 32,768 units. The queue orders entries by signed distance A - pos mapped to -6,112 to
-32,767, so that distances fit a 16-bit signed compare. An entry thus has 6,112 units (19.6 us) to
-become late while it waits behind a burst in progress before its distance would wrap.
+Upper edge, 32,768 units. The queue orders heads by signed distance A - pos mapped to -6,112 to
+32,767, so that distances fit a 16-bit signed compare. A head thus has 6,112 units (19.6 us) to
+become late while it waits behind a burst in progress before its distance would wrap. Continuations
+are left out of the compare. A continuation carries its head's A, and one that waits at the front
+for the end of a long allocation (GrantSize allows 65,535 units) lies far behind pos, where its
+distance would wrap and a new head would be placed in front of it.
 
 Continuations of a dropped head. The queue keeps which counter, if any, took the port's last head
 (three flops per port, rewritten by every head that reaches the queue). A continuation that
@@ -386,6 +389,13 @@ under one cause, and no part of it is attached to another burst. Inserting the c
 instead would put it behind the port's most recently inserted entry, which can end another ONU's
 burst (ajaccio_bg design review, finding DR-18). Leaving it for the lane to drop as late would count
 a window or phase fault as a late structure, and would still attach it whenever an entry is queued.
+
+A head that the lane drops late, also during another burst, loses its continuations to CNT_LATE at
+the front outside a burst. The queue marks them so that no burst in progress takes them in. It
+marks the continuations queued right behind the head when it leaves, and those that arrive while
+it is still the port's most recent head. A continuation that arrives after its head's burst has
+ended and another head has started is marked as well, so it cannot join that head's burst. The
+marks take one flop per entry, and the slot of the port's most recent head with two flags.
 
 Framer lead. The framer sees the line position X of the port output, not pos. An offer at X
 reaches the queue when pos is about X + 16 + 3.4 units (FIFO fill and pipeline), so the lead

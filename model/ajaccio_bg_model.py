@@ -417,6 +417,8 @@ class Entry:
         self.seq = seq
         self.grant = grant
         self.fetched = None
+        # the head that a continuation belongs to, the port's most recent head at insertion
+        self.owner = None
         # queued when its port's queue was overrun, so its payload is not guaranteed
         self.loose = False
 
@@ -463,6 +465,7 @@ class Lane:
         self.queue = []
         self.burst = None
         self.last_inserted = None
+        self.last_head = None
         self.head_drop = None
         self.fetch_entry = None
         self.counters = {CNT_WINDOW: 0, CNT_PHASE: 0, CNT_FULL: 0, CNT_LATE: 0, CNT_BURSTS: 0}
@@ -594,15 +597,18 @@ class Lane:
                 queued.loose = True
         if entry.first:
             self.head_drop = drop
+            self.last_head = entry
+        else:
+            entry.owner = self.last_head
         if drop is not None:
             counters[drop] += 1
             self.credit(time)
             return
         if entry.first:
-            index = 0
-            for i, other in enumerate(self.queue):
-                if signed_distance(other.arrival - self.pos) <= distance:
-                    index = i + 1
+            # heads are kept in order of distance and each continuation stays behind its head, so a
+            # head goes in front of the first head that is further off
+            index = next((i for i, other in enumerate(self.queue)
+                          if other.first and signed_distance(other.arrival - self.pos) > distance), len(self.queue))
         elif self.last_inserted in self.queue:
             index = self.queue.index(self.last_inserted) + 1
         else:
@@ -625,7 +631,7 @@ class Lane:
                         break
                     self.pos = max(self.pos, need)
                     front = self.queue[0] if self.queue else None
-                    if front is not None and not front.first:
+                    if front is not None and not front.first and front.owner is burst.entries[0]:
                         self.queue.pop(0)
                         self.credit()
                         burst.entries.append(front)

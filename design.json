@@ -75,9 +75,9 @@
    "+test=basic,late_run",
    "+test=workload",
    "+test=reset_core,late_long",
-   "+test=reset_line,late_behind",
+   "+test=reset_line,late_behind,late_tail",
    "+test=reset_ring",
-   "+test=errors",
+   "+test=errors,fetch_hold",
    "+test=same_alloc",
    "+test=ring_load,late_switch",
    "+test=wrap,late_reuse",

@@ -368,12 +368,14 @@ and the bound was the line advance of 10.2 units plus the refill step of 16 unit
 The pipeline and bus latency (12 cycles, 3.4 units) passes before insertion and is part of the
 framer's lead (below), not of d.
 
-A head at the front whose words have not yet arrived holds the lane, which writes nothing
-meanwhile, so a late fetch delays the lane instead of making the head late. The FIFO fill hides a
-short hold at the port. In release 1.0 a head that turned out late was also fetched first, so a
-run of heads dropped late after a long burst held the lane once per head. The fill hides two such
-holds, and each further one delayed the port's next burst by about 4 units (design review, DR-22).
-Release 1.1 drops such heads before their fetch (section Late heads).
+While a head at the front waits for its words, the lane writes idle units as long as the early test
+(section Late heads) places the head's start beyond the position of the next unit. The lane holds
+and writes nothing only while that test has not settled or the start is due, so a late fetch delays
+the lane instead of making the head late. The FIFO fill hides about 35 cycles of hold at the
+port. In release 1.0 a head that turned out late was also fetched first, so a run of heads dropped
+late after a long burst held the lane once per head. The fill hides two such holds, and each
+further one delayed the port's next burst by about 4 units (design review, DR-22). Release 1.1
+drops such heads before their fetch (section Late heads).
 
 Upper edge, 32,768 units. The queue orders entries by signed distance A - pos mapped to -6,112 to
 32,767, so that distances fit a 16-bit signed compare. An entry thus has 6,112 units (19.6 us) to
@@ -412,11 +414,14 @@ front lags ``front_ok`` by one cycle. The lane then acts on the test in every st
 burst is in progress:
 
 - the head is fetched only once the test finds it on time (dS' >= 0)
-- the head is dropped in the next free unit slot once the test finds it late (dS' < 0), whether
-  or not its words have arrived. The drop counts under CNT_LATE, returns the credit and applies
+- the head is dropped in the next free unit slot once the test finds it late (dS' < 0), or once
+  its start lies before the end of the burst in the burst's last parity units, whether or not its
+  words have arrived. The drop counts under CNT_LATE, returns the credit and applies
   the continuation rule of DR-18, exactly as a late drop after a fetch does.
 - in the idle branch, a head whose fetched words have passed their own compare is started or
   dropped by that compare, as before
+- in the idle branch, a head still waiting for its words lets the lane write an idle unit while
+  S' lies beyond the position of that unit
 
 A head that the test finds on time is fetched and judged again on its fetched words, so a change
 of PROFILE_SEL between the test and the fetch can still drop it late after the fetch. This is the
@@ -424,14 +429,14 @@ freedom that the interface description gives heads queued at a switch (section C
 requests). The test and the fetch read the same copy whenever PROFILE_SEL is steady.
 
 Heads that come due during a long burst are thus dropped while it runs, one every 4 cycles at
-most, and the head behind them is tested and fetched before the burst ends. What remains is the
-hold of one fetch. A head that is still on time near the end of a burst is fetched, turns late,
-and is dropped, and the next head's test and fetch then follow. A head fetched ahead behind a
+most, and the head behind them is tested and fetched before the burst ends. The last parity units
+of a burst end it at pos + ``parity_left``, so a head whose start lies there is dropped up to
+8 units before pos reaches that start, and the next head's test and fetch run while the parity is
+written. Four ports that end long bursts in the same unit, each with a late head in the last
+7 units of its burst and a head due right after it, start the next bursts at their S although the
+four fetches queue at the profile memory (bench case late_tail). A head fetched ahead behind a
 continuation that turns out late is dropped at once, and its fetch runs out unused, which holds
-the port's next fetch for up to 36 cycles. The FIFO fill hides about 35 cycles of hold. With all
-four ports ending long bursts in the same unit, each with a late head whose start lies in the
-last 7 units of its burst, the fetches of the next heads queue at the profile memory, and the
-next burst leaves late (found in a bench sweep of the late_long case, not in its committed form).
+the port's next fetch for up to 36 cycles.
 Release 1.0 held the lane for a fetch for every late head.
 
 The test's history and its copy of PROFILE_SEL are reset with the lane (core or line reset), and

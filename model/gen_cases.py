@@ -1227,9 +1227,50 @@ def case_late_long():
     return case
 
 
+def case_fetch_hold():
+    case = Case("fetch_hold", "on all four ports, heads 700 units ahead and then heads 560 units ahead that "
+                "take the front, so that the profile words of both are fetched while the lane writes idle units, P from 1 to 16")
+    ids = simple_ports(case, lengths=(200,), profiles=((0, 1), (1, 6), (2, 11), (3, 16)))
+    start_ports(case, [(0, 4000), (1, 13000), (2, 22000), (3, 31000)])
+    rng = random.Random(11)
+    for round_index in range(3):
+        words = []
+        for lead in (700, 560):
+            for port in range(4):
+                arrival = case.pos(port) + lead + rng.randrange(-10, 10)
+                words.append((port, case.head(port, 0, ids[port][0], arrival, rng.randrange(5, 25), rng.randrange(4))))
+        case.train(words)
+        case.settle()
+    case.read_counters(offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
+def case_late_tail():
+    case = Case("late_tail", "on all four ports in step, a burst, a late head whose start lies 1 to 7 units before the "
+                "burst ends and a head due right after it, all with P = 16")
+    ids = simple_ports(case, lengths=(200,), profiles=((2, 16),))
+    start_ports(case, [(0, 7000), (1, 16000), (2, 25000), (3, 34000)])
+    for round_index, before in enumerate((1, 4, 7)):
+        grant = 600 + 13 * round_index
+        words = []
+        for port in ids:
+            start = (case.pos(port) + 400) & ~1
+            end = start + burst_span(16, [grant])
+            words.append((port, case.head(port, 0, ids[port][0], start + 34, grant, 2)))
+            words.append((port, case.head(port, 0, ids[port][0], end + 34 - before, 4, 2)))
+            words.append((port, case.head(port, 0, ids[port][0], end + 34, 30, 2)))
+        case.train(words)
+        case.settle()
+    case.read_counters(offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
 CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
          case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset,
-         case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long]
+         case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long,
+         case_fetch_hold, case_late_tail]
 
 
 def main():

@@ -80,7 +80,7 @@
    "+test=errors,fetch_hold",
    "+test=same_alloc",
    "+test=ring_load,late_switch",
-   "+test=wrap,late_reuse",
+   "+test=wrap,late_reuse,phase_burst",
    "+test=credits,queue_full",
    "+test=table",
    "+test=short_reset"

@@ -426,6 +426,8 @@ class Burst:
         self.port = port
         self.epoch = epoch
         self.start = start
+        # the position the bench expects the burst at; start moves with a PHASE write inside the burst
+        self.origin = start
         self.preamble_count, self.preamble, self.delimiter = fetched
         self.header = start + 2 * self.preamble_count + 2
         self.entries = [entry]
@@ -487,19 +489,28 @@ class Lane:
         self.fetch_entry = head
 
     def set_phase(self, value, time):
-        if self.burst is not None:
-            raise ModelError("port %d: phase written during a burst" % self.port)
         if self.reset_span is not None:
             self.check_unknown_span(value, time)
         self.check_stop()
         self.valid = True
         self.known = True
+        before = self.pos
         self.base = value & 0xFFFE
         self.anchor = time
         self.phase_time = time
         self.pos = self.pos_at(time)
         self.epoch += 1
         self.reset_span = None
+
+        # a burst in progress runs on unit after unit from the new position
+        burst = self.burst
+        if burst is not None:
+            shift = self.pos - before
+            burst.start += shift
+            burst.header += shift
+            if burst.ended:
+                burst.end += shift
+            burst.epoch = self.epoch
 
     def check_unknown_span(self, value, time):
         # the lane position is undefined while phase_valid is 0, so no queued head may sit

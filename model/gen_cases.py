@@ -169,7 +169,7 @@ class Case:
                                      % (self.name, timing.name, index, command[0], error))
                 for serial in range(before + 1, system.serial + 1):
                     serial_command[serial] = index
-            bursts = [(b.port, b.epoch, b.start % FRAME_UNITS, b.end - b.start, b.preamble_count, b.preamble,
+            bursts = [(b.port, b.epoch, b.origin % FRAME_UNITS, b.end - b.start, b.preamble_count, b.preamble,
                        b.delimiter, tuple(e.serial for e in b.entries)) for b in system.bursts]
             bursts.sort()
             outcome = (bursts, system.reads)
@@ -278,7 +278,7 @@ def expect_lines(burst):
         if len(flags) != len(units):
             raise ModelError("port %d: unchecked units do not cover the burst at %d" % (burst.port, burst.start))
         units = ["-" if flag else unit for unit, flag in zip(units, flags)]
-    start = burst.start % FRAME_UNITS
+    start = burst.origin % FRAME_UNITS
     pieces = [(start, units[:FRAME_UNITS - start]), (0, units[FRAME_UNITS - start:])]
     lines = []
     for position, part in pieces:
@@ -1267,10 +1267,30 @@ def case_late_tail():
     return case
 
 
+def case_phase_burst():
+    case = Case("phase_burst", "PHASE written five times while a long burst is on the port, which runs on unit after "
+                "unit, then a burst at the last position")
+    ids = simple_ports(case, ports=(0,))
+    start_ports(case, [(0, 6000)])
+    rng = random.Random(5)
+    start = (case.pos(0) + 400) & ~1
+    case.alloc(0, case.head(0, 0, ids[0][0], start + 6, 3000))
+    sync_past(case, 0, start, 300)
+    for write in range(5):
+        case.phase(0, rng.randrange(0, FRAME_UNITS))
+        case.wait(rng.randrange(200, 900))
+    case.settle(ports=(0,))
+    case.alloc(0, case.head(0, 0, ids[0][1], case.pos(0) + 500, 40))
+    case.settle(ports=(0,))
+    case.read_counters(ports=(0,), offsets=(CNT_WINDOW, CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
 CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
          case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset,
          case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long,
-         case_fetch_hold, case_late_tail]
+         case_fetch_hold, case_late_tail, case_phase_burst]
 
 
 def main():

@@ -436,6 +436,7 @@ module ajaccio_bg_tb;
 
   bit armed [PORTS];
   bit mapped [PORTS];
+  bit following [PORTS];
   int map_position [PORTS];
   bit phase_accepted [PORTS];
   int phase_value [PORTS];
@@ -546,6 +547,17 @@ module ajaccio_bg_tb;
     return 1'b1;
   endfunction
 
+  // a PHASE write inside a burst relabels pos but not the port output, so the burst is followed in the
+  // positions it was expected at and the port is mapped afresh at its next burst
+  function automatic bit inside_burst(int port);
+    for (int b = 0; b < burst_port.size(); b++) begin
+      if (burst_port[b] == port && burst_left[b] > 0 && burst_left[b] < burst_length[b]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void check_word(int port, logic [63:0] word);
     int position;
     int units_before;
@@ -562,6 +574,10 @@ module ajaccio_bg_tb;
     check_unit(port, position, word[63:32]);
     check_unit(port, wrap(position + 1), word[31:0]);
     map_position[port] = wrap(position + 2);
+    if (following[port] && !inside_burst(port)) begin
+      following[port] = 1'b0;
+      mapped[port] = 1'b0;
+    end
 
     // a word that carries any expected unit counts as a burst word
     if (seen_units[port] != units_before) begin
@@ -740,10 +756,13 @@ module ajaccio_bg_tb;
     frame = {NODE_ID, 8'h01, address, data, 8'h00};
     port = phase_port(address);
     if (port >= 0) begin
-      armed[port] = 1'b0;
-      mapped[port] = 1'b0;
-      draining[port] = 1'b0;
-      paused[port] = 1'b0;
+      following[port] = armed[port] && mapped[port] && !paused[port] && inside_burst(port);
+      if (!following[port]) begin
+        armed[port] = 1'b0;
+        mapped[port] = 1'b0;
+        draining[port] = 1'b0;
+        paused[port] = 1'b0;
+      end
     end
     attempt = 0;
     while (1) begin
@@ -879,6 +898,7 @@ module ajaccio_bg_tb;
       for (int p = 0; p < PORTS; p++) begin
         armed[p] = 1'b0;
         mapped[p] = 1'b0;
+        following[p] = 1'b0;
         draining[p] = 1'b0;
         paused[p] = 1'b0;
       end
@@ -1263,6 +1283,7 @@ module ajaccio_bg_tb;
     for (int p = 0; p < PORTS; p++) begin
       armed[p] = 1'b0;
       mapped[p] = 1'b0;
+      following[p] = 1'b0;
       draining[p] = 1'b0;
       paused[p] = 1'b0;
       phase_accepted[p] = 1'b0;
@@ -1305,6 +1326,7 @@ module ajaccio_bg_tb;
       credits[p] = CREDITS;
       armed[p] = 1'b0;
       mapped[p] = 1'b0;
+      following[p] = 1'b0;
       draining[p] = 1'b0;
       paused[p] = 1'b0;
       map_position[p] = 0;

@@ -77,7 +77,7 @@
    "+test=reset_core,late_long",
    "+test=reset_line,late_behind,late_tail",
    "+test=reset_ring",
-   "+test=errors,fetch_hold",
+   "+test=errors,fetch_hold,phase_window",
    "+test=same_alloc",
    "+test=ring_load,late_switch",
    "+test=wrap,late_reuse,phase_burst",

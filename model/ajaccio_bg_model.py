@@ -941,12 +941,18 @@ class System:
         timing = self.timing
         if self.time < self.stop_until and self.while_stopped(command):
             return None
-        if self.held and kind in ("ringw", "ringr", "ringabort", "alloc", "overrun", "train", "clockstop"):
+        if self.held and kind in ("ringw", "ringa", "ringr", "ringabort", "alloc", "overrun", "train", "clockstop"):
             raise ModelError("%s while reset is held (%s)" % (kind, ", ".join(sorted(self.held))))
         if "ring" in self.held and kind in ("ringb", "ringx"):
             raise ModelError("ring frame while the ring reset is held")
         if kind == "ringw":
             self.ring_write(command[1], command[2])
+        elif kind == "ringa":
+            # the structure may reach its queue before or after the write takes effect, and the case
+            # leaves unchecked whatever depends on that, so it is taken here as offered after the write
+            self.ring_write(command[1], command[2])
+            self.time = self.offer(command[4], command[5], self.time + timing.accept_ns)
+            self.advance(self.time)
         elif kind == "ringb":
             self.ring_busy()
         elif kind == "ringr":

@@ -33,6 +33,7 @@ class Case:
         self.onus = {}
         self.profiles = {}
         self.slots = {}
+        self.free_reads = set()
 
     def add(self, *command):
         self.commands.append(command)
@@ -48,6 +49,14 @@ class Case:
 
     def read(self, address):
         return self.add("ringr", address)
+
+    def read_free(self, address):
+        # a read whose value the interface leaves free; it is sent but not compared
+        self.free_reads.add(len(self.commands))
+        return self.read(address)
+
+    def write_offer(self, address, data, cycles, port, word):
+        self.add("ringa", address, data & MASK32, cycles, port, word)
 
     def stage_words(self, value, words):
         for i in range(words):
@@ -209,7 +218,11 @@ class Case:
                 lines.append("ring W %04x %08x" % (command[1], command[2]))
             elif kind == "ringr":
                 address, value = next(reads)
+                if index in self.free_reads:
+                    value = None
                 lines.append("ring R %04x %s" % (address, "-" if value is None else "%08x" % value))
+            elif kind == "ringa":
+                lines.append("ringa %04x %08x %d %d %016x" % command[1:])
             elif kind == "ringx":
                 lines.append("ringx " + " ".join("%02x" % b for b in command[1]) + " / "
                              + " ".join("%02x" % b for b in command[2]))
@@ -1287,10 +1300,33 @@ def case_phase_burst():
     return case
 
 
+def case_phase_window():
+    case = Case("phase_window", "after a line reset, heads offered during and right after the first PHASE write reach "
+                "the queue around the cycle in which pos takes the new value")
+    ids = simple_ports(case, ports=(0,), lengths=(64,))
+    start_ports(case, [(0, 1000)])
+    rng = random.Random(7)
+    for cycles in [c for _ in range(5) for c in range(98, 108)]:
+        case.reset("line", 8)
+        value = rng.randrange(30000, 36000) & ~1
+        case.write_offer(port_reg(0, PHASE), value, cycles, 0, case.head(0, 0, ids[0][0], value + 400, 4))
+        case.comment("a head that is inserted turns late here")
+        case.phase(0, value + 1000)
+        case.wait(40)
+    case.comment("a head is dropped under CNT_PHASE or inserted and dropped late, never judged against the old window")
+    case.read(port_reg(0, CNT_WINDOW))
+    case.read_free(port_reg(0, CNT_PHASE))
+    case.read_free(port_reg(0, CNT_LATE))
+    case.read(port_reg(0, CNT_BURSTS))
+    case.end()
+    return case
+
+
 CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
          case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset,
          case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long,
-         case_fetch_hold, case_late_tail, case_phase_burst]
+         case_fetch_hold, case_late_tail, case_phase_burst,
+         case_phase_window]
 
 
 def main():
@@ -1300,7 +1336,7 @@ def main():
         text, system = case.render()
         with open(os.path.join(CASE_DIR, case.name + ".vec"), "w") as handle:
             handle.write(text)
-        frames = sum(1 for line in text.splitlines() if line.startswith(("ring W", "ringx")))
+        frames = sum(1 for line in text.splitlines() if line.startswith(("ring W", "ringx", "ringa")))
         frames += 2 * sum(1 for line in text.splitlines() if line.startswith("ring R"))
         print("%-12s %6.1f us  %4d ring frames  %3d bursts" % (case.name, system.time / 1000.0, frames,
                                                               len(system.bursts)))

@@ -787,6 +787,30 @@ module ajaccio_bg_tb;
     end
   endtask
 
+  // the structure is offered the given number of core cycles after the frame's first byte, so that it
+  // can reach the queue around the PHASE write it follows
+  task automatic ring_offer_command();
+    logic [15:0] address;
+    logic [31:0] data;
+    int cycles;
+    int port;
+    logic [63:0] structure;
+    need_tokens(6);
+    address = 16'(hex(tok[1]));
+    data = 32'(hex(tok[2]));
+    cycles = decimal(tok[3]);
+    port = port_number(tok[4]);
+    structure = hex(tok[5]);
+    fork
+      ring_write(address, data);
+      begin
+        @(negedge clk_ring);
+        repeat (cycles) @(negedge clk_core);
+        push_structure(port, structure, -1);
+      end
+    join
+  endtask
+
   // sent once while a request is pending or the link is in reset, so it must come back busy
   task automatic ring_busy(logic [15:0] address, logic [31:0] data);
     logic [71:0] frame;
@@ -1239,6 +1263,9 @@ module ajaccio_bg_tb;
     end else if (tok[0] == "ringx") begin
       drain_structures();
       ringx_command();
+    end else if (tok[0] == "ringa") begin
+      drain_structures();
+      ring_offer_command();
     end else if (tok[0] == "wait") begin
       need_tokens(2);
       drain_structures();

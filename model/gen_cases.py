@@ -1261,7 +1261,7 @@ def case_fetch_hold():
 
 def case_late_tail():
     case = Case("late_tail", "on all four ports in step, a burst, a late head whose start lies 1 to 7 units before the "
-                "burst ends and a head due right after it, all with P = 16")
+                "burst ends and a head due right after it, all with P = 16, also across the frame wrap")
     ids = simple_ports(case, lengths=(200,), profiles=((2, 16),))
     start_ports(case, [(0, 7000), (1, 16000), (2, 25000), (3, 34000)])
     for round_index, before in enumerate((1, 4, 7)):
@@ -1275,6 +1275,22 @@ def case_late_tail():
             words.append((port, case.head(port, 0, ids[port][0], end + 34, 30, 2)))
         case.train(words)
         case.settle()
+
+    case.comment("bursts that end 5 units after the frame wrap, late heads starting 4 units after it")
+    # each port is written with the position port 0 will have then, so that the four end in step
+    case.phase(0, FRAME_UNITS - 1400)
+    for port in (1, 2, 3):
+        case.phase(port, (case.pos(0) + round(case.sim.timing.ring_ns / UNIT_NS) - 16) & ~1)
+    case.sync(3, 40)
+    words = []
+    for port in ids:
+        end = FRAME_UNITS + 5
+        start = end - burst_span(16, [600])
+        words.append((port, case.head(port, 0, ids[port][0], start + 34, 600, 2)))
+        words.append((port, case.head(port, 0, ids[port][0], end + 34 - 1, 4, 2)))
+        words.append((port, case.head(port, 0, ids[port][0], end + 34, 30, 2)))
+    case.train(words)
+    case.settle()
     case.read_counters(offsets=(CNT_LATE, CNT_BURSTS))
     case.end()
     return case

@@ -75,12 +75,12 @@
    "+test=basic,late_run,late_orphan",
    "+test=workload",
    "+test=reset_core,late_long",
-   "+test=reset_line,late_behind",
+   "+test=reset_line,late_behind,late_tail",
    "+test=reset_ring,read_stop",
-   "+test=errors",
+   "+test=errors,fetch_hold,phase_window",
    "+test=same_alloc,long_grant",
    "+test=ring_load,late_switch",
-   "+test=wrap,late_reuse",
+   "+test=wrap,late_reuse,phase_burst",
    "+test=credits,queue_full",
    "+test=table",
    "+test=short_reset,stop_reset"

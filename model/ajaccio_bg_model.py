@@ -428,6 +428,8 @@ class Burst:
         self.port = port
         self.epoch = epoch
         self.start = start
+        # the position the bench expects the burst at; start moves with a PHASE write inside the burst
+        self.origin = start
         self.preamble_count, self.preamble, self.delimiter = fetched
         self.header = start + 2 * self.preamble_count + 2
         self.entries = [entry]
@@ -490,19 +492,28 @@ class Lane:
         self.fetch_entry = head
 
     def set_phase(self, value, time):
-        if self.burst is not None:
-            raise ModelError("port %d: phase written during a burst" % self.port)
         if self.reset_span is not None:
             self.check_unknown_span(value, time)
         self.check_stop()
         self.valid = True
         self.known = True
+        before = self.pos
         self.base = value & 0xFFFE
         self.anchor = time
         self.phase_time = time
         self.pos = self.pos_at(time)
         self.epoch += 1
         self.reset_span = None
+
+        # a burst in progress runs on unit after unit from the new position
+        burst = self.burst
+        if burst is not None:
+            shift = self.pos - before
+            burst.start += shift
+            burst.header += shift
+            if burst.ended:
+                burst.end += shift
+            burst.epoch = self.epoch
 
     def check_unknown_span(self, value, time):
         # the lane position is undefined while phase_valid is 0, so no queued head may sit
@@ -936,12 +947,18 @@ class System:
         timing = self.timing
         if self.time < self.stop_until and self.while_stopped(command):
             return None
-        if self.held and kind in ("ringw", "ringr", "ringabort", "alloc", "overrun", "train", "clockstop"):
+        if self.held and kind in ("ringw", "ringa", "ringr", "ringabort", "alloc", "overrun", "train", "clockstop"):
             raise ModelError("%s while reset is held (%s)" % (kind, ", ".join(sorted(self.held))))
         if "ring" in self.held and kind in ("ringb", "ringx"):
             raise ModelError("ring frame while the ring reset is held")
         if kind == "ringw":
             self.ring_write(command[1], command[2])
+        elif kind == "ringa":
+            # the structure may reach its queue before or after the write takes effect, and the case
+            # leaves unchecked whatever depends on that, so it is taken here as offered after the write
+            self.ring_write(command[1], command[2])
+            self.time = self.offer(command[4], command[5], self.time + timing.accept_ns)
+            self.advance(self.time)
         elif kind == "ringb":
             self.ring_busy()
         elif kind == "ringr":

@@ -33,6 +33,7 @@ class Case:
         self.onus = {}
         self.profiles = {}
         self.slots = {}
+        self.free_reads = set()
 
     def add(self, *command):
         self.commands.append(command)
@@ -48,6 +49,14 @@ class Case:
 
     def read(self, address):
         return self.add("ringr", address)
+
+    def read_free(self, address):
+        # a read whose value the interface leaves free; it is sent but not compared
+        self.free_reads.add(len(self.commands))
+        return self.read(address)
+
+    def write_offer(self, address, data, cycles, port, word):
+        self.add("ringa", address, data & MASK32, cycles, port, word)
 
     def stage_words(self, value, words):
         for i in range(words):
@@ -169,7 +178,7 @@ class Case:
                                      % (self.name, timing.name, index, command[0], error))
                 for serial in range(before + 1, system.serial + 1):
                     serial_command[serial] = index
-            bursts = [(b.port, b.epoch, b.start % FRAME_UNITS, b.end - b.start, b.preamble_count, b.preamble,
+            bursts = [(b.port, b.epoch, b.origin % FRAME_UNITS, b.end - b.start, b.preamble_count, b.preamble,
                        b.delimiter, tuple(e.serial for e in b.entries)) for b in system.bursts]
             bursts.sort()
             outcome = (bursts, system.reads)
@@ -209,7 +218,11 @@ class Case:
                 lines.append("ring W %04x %08x" % (command[1], command[2]))
             elif kind == "ringr":
                 address, value = next(reads)
+                if index in self.free_reads:
+                    value = None
                 lines.append("ring R %04x %s" % (address, "-" if value is None else "%08x" % value))
+            elif kind == "ringa":
+                lines.append("ringa %04x %08x %d %d %016x" % command[1:])
             elif kind == "ringx":
                 lines.append("ringx " + " ".join("%02x" % b for b in command[1]) + " / "
                              + " ".join("%02x" % b for b in command[2]))
@@ -278,7 +291,7 @@ def expect_lines(burst):
         if len(flags) != len(units):
             raise ModelError("port %d: unchecked units do not cover the burst at %d" % (burst.port, burst.start))
         units = ["-" if flag else unit for unit, flag in zip(units, flags)]
-    start = burst.start % FRAME_UNITS
+    start = burst.origin % FRAME_UNITS
     pieces = [(start, units[:FRAME_UNITS - start]), (0, units[FRAME_UNITS - start:])]
     lines = []
     for position, part in pieces:
@@ -1249,6 +1262,25 @@ def case_read_stop():
     return case
 
 
+def case_fetch_hold():
+    case = Case("fetch_hold", "on all four ports, heads 700 units ahead and then heads 560 units ahead that "
+                "take the front, so that the profile words of both are fetched while the lane writes idle units, P from 1 to 16")
+    ids = simple_ports(case, lengths=(200,), profiles=((0, 1), (1, 6), (2, 11), (3, 16)))
+    start_ports(case, [(0, 4000), (1, 13000), (2, 22000), (3, 31000)])
+    rng = random.Random(11)
+    for round_index in range(3):
+        words = []
+        for lead in (700, 560):
+            for port in range(4):
+                arrival = case.pos(port) + lead + rng.randrange(-10, 10)
+                words.append((port, case.head(port, 0, ids[port][0], arrival, rng.randrange(5, 25), rng.randrange(4))))
+        case.train(words)
+        case.settle()
+    case.read_counters(offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
 def orphan_ports(case, port):
     # ONU A (index 0) and ONU B (index 1), an alloc-id each and one more for ONU A
     ids = [128 + port, 256 + port, 384 + port]
@@ -1304,6 +1336,43 @@ def case_late_orphan():
     return case
 
 
+def case_late_tail():
+    case = Case("late_tail", "on all four ports in step, a burst, a late head whose start lies 1 to 7 units before the "
+                "burst ends and a head due right after it, all with P = 16, also across the frame wrap")
+    ids = simple_ports(case, lengths=(200,), profiles=((2, 16),))
+    start_ports(case, [(0, 7000), (1, 16000), (2, 25000), (3, 34000)])
+    for round_index, before in enumerate((1, 4, 7)):
+        grant = 600 + 13 * round_index
+        words = []
+        for port in ids:
+            start = (case.pos(port) + 400) & ~1
+            end = start + burst_span(16, [grant])
+            words.append((port, case.head(port, 0, ids[port][0], start + 34, grant, 2)))
+            words.append((port, case.head(port, 0, ids[port][0], end + 34 - before, 4, 2)))
+            words.append((port, case.head(port, 0, ids[port][0], end + 34, 30, 2)))
+        case.train(words)
+        case.settle()
+
+    case.comment("bursts that end 5 units after the frame wrap, late heads starting 4 units after it")
+    # each port is written with the position port 0 will have then, so that the four end in step
+    case.phase(0, FRAME_UNITS - 1400)
+    for port in (1, 2, 3):
+        case.phase(port, (case.pos(0) + round(case.sim.timing.ring_ns / UNIT_NS) - 16) & ~1)
+    case.sync(3, 40)
+    words = []
+    for port in ids:
+        end = FRAME_UNITS + 5
+        start = end - burst_span(16, [600])
+        words.append((port, case.head(port, 0, ids[port][0], start + 34, 600, 2)))
+        words.append((port, case.head(port, 0, ids[port][0], end + 34 - 1, 4, 2)))
+        words.append((port, case.head(port, 0, ids[port][0], end + 34, 30, 2)))
+    case.train(words)
+    case.settle()
+    case.read_counters(offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
 def stop_behind_bursts(case, ids, grant):
     for port in range(4):
         case.alloc(port, case.head(port, 0, ids[port][0], case.pos(port) + 500, grant))
@@ -1332,6 +1401,26 @@ def case_stop_reset():
     return case
 
 
+def case_phase_burst():
+    case = Case("phase_burst", "PHASE written five times while a long burst is on the port, which runs on unit after "
+                "unit, then a burst at the last position")
+    ids = simple_ports(case, ports=(0,))
+    start_ports(case, [(0, 6000)])
+    rng = random.Random(5)
+    start = (case.pos(0) + 400) & ~1
+    case.alloc(0, case.head(0, 0, ids[0][0], start + 6, 3000))
+    sync_past(case, 0, start, 300)
+    for write in range(5):
+        case.phase(0, rng.randrange(0, FRAME_UNITS))
+        case.wait(rng.randrange(200, 900))
+    case.settle(ports=(0,))
+    case.alloc(0, case.head(0, 0, ids[0][1], case.pos(0) + 500, 40))
+    case.settle(ports=(0,))
+    case.read_counters(ports=(0,), offsets=(CNT_WINDOW, CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
 def case_long_grant():
     case = Case("long_grant", "a continuation behind a grant of 9,000 units, with a head queued 7,000 units into it")
     port = 2
@@ -1349,10 +1438,33 @@ def case_long_grant():
     return case
 
 
+def case_phase_window():
+    case = Case("phase_window", "after a line reset, heads offered during and right after the first PHASE write reach "
+                "the queue around the cycle in which pos takes the new value")
+    ids = simple_ports(case, ports=(0,), lengths=(64,))
+    start_ports(case, [(0, 1000)])
+    rng = random.Random(7)
+    for cycles in [c for _ in range(5) for c in range(98, 108)]:
+        case.reset("line", 8)
+        value = rng.randrange(30000, 36000) & ~1
+        case.write_offer(port_reg(0, PHASE), value, cycles, 0, case.head(0, 0, ids[0][0], value + 400, 4))
+        case.comment("a head that is inserted turns late here")
+        case.phase(0, value + 1000)
+        case.wait(40)
+    case.comment("a head is dropped under CNT_PHASE or inserted and dropped late, never judged against the old window")
+    case.read(port_reg(0, CNT_WINDOW))
+    case.read_free(port_reg(0, CNT_PHASE))
+    case.read_free(port_reg(0, CNT_LATE))
+    case.read(port_reg(0, CNT_BURSTS))
+    case.end()
+    return case
+
+
 CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
          case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset,
          case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long,
-         case_read_stop, case_stop_reset, case_late_orphan, case_long_grant]
+         case_read_stop, case_stop_reset, case_late_orphan, case_long_grant,
+         case_fetch_hold, case_late_tail, case_phase_burst, case_phase_window]
 
 
 def main():
@@ -1362,7 +1474,7 @@ def main():
         text, system = case.render()
         with open(os.path.join(CASE_DIR, case.name + ".vec"), "w") as handle:
             handle.write(text)
-        frames = sum(1 for line in text.splitlines() if line.startswith(("ring W", "ringx")))
+        frames = sum(1 for line in text.splitlines() if line.startswith(("ring W", "ringx", "ringa")))
         frames += 2 * sum(1 for line in text.splitlines() if line.startswith("ring R"))
         print("%-12s %6.1f us  %4d ring frames  %3d bursts" % (case.name, system.time / 1000.0, frames,
                                                               len(system.bursts)))

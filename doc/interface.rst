@@ -258,10 +258,9 @@ In every unit slot outside a burst the lane looks at the front entry:
 
 A drop writes no unit, so the next entry is judged at the same position.
 
-From release 1.1, a head at the front whose start, with P taken from the port's active profile
-copy, is already behind (dS < 0) is dropped (CNT_LATE) in any unit slot, also during a burst,
-without waiting for its profile words (specification, section Late heads). Release 1.0 waited
-for the words of a late head, and dropped it only outside a burst.
+A head at the front whose start, with P taken from the port's active profile copy, is already
+behind (dS < 0) is dropped (CNT_LATE) in any unit slot, also during a burst, without waiting for
+its profile words (specification, section Late heads).
 
 At the end of an allocation inside a burst, a continuation at the front continues the burst with
 no gap if it belongs to the burst's head. Otherwise the trailer and the last parity follow and the

@@ -351,8 +351,9 @@ Time base and ordering
 Each lane keeps ``pos``, the position of the next unit it writes, from 0 to 38,879 (one 125 us
 frame of 19,440 line words). A unit lasts 3.215 ns on the line (half of a 6.43 ns line word). The
 lane writes a word only while the synchronized FIFO fill is below the target of 8 words (16
-units), writing idle words when no burst is due. Its position therefore runs about 16 units ahead
-of the port output and advances at the line rate on average, 0.283 unit per core cycle. While it
+units), writing idle words when no burst is due. Its position therefore runs ahead of the port
+output by the FIFO fill, the words in the read stage and on the port and the units in the lane, at
+most 24 units, and advances at the line rate on average, 0.283 unit per core cycle. While it
 refills the FIFO it moves at its own rate, 0.5 unit per core cycle with ``LANE_BYTES`` = 2.
 
 The queue takes a head only when d = (A - pos) modulo 38,880 at insertion satisfies
@@ -372,10 +373,8 @@ While a head at the front waits for its words, the lane writes idle units as lon
 (section Late heads) places the head's start beyond the position of the next unit. The lane holds
 and writes nothing only while that test has not settled or the start is due, so a late fetch delays
 the lane instead of making the head late. The FIFO fill hides about 35 cycles of hold at the
-port. In release 1.0 a head that turned out late was also fetched first, so a run of heads dropped
-late after a long burst held the lane once per head. The fill hides two such holds, and each
-further one delayed the port's next burst by about 4 units (design review, DR-22). Release 1.1
-drops such heads before their fetch (section Late heads).
+port. A head that the early test finds late is dropped before its fetch, so a run of late heads
+after a long burst does not hold the lane (section Late heads, design review DR-22).
 
 Upper edge, 32,768 units. The queue orders heads by signed distance A - pos mapped to -6,112 to
 32,767, so that distances fit a 16-bit signed compare. A head thus has 6,112 units (19.6 us) to
@@ -408,11 +407,11 @@ section Lead window).
 Late heads
 ~~~~~~~~~~
 
-From release 1.1 the lane judges a head at its front before fetching the head's profile words.
+The lane judges a head at its front before fetching the head's profile words.
 Each lane keeps a P copy, the P - 1 field of the port's eight control words (two copies of four
 profiles, 32 flip-flops). Every accepted write of a control word (word 0 of a profile row) writes
 the field into the copy in the cycle in which it writes the SRAM. Like the SRAM, the copy is not
-reset, so the profiles must be written before the first head arrives, as before.
+reset, so the profiles must be written before the first head arrives.
 
 While the front entry is also the first queued head (``head_slot`` equals ``front_slot``), the
 lane forms S' = A - 2P - 2 with P from the copy that PROFILE_SEL selects and the head's profile
@@ -429,7 +428,7 @@ burst is in progress:
   words have arrived. The drop counts under CNT_LATE, returns the credit and applies
   the continuation rule of DR-18, exactly as a late drop after a fetch does.
 - in the idle branch, a head whose fetched words have passed their own compare is started or
-  dropped by that compare, as before
+  dropped by that compare
 - in the idle branch, a head still waiting for its words lets the lane write an idle unit while
   S' lies beyond the position of that unit
 
@@ -447,7 +446,6 @@ written. Four ports that end long bursts in the same unit, each with a late head
 four fetches queue at the profile memory (bench case late_tail). A head fetched ahead behind a
 continuation that turns out late is dropped at once, and its fetch runs out unused, which holds
 the port's next fetch for up to 36 cycles.
-Release 1.0 held the lane for a fetch for every late head.
 
 The test's history and its copy of PROFILE_SEL are reset with the lane (core or line reset), and
 the test then waits three cycles. The ring reset does not reach it. The P copy keeps its contents
@@ -944,9 +942,8 @@ every mapping lay 20 or 22 units behind V + 2N.
 
 The testbench does not check the following:
 
-- pos itself, which is internal. The port output is held to V + 2N within 24 units, which takes
-  the 16 units that pos runs ahead of the port output as exact, since the interface gives no bound
-  for them.
+- pos itself, which is internal. The port output is held to V + 2N within 24 units (interface
+  description, section Lead window).
 - the absolute arrival position A to better than that bound. A shift common to every burst of a
   port since its last PHASE write (for example an EQREF applied a few units off on every ONU)
   passes while the mapping stays within 24 units, because only positions relative to the first
@@ -956,10 +953,6 @@ The testbench does not check the following:
   description does not guarantee them once the credit rule is broken (section Concurrent
   requests). The position, preamble, delimiter, burst header and XGEM headers of those bursts are
   checked.
-- in release 1.0, burst positions after three or more heads in a row have been dropped late at
-  the lane, which hold the lane there (design review, DR-22). Release 1.1's cases late_run,
-  late_long, late_reuse, late_behind and late_switch check them exactly, and each of them fails on
-  release 1.0's RTL.
 - a late head that was fetched ahead behind a continuation and is then dropped by the early test
   while its fetch is in flight. No case reaches it from the ports; the RTL assertion on fetch and
   pop of one slot watches that path in every run.

@@ -76,3 +76,10 @@ reason = "the ring holds its command until acknowledged; the core captures it th
 scheme = "qualified"
 from = ["ring_rdata"]
 reason = "the core holds the read word until the ring drops its request; the ring loads it when its synchronised acknowledge is seen"
+
+# the early test with the shortest preamble for every head (design review, DR-25) leaves the burst
+# behind a run of late heads late
+[[fault]]
+name = "early_test_shortest_preamble"
+patch = "tests/cases/early_test_shortest_preamble.patch"
+fails = "bench:run/test=reset_core,late_long"

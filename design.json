@@ -77,7 +77,7 @@
    "+test=reset_core,late_long",
    "+test=reset_line,late_behind",
    "+test=reset_ring,read_stop",
-   "+test=errors",
+   "+test=errors,cont_wait",
    "+test=same_alloc,long_grant",
    "+test=ring_load,late_switch",
    "+test=wrap,late_reuse",

@@ -471,6 +471,8 @@ Findings from the model and later reading
      - low
      - The assertion is kept for heads only, which are queued at least 64 units before their start.
        The wait for a continuation's state is no longer flagged.
-     - No bench case. The outcome of such a continuation is free, and the reference model's timing
-       scenarios disagree on it, so the case generator rejects every input that reaches the wait.
-       Shown with a delay sweep outside the bench (commit message)
+     - cont_wait (a head with C = 8 and a continuation 780 or 787 cycles behind it, one delay for
+       each of the two offsets of the bench's port output): fails on the RTL before the fix. The
+       outcome of such a continuation is free, so the burst is compared up to the end of the head's
+       allocation only and the port's CNT_LATE is not compared. A burst after the trials is checked
+       in full.

@@ -1046,6 +1046,7 @@ def case_short_reset():
 # late heads at the lane (release 1.1)
 
 LATE_PROFILES = ((0, 1), (1, 8), (2, 16))
+CONT_WAIT_DELAYS = (780, 787)
 LONG_GRANT = 162
 
 
@@ -1376,10 +1377,38 @@ def case_long_grant():
     return case
 
 
+def case_cont_wait(delays=CONT_WAIT_DELAYS):
+    case = Case("cont_wait", "a continuation that reaches the queue as its head's allocation ends, before its PRBS "
+                "state, then a burst checked in full")
+    port = 3
+    ids = simple_ports(case, ports=(port,))
+    start_ports(case, [(port, 30000)])
+
+    # the bench RTL finds the continuation at the front as the allocation ends, before its PRBS state
+    # is in, and waits for it, at 785 to 790 cycles when the port output lies 22 units behind the
+    # PHASE estimate and at 777 to 782 cycles when it lies 20 behind. One trial sits in each range.
+    for delay in delays:
+        case.comment("a continuation %d cycles after its head, too late to be sure of joining its burst, so the "
+                     "burst goes unchecked from the end of the head's allocation" % delay)
+        case.alloc(port, case.head(port, 0, ids[port][0], case.pos(port) + 200, 8))
+        case.wait(delay)
+        case.alloc(port, structure(ids[port][0], CONTINUE, 15))
+        case.free.add(case.sim.serial)
+        sync_past(case, port, last_end(case, port))
+
+    case.comment("a burst checked in full, and the late counter read but not compared")
+    case.alloc(port, case.head(port, 0, ids[port][1], case.pos(port) + 300, 30))
+    case.settle((port,))
+    case.read(port_reg(port, CNT_LATE), free=True)
+    case.read(port_reg(port, CNT_BURSTS))
+    case.end()
+    return case
+
+
 CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
          case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset,
          case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long,
-         case_read_stop, case_stop_reset, case_late_orphan, case_long_grant]
+         case_read_stop, case_stop_reset, case_late_orphan, case_long_grant, case_cont_wait]
 
 
 def main():

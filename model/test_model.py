@@ -442,6 +442,16 @@ def test_case_files():
     assert ["figure"] in workload and any(c[0] == "train" and int(c[1]) == 32 for c in workload)
 
 
+def test_free_continuation_needs_two_outcomes():
+    # a continuation taken in every timing scenario has a single outcome and is refused as free
+    try:
+        gen_cases.case_cont_wait((200,)).render()
+    except m.ModelError as error:
+        assert "same outcome" in str(error), error
+        return
+    raise AssertionError("a continuation with one outcome was accepted as free")
+
+
 def test_reader_rejects_bad_files():
     scratch = os.path.join(os.path.dirname(HERE), "build", "model")
     os.makedirs(scratch, exist_ok=True)

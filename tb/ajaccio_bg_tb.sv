@@ -1040,7 +1040,8 @@ module ajaccio_bg_tb;
           fatal($sformatf("unit '%s' is wider than 32 bits", tok[i]));
         end
         // a unit given as '-' is not compared: the interface does not guarantee the payload of the
-        // entries that were queued when their port's queue was overrun
+        // entries that were queued when their port's queue was overrun, nor whether a continuation
+        // accepted late in its head's allocation is taken
         if (tok[i] == "-") begin
           add_unit(port, wrap(start + count), 32'd0, 1'b0, burst);
         end else begin

@@ -82,7 +82,7 @@
    "+test=ring_load,late_switch",
    "+test=wrap,late_reuse,phase_burst",
    "+test=credits,queue_full",
-   "+test=table",
+   "+test=cont_wait,table",
    "+test=short_reset,stop_reset"
   ]
  },

@@ -72,7 +72,7 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=basic,late_run,late_orphan",
+   "+test=basic,late_run,late_orphan,port_heads",
    "+test=workload",
    "+test=reset_core,late_long",
    "+test=reset_line,late_behind,late_tail",

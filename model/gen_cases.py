@@ -1484,6 +1484,22 @@ def case_phase_window():
     return case
 
 
+def case_port_heads():
+    case = Case("port_heads", "a continuation on port 0 behind a head of another ONU index on port 1")
+    ids = {port: orphan_ports(case, port) for port in (0, 1)}
+    start_ports(case, [(0, 3000), (1, 20000)])
+
+    case.comment("the port 1 head, between the port 0 head and its continuation, ends no port 0 burst")
+    arrivals = [case.pos(port) + 300 for port in (0, 1)]
+    case.train([(0, case.head(0, 0, ids[0][0], arrivals[0], 100)),
+                (1, case.head(1, 1, ids[1][1], arrivals[1], 40)),
+                (0, structure(ids[0][2], CONTINUE, 30))])
+    case.settle((0, 1))
+    case.read_counters(ports=(0, 1), offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
 def case_cont_wait(delays=CONT_WAIT_DELAYS):
     case = Case("cont_wait", "a continuation that reaches the queue as its head's allocation ends, before its PRBS "
                 "state, then a burst checked in full")
@@ -1516,7 +1532,7 @@ CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset
          case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset,
          case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long,
          case_read_stop, case_stop_reset, case_late_orphan, case_long_grant,
-         case_fetch_hold, case_late_tail, case_phase_burst, case_phase_window, case_cont_wait]
+         case_fetch_hold, case_late_tail, case_phase_burst, case_phase_window, case_cont_wait, case_port_heads]
 
 
 def main():

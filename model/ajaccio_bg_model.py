@@ -421,6 +421,8 @@ class Entry:
         self.owner = None
         # queued when its port's queue was overrun, so its payload is not guaranteed
         self.loose = False
+        # lane position of the window test, when it is not the lane's own
+        self.window = None
 
 
 class Burst:
@@ -594,7 +596,7 @@ class Lane:
         if not self.valid:
             drop = CNT_PHASE
         elif entry.first:
-            distance = (entry.arrival - self.pos) % FRAME_UNITS
+            distance = (entry.arrival - (self.pos if entry.window is None else entry.window)) % FRAME_UNITS
             if not WINDOW_MIN <= distance < WINDOW_MAX:
                 self.system.drops.append((self.port, entry.serial, "window", self.pos, entry.arrival))
                 drop = CNT_WINDOW
@@ -955,9 +957,15 @@ class System:
             self.ring_write(command[1], command[2])
         elif kind == "ringa":
             # the structure may reach its queue before or after the write takes effect, and the case
-            # leaves unchecked whatever depends on that, so it is taken here as offered after the write
+            # leaves unchecked whatever depends on that, so it is taken here as offered after the write.
+            # A head offered with a PHASE write of its own port is judged against the written position,
+            # as the lane loads its window from it in the cycle that applies the write.
             self.ring_write(command[1], command[2])
             self.time = self.offer(command[4], command[5], self.time + timing.accept_ns)
+            if command[1] == port_reg(command[4], PHASE):
+                for _, _, entry in self.pending:
+                    if entry.serial == self.serial:
+                        entry.window = command[2] & 0xFFFE
             self.advance(self.time)
         elif kind == "ringb":
             self.ring_busy()

@@ -1056,6 +1056,7 @@ def case_short_reset():
 
 LATE_PROFILES = ((0, 1), (1, 8), (2, 16))
 CONT_WAIT_DELAYS = (780, 787)
+PHASE_EDGE_CYCLES = (101, 102, 103, 104, 105, 106, 107)
 LONG_GRANT = 162
 
 
@@ -1475,6 +1476,21 @@ def case_phase_window():
         case.comment("a head that is inserted turns late here")
         case.phase(0, value + 1000)
         case.wait(40)
+
+    case.comment("port 2 during a burst: PHASE moves pos 400 units on, and a head 66 units past the new value "
+                 "reaches the queue around the cycle in which pos takes it, so it lies inside both windows")
+    edge_ids = simple_ports(case, ports=(2,), lengths=(64,))
+    start_ports(case, [(2, 2000)])
+    start = (case.pos(2) + 300) & ~1
+    case.alloc(2, case.head(2, 0, edge_ids[2][0], start + 6, 1200))
+    sync_past(case, 2, start, 200)
+    for cycles in PHASE_EDGE_CYCLES:
+        value = (case.pos(2) + 400) & ~1
+        case.write_offer(port_reg(2, PHASE), value, cycles, 2, case.head(2, 0, edge_ids[2][0], value + 66, 4))
+        case.wait(60)
+    case.settle(ports=(2,))
+    case.read(port_reg(2, CNT_WINDOW))
+    case.read(port_reg(2, CNT_LATE))
     case.comment("a head is dropped under CNT_PHASE or inserted and dropped late, never judged against the old window")
     case.read(port_reg(0, CNT_WINDOW))
     case.read_free(port_reg(0, CNT_PHASE))

@@ -27,6 +27,13 @@ results below. Flow and placement results are recorded with their runs.
        the stronger table case and the queue_full case. Each of those cases was also seen to fail
        on hand-mutated copies of the RTL (entry 114, and ``drop_full`` in each of the four slices)
        and to pass on the RTL.
+   * - mutants (sign-off mutant check of the RTL and bench of commit d21182b)
+     - 27 of 30 caught over all modules, 19 of 20 in control logic. Two survivors are caught by
+       later cases, which were seen to fail on hand-mutated copies of the RTL and to pass on the
+       RTL: the port compare of port 0's ``head_load`` in ``bg_lookup`` held at 1 (port_heads), and
+       bit 2 of WINDOW_MIN inverted in port 2's ``target_low`` (the port 2 trials of phase_window).
+       The mutant check has not been run again with these cases. The other two survivors are
+       reasoned unreachable (section Surviving mutants).
    * - coverage (sign-off run of closing_d)
      - lines 1,223 of 1,245 (98.2%), branches 444 of 456 (97.4%)
    * - reference model tests (``python3 model/test_model.py``)
@@ -476,3 +483,33 @@ Findings from the model and later reading
        outcome of such a continuation is free, so the burst is compared up to the end of the head's
        allocation only and the port's CNT_LATE is not compared. A burst after the trials is checked
        in full.
+
+Surviving mutants
+-----------------
+
+A continuation's arrival position. ``bg_lookup`` gives a continuation the A of its port's most
+recent head (``head_arrival``, read only for ``s6_arrival`` of a continuation), and a mutant that
+reads another port's ``head_arrival`` survives. No output depends on this value. In ``bg_queue``
+the descriptor's arrival feeds ``in_window`` and the per-slot ``ahead`` compare, and both are
+used for heads only. A continuation is accepted or dropped by its head's recorded outcome, and is
+inserted behind the port's most recently inserted entry from ``last_queued`` and
+``last_position``. A queued continuation goes ahead of every new head through its ``first`` bit,
+whatever its arrival. The queue passes the arrival to the lane only as ``front_arrival``, and the
+lane's ``start_position`` and ``early_position`` are formed from it. Their readers need a head at
+the front. The idle branch tests ``front_first`` before ``start_late`` and ``start_due``, and
+``compare_ok`` needs the fetched slot, which holds a head, at the front in this cycle and the two
+before. ``early_drop``, ``early_idle`` and the ``early_late`` term of ``fetch_allow`` are formed
+from ``early_now``, which contains ``front_first``, in the cycles in which the registered
+positions were formed. Because ``front_ok`` is part of both guards, the front copy was loaded
+from that same slot. ``bg_port_slice`` only wires ``front_arrival`` from the queue to the lane,
+and no register read returns a descriptor.
+
+The last term of the insertion index. The index sums ``~behind[j]`` over the eight positions,
+and a mutant that drops the term of position 7 survives. That term is 1 only if all eight
+positions lie before the insertion point. For a head each position j before it must hold a queued
+entry (j < ``count``), so ``count`` is 8. For a continuation ``last_position`` must be 7, and the
+assertion that the last inserted entry lies inside the queue again gives a ``count`` of 8. With
+eight entries no slot is free and nothing is inserted, and ``index`` is read only on an insertion.
+The insertion rule of DR-27 changed only which queued heads go ahead and kept the ``count`` term,
+so the reasoning holds for the current queue. ``bg_queue`` asserts it for continuations. For
+heads it rests on ``count`` equal to the number of valid slots, which no assertion states.

@@ -391,13 +391,11 @@ Findings from the model and later reading
        later burst left the port 0, 0, 2, 6, 10, 14 and 18 units late for N = 1 to 7, about 4 units
        for each late head after the second.
      - medium
-     - Closed in release 1.1 by the late head drop (specification, section Late heads): the lane
-       tests a head at its front with P from its own copy of the control words, fetches it only
-       when it is on time, and drops it as soon as the test finds it late, also while a burst is in
-       progress. Release 1.0's RTL is locked and keeps the hold; the change is a patch applied as an
-       ECO to its database.
-     - late_run on every port, N = 1 to 7 with P of 1, 8 and 16, absolute positions: passes on the
-       patched copy, fails on release 1.0's RTL at the N = 3 run (``make eco-frozen-fails``)
+     - The late head drop (specification, section Late heads): the lane tests a head at its front
+       with P from its own copy of the control words, fetches it only when it is on time, and drops
+       it as soon as the test finds it late, also while a burst is in progress.
+     - late_run on every port, N = 1 to 7 with P of 1, 8 and 16, absolute positions: passes, and
+       failed on the RTL without the late head drop at the N = 3 run
    * - DR-23
      - H1 is dropped late at t. At t+2 the front and the first queued head are both H2 in slot 0
        with no fetch pending, so a fetch issues in the cycle in which the new test drops H2. The
@@ -420,8 +418,7 @@ Findings from the model and later reading
        one-cycle history was tried and dropped on-time heads in nine bench runs, because the
        queue's front copy is one cycle behind ``front_ok``.
      - late_behind (an on-time head right behind a late one, three variants); setup and hold of the
-       ECO database in the sign-off run of release 1.1, open: run eco_a missed setup by 98 ps and
-       hold by 12 ps (runs/eco_late_head_drop.rst)
+       block in its sign-off run (runs/closing_f.rst)
    * - DR-25
      - With every P = 16 and heads 20 units apart behind a burst that ends at E, a test against
        the shortest preamble drops only the first head. The other two are fetched and found late,
@@ -432,20 +429,18 @@ Findings from the model and later reading
        accepted control-word write and not reset, and the test reads it by the head's profile and
        the active copy.
      - late_long (every P = 16, heads at E - 15, E + 5 and E + 25 behind a 230-unit burst ending
-       at E on all four ports in step, the next burst at E + 2): passes on the patched copy and
-       fails on release 1.0's RTL and on the deliberate fault early_test_shortest_preamble (P = 1
-       for every head, sign-off faults check, ``make eco-fault``). late_run alone no longer
-       catches that fault, since late heads now leave during the burst.
+       at E on all four ports in step, the next burst at E + 2): passes, and fails on the
+       deliberate fault early_test_shortest_preamble (P = 1 for every head, sign-off faults
+       check). late_run alone does not catch that fault, since late heads leave during the burst.
    * - DR-26
      - pop reaches about 173 registers per port, about 690 in all. Copying the fan-in cone of each
        register whose next state changes replaces the queue's insertion network, thousands of
        cells on a locked core.
      - medium
-     - The ECO patches the routed database at the lane's pop, late and head_ok nets (the lane
-       hierarchy is kept through synthesis, so they exist by name) and adds only the test, the P
-       copy and their registers. Equivalence proves the rest.
-     - ECO record runs/eco_late_head_drop.rst with the counts; frozen and equiv checks of the
-       sign-off run of release 1.1
+     - Closed by laying the block out again from the RTL with the late head drop, so no ECO
+       patches the routed database. The ECO that did (runs/eco_late_head_drop.rst) stays in the
+       tree and runs at commit d81fcd5.
+     - Layout and sign-off of the whole block (runs/closing_f.rst)
    * - DR-27
      - A continuation waits at the front for the end of its head's allocation and carries the head's
        A. More than 6,112 units into a long allocation its queue distance wraps to a large positive
@@ -457,7 +452,7 @@ Findings from the model and later reading
      - long_grant (a grant of 9,000 units, its continuation, and a head queued 7,000 units into
        the burst): fails on the RTL before the fix at the continuation's first unit
    * - DR-28
-     - From release 1.1 the lane drops a late head in any state. Its continuation then sits at the
+     - The lane drops a late head in any state. Its continuation then sits at the
        front while another ONU's burst runs, and at the end of that burst's allocation the lane takes
        it in. The same happens to a continuation that arrives after its head was dropped late, which
        is inserted at the front, and to one that arrives after its own burst has ended while a burst

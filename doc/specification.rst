@@ -977,8 +977,10 @@ The testbench does not check the following:
 RTL freeze
 ----------
 
-The RTL of release 1.0 is frozen at commit 9e80b5f and locked. Release 1.1 changes it only
-through the patch of the late head drop, which the ECO applies to the signed-off database. The freeze at d5c9e2c (the Alloc-ID row with 3M, 5M and 7M,
+Release 1.0's RTL is the state of commit 9e80b5f. Release 1.1 adds the late head drop (section
+Late heads, design review DR-22 to DR-26) and eight repairs of the function, each with a bench
+case that fails without it (design review DR-27 to DR-29 and the commit messages), and is laid out
+from its own RTL. Before release 1.0, the freeze at d5c9e2c (the Alloc-ID row with 3M, 5M and 7M,
 which removed the block's worst path) was lifted for three changes: the queue drops a
 continuation whose head it dropped (design review finding DR-18), ``bg_queue`` asserts that a
 continuation never attaches behind position 7 (the reasoning behind a surviving mutant), and the

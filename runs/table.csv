@@ -102,3 +102,8 @@ eco_m,eco_7_4_restore_round3,-0.032,-0.597,-0.001,not run,1 (router),20101
 eco_o,eco_7_4_route,-0.031,-0.621,-0.0000,not run,0 (router),20101
 eco_o,eco_7_final,0.003,0.000,-0.0001,not run,0 (router),20101
 eco_o,signoff,0.002882,0.000,-0.000065,not run,0 (routing check),20101
+closing_f,cts,-0.209,-2.647,-0.011,not run,not run,20201
+closing_f,global_route_repair,-0.117,-1.726,-0.003,0,not run,20392
+closing_f,eco_start,-0.093,-1.084,-0.006,not run,0,20392
+closing_f,eco_vt_start,-0.046,-0.198,-0.001,not run,0,20396
+closing_f,final,-0.032,-0.142,0.000,not run,0,20396

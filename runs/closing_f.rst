@@ -119,7 +119,12 @@ and the views) took 25 min 20 s and ended::
     SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: clocks, electrical; open: ir, slack; not applicable: frozen, antenna, rebuilt, levels, record
 
 The run recorded its figures in runs/signoff.csv. The rows for the electrical and clocks misses
-were added to signoff/pending after it. The other misses:
+were added to signoff/pending after it, and a second run on the same database (``signoff run
+signoff/ajaccio_bg.toml -j 8 --out build/signoff/full2``, not recorded, 26 min) ended::
+
+    SIGNOFF OPEN ajaccio_bg (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels
+
+with the record check passing against the first run's figures. The misses:
 
 - The slew miss is on ``u_slice0/u_lane/net7954``, which the placement repair's buffer
   ``place7954`` (BUFx6f at x = 239 um) drives to its one load ``_6471_`` at x = 32 um.

@@ -24,7 +24,9 @@ RTL, flow and constraints are those of every later commit so far. Its recorded s
 (`make signoff-run`, -j 8) ended
 `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: clocks, electrical; open: ir, slack; not applicable: frozen, antenna, rebuilt, levels, record`.
 The misses of clocks and electrical were found by that run and are now in signoff/pending as
-well. Every miss stands there with its figure:
+well. A second run on the same database (`signoff run signoff/ajaccio_bg.toml -j 8 --out
+build/signoff/full2`, not recorded) ended `SIGNOFF OPEN ajaccio_bg (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels`. Every miss stands in signoff/pending with its
+figure:
 
 - setup at SS misses by 32.0 ps in func at 7 endpoints of one path family, from the allocation
   port register `s0_port[0]` and the access select copies through the salt select, the hash
@@ -83,7 +85,7 @@ specification (section Clock tree); 84,160 cells after synthesis against the pla
 |---|---|---|---|
 | v1.0 tag, first set | 99fb8bb | closing_a | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: electrical; open: slack, clocks` (setup -71 ps, hold -3 ps at the final stage, runs/closing_a.rst) |
 | 1.0 | 221f265 (RTL 9e80b5f) | closing_e | `SIGNOFF PASS ajaccio_bg: 27 passed` from one `make signoff` in a clean checkout (runs/closing_e.rst) |
-| 1.1 | not released | closing_f (runs/closing_f.rst, sources of 58b71f0) | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: clocks, electrical; open: ir, slack; not applicable: frozen, antenna, rebuilt, levels, record` (open: setup -32.0 ps, hold -5.8 ps, one pin's slew, one port register's clock skew, and the static drop with the strap-end feed; section Status) |
+| 1.1 | not released | closing_f (runs/closing_f.rst, sources of 58b71f0) | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: clocks, electrical; open: ir, slack; not applicable: frozen, antenna, rebuilt, levels, record`, and with the last two misses added to the pending list `SIGNOFF OPEN ajaccio_bg (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels` (open: setup -32.0 ps, hold -5.8 ps, one pin's slew, one port register's clock skew, and the static drop with the strap-end feed; section Status) |
 | 1.1 | not released | eco_o (runs/eco_late_head_drop.rst, ECO of d81fcd5) | not signed off: `SIGNOFF OPEN ajaccio_bg_late_head_drop (not signed off): 30 passed; open: slack; not applicable: antenna, rebuilt, levels` (second sign-off run, with the four pending rows of eco_g that the recorded run failed on removed; open: hold -0.065 ps at one scan link of release 1.0) |
 | 1.1 | not released | eco_g (runs/eco_late_head_drop.rst, scripts before ded0b4f) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 25 passed; failed: routing, lvs, clocks; open: slack, goals` (shorts of scan enable nets over added cells, one clock pin's slew) |
 | 1.1 | not released | eco_f (runs/eco_late_head_drop.rst) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 26 passed; failed: routing, lvs; open: slack, goals` (routing and LVS on the shorts of a trial route) |

@@ -56,13 +56,15 @@ signoff-run: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) -j 8 --record --out build/signoff/full
 
 # scan shift through every chain and the four-state reset on the final netlist, utilization and
-# grid tracks of the floorplan, the floorplan and scan rules, and the SLVT share after repair
+# grid tracks of the floorplan and of the final grid, the floorplan and scan rules, and the SLVT
+# share after repair
 final-checks: $(FLOW_BUILD)/6_final.odb
 	$(PYTHON_EXE) scripts/scan_shift_sim.py $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/4_1_scan.chains --out $(FLOW_BUILD)/scan_sim_final
 	$(PYTHON_EXE) scripts/reset_sim.py $(FLOW_BUILD)/6_final.v --out $(FLOW_BUILD)/reset_sim_final
 	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD) -python scripts/check_scan.py $(FLOW_BUILD)/6_final.odb $(SHIFT_SDC)
 	$(OPENROAD) -python scripts/check_grid.py $(FLOW_BUILD)/2_floorplan.odb
+	$(OPENROAD) -python scripts/check_grid.py $(FLOW_BUILD)/6_final.odb
 	$(PYTHON_EXE) scripts/check_vt.py $(FLOW_BUILD)/6_final.v
 
 picture: $(FLOW_BUILD)/3_place.odb
@@ -72,13 +74,14 @@ picture-routed: $(FLOW_BUILD)/6_final.gds
 	klayout -zz -r scripts/gds_picture.py -rd gds=$< -rd png=doc/images/ajaccio_bg_routed.png -rd width=1200
 
 # pin, supply-pin, macro and grid tables of doc/integration.rst and doc/power_grid.rst, from the
-# floorplan, which fixes the pins and the grid
-doc-tables: $(FLOW_BUILD)/2_floorplan.odb
+# final database, whose grid the final ECO route stage builds (flow/eco_final_route.tcl)
+doc-tables: $(FLOW_BUILD)/6_final.odb
 	$(OPENROAD) -python scripts/pin_table.py $< doc/generated
-	$(OPENROAD) -python scripts/grid_table.py $< flow/pdn.tcl doc/generated/grid.inc
+	$(OPENROAD) -python scripts/grid_table.py $< flow/eco_final_route.tcl doc/generated/grid.inc
 
-# the sign-off drop check's feed points, both ends of every M7 strap, from the floorplan
-strap-sources: $(FLOW_BUILD)/2_floorplan.odb
+# the sign-off drop check's feed points, both ends of every M7 strap, from the final database,
+# whose grid the final ECO route stage builds
+strap-sources: $(FLOW_BUILD)/6_final.odb
 	$(OPENROAD) -python scripts/strap_sources.py $< signoff/ajaccio_bg.sources.toml
 
 # the closing run's figures for the same documents, from the whole sign-off run, and its drop picture

@@ -39,10 +39,9 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# views, written ahead of extraction, which drops the router's patches
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
+# the routed, filled block for the final ECO stage (flow/eco_final.tcl), written ahead of
+# extraction, which drops the router's patches
+write_db $build/6_0_final.odb
 
 # extracted timing in the sign-off mode, with each corner reading the
 # parasitics itself and after the SDC's loads
@@ -51,10 +50,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
-report_stage 6_final
+write_spef $build/6_0_final.spef
+read_spef -corner slow $build/6_0_final.spef
+read_spef -corner fast $build/6_0_final.spef
+report_stage 6_0_final
 report_clock_skew -setup
 report_clock_skew -hold
 report_design_area

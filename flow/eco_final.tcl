@@ -1,0 +1,428 @@
+source flow/settings.tcl
+source flow/eco_final_common.tcl
+source flow/report.tcl
+set_thread_count $thread_count
+
+# The last misses of the routed, filled block (6_0_final.odb; in the second pass 6_2_eco_route.odb,
+# see flow/eco_final_common.tcl), mended by buffers in front of single pins and by Vt swaps,
+# decided here on the block's extracted parasitics and applied to the routed database by the
+# route stage (flow/eco_final_route.tcl), which in the first pass also builds the final power
+# grid. In this order:
+#   - slew: a pin whose slew at the slow corner comes within 40 ps of the 320 ps limit gets a
+#     buffer halfway along the line from its driver;
+#   - port skew: a port register whose clock arrives more than the specification's port skew limit
+#     less 8 ps before the mean arrival of its clock (slow corner, as sign-off measures it) gets
+#     one to three buffers in front of its clock pin;
+#   - setup: a register that captures a setup path of under 3 ps at the slow corner, and whose
+#     own launched paths have slack to give, gets buffers in front of its clock pin (useful skew)
+#     for 8 ps, as many as its launched paths allow with 10 ps to spare;
+#   - hold: a hold path of under 2 ps at the fast corner gets buffers at the pin of the path
+#     nearest its end whose worst setup path at the slow corner keeps 15 ps to spare, so that the
+#     padding delays only the short branch, for 5 ps. Paths that start or end at a port are
+#     mended to 12 ps: their budgets refer to a register near the mean clock arrival, which
+#     sign-off picks with the fast corner alone and this session with both (run closing_f: 0 ps
+#     here, -5.8 ps in sign-off).
+# The margins allow for the route stage, which routes every net again.
+# Buffers go in one at a time, each in front of the one before, until the pin's target is met or
+# the next one would break a bound; the last is then taken out again. A setup change is judged on
+# setup alone, and the hold misses it makes are the hold step's, whose log lists what it cannot
+# mend. A net whose pins change loses its extracted parasitics in the timer, and an unannotated
+# net is timed as a wire of no delay, which hid up to 22 ps of hold at an SRAM in a trial of this
+# stage. So each step judges the pins on a list taken with every routed net annotated, the new
+# nets get placement estimates, and every step ends by reading the extracted parasitics again.
+read_db $build/$::eco_source.odb
+source flow/load.tcl
+source $tech_build/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_propagated_clock [all_clocks]
+# placement estimates first, so that the new nets can be estimated, then the extracted parasitics
+# of every routed net
+estimate_parasitics -placement
+proc refresh {} {
+  global build
+  read_spef -corner slow $build/$::eco_spef
+  read_spef -corner fast $build/$::eco_spef
+  foreach name $::new_nets {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+}
+set new_nets {}
+refresh
+report_stage ${::eco_decide}_start
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set delay_cell BUFx2_ASAP7_75t_R
+set resolution 0.05
+set slew_cell BUFx6f_ASAP7_75t_L
+
+proc ps {time} {
+  sta::time_sta_ui $time
+}
+# setup wns and tns at the slow corner, hold wns and tns at the fast one, ps
+proc timing_state {} {
+  global slow fast
+  list [ps [sta::worst_slack_scene $slow max]] [ps [sta::total_negative_slack_scene_cmd $slow max]] \
+    [ps [sta::worst_slack_scene $fast min]] [ps [sta::total_negative_slack_scene_cmd $fast min]]
+}
+# no wns worse than it was or below zero, whichever is lower, and no tns worse
+proc no_worse {before after} {
+  foreach index [lsearch -all $before *] {
+    set old [lindex $before $index]
+    set new [lindex $after $index]
+    if {$new < min($old, 0.0) - $::resolution || ($index % 2 && $new < $old - $::resolution)} {
+      return 0
+    }
+  }
+  return 1
+}
+proc report_state {step} {
+  lassign [timing_state] setup_wns setup_tns hold_wns hold_tns
+  puts [format "eco_final: after %s, parasitics read again: setup wns %.1f ps, tns %.1f ps (slow); hold wns %.1f ps, tns %.1f ps (fast)" \
+    $step $setup_wns $setup_tns $hold_wns $hold_tns]
+}
+# the middle of a pin's shape, um
+proc pin_location_um {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+proc clock_pin_of {inst} {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+# worst slack of a path to, from or through a pin, ps; 1e6 where there is none
+proc worst_slack {check side pin} {
+  set scene [expr {$check eq "setup" ? "slow" : "fast"}]
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set path_end [lindex [find_timing_paths -path_delay $delay -scenes $scene -$side $pin -group_path_count 1] 0]
+  expr {$path_end eq "" ? 1e6 : [ps [$path_end slack]]}
+}
+# a path's end or start by name: a port or a pin
+proc terminal {name} {
+  set port [get_ports -quiet $name]
+  expr {[llength $port] ? $port : [get_pins $name]}
+}
+proc arrival_slow {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict for {clock corners} $times {
+    return [ps [dict get $corners slow]]
+  }
+  return ""
+}
+# endpoints under a slack, worst first, with the pins of their worst paths from the end back
+proc failing_ends {check below} {
+  set scene [expr {$check eq "setup" ? "slow" : "fast"}]
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set ends {}
+  # names at once, since path ends live only until the next search
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max $below -sort_by_slack] {
+    set pins [[$path_end path] pins]
+    lappend ends [list [get_full_name [$path_end pin]] [ps [$path_end slack]] [lmap pin $pins { get_full_name $pin }]]
+  }
+  return $ends
+}
+
+# the changes, each one buffer or one Vt swap, in the order they stand
+set changes {}
+set counts [dict create slew 0 port_skew 0 setup 0 hold 0]
+# (the second pass leaves the new nets, each a few um from its buffer to its pin, without
+# parasitics)
+proc add_buffer {kind pin_name cell x y what} {
+  global changes counts new_nets
+  set inserted [eco_final_insert $kind $pin_name $cell 1 $x $y]
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  if {$::eco_pass == 1} {
+    lappend new_nets [get_full_name $net]
+    est::estimate_parasitic_net $net
+  }
+  lappend changes [list $kind $pin_name $cell 1 [format %.3f $x] [format %.3f $y]]
+  dict incr counts $what
+  return $inserted
+}
+proc take_back {pin_name inserted what} {
+  global changes counts new_nets
+  eco_final_remove $pin_name $inserted
+  set changes [lrange $changes 0 end-1]
+  if {$::eco_pass == 1} {
+    set new_nets [lrange $new_nets 0 end-1]
+  }
+  dict incr counts $what -1
+}
+
+# slew: pins within 40 ps of the limit, each with a buffer halfway from its driver
+set_max_transition 280 [current_design]
+set report [file join $build reports ${::eco_decide}_slew.rpt]
+report_check_types -max_slew -violators > $report
+# back to the library's limit, which sign-off judges
+set_max_transition 320 [current_design]
+set handle [open $report]
+set slew_pins {}
+while {[gets $handle line] >= 0} {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+    lappend slew_pins [list $name $slew]
+  }
+}
+close $handle
+foreach entry $slew_pins {
+  lassign $entry name slew
+  set pin [get_pins $name]
+  if {[get_property $pin direction] ne "input"} {
+    puts "eco_final: slew at $name ($slew ps) is not at an input, left"
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  lassign [pin_location_um $pin] lx ly
+  lassign [pin_location_um $driver] dx dy
+  add_buffer data $name $slew_cell [expr {($lx + $dx) / 2}] [expr {($ly + $dy) / 2}] slew
+  puts [format "eco_final: slew %s %.0f ps, driver %.0f um away, buffer halfway" $name $slew \
+    [expr {abs($lx - $dx) + abs($ly - $dy)}]]
+}
+refresh
+report_state slew
+
+# port skew: the registers on port paths, scan ports included, against the mean clock arrival of
+# all registers of their clock at the slow corner, as sign-off's clocks check reports them (run
+# closing_f: 98 port registers of clk_core, mean 403.6 ps)
+set data_inputs [get_ports {alloc_valid alloc_port[*] alloc_data[*] ring_in_* scan_in[*]}]
+set data_outputs [get_ports {alloc_ready alloc_credit[*] port*_data[*] ring_out_* scan_out[*]}]
+set port_registers {}
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+# {mean limit {pin arrival}...} of one clock at the slow corner, ps
+proc port_band {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means slow]} {
+    return {}
+  }
+  set arrivals {}
+  dict for {pin corners} $pins {
+    if {[dict exists $::port_registers [get_full_name [$pin instance]]]} {
+      lappend arrivals [list [get_full_name $pin] [ps [dict get $corners slow]]]
+    }
+  }
+  if {![llength $arrivals]} {
+    return {}
+  }
+  set mean [ps [dict get $means slow]]
+  set limit [expr {0.05 * [get_property [get_clocks $name] period]}]
+  list $mean $limit $arrivals
+}
+set port_spare 8.0
+
+foreach clock {clk_core clk_line clk_ring} {
+  set band [port_band $clock]
+  if {$band eq ""} continue
+  lassign $band mean limit arrivals
+  puts [format "eco_final: %s port registers %d, mean %.1f ps, limit %.2f ps (slow)" $clock [llength $arrivals] $mean $limit]
+  foreach entry $arrivals {
+    lassign $entry name arrival
+    # a late one is left: no buffer brings a clock earlier (a trial that took such a clock pin to
+    # another leaf net found none that fits, and left the estimator stopping on EST-0104)
+    if {$arrival > $mean + $limit - $port_spare} {
+      puts [format "eco_final: port register clock %s at %.1f ps arrives late, %.1f ps after the mean; left" \
+        $name $arrival [expr {$arrival - $mean}]]
+      continue
+    }
+    if {$arrival >= $mean - ($limit - $port_spare)} continue
+    set pin [get_pins $name]
+    lassign [pin_location_um $pin] x y
+    set count 0
+    set new $arrival
+    while {$count < 3 && $new < $mean - ($limit - $port_spare)} {
+      set inserted [add_buffer clock $name $delay_cell $x $y port_skew]
+      set new [arrival_slow $pin]
+      if {$new > $mean + $limit - $port_spare} {
+        take_back $name $inserted port_skew
+        break
+      }
+      incr count
+    }
+    puts [format "eco_final: port register clock %s from %.1f to %.1f ps by %d buffers, mean %.1f ps" $name $arrival [arrival_slow $pin] $count $mean]
+  }
+}
+refresh
+report_state "port skew"
+
+# setup: later clocks at the registers that capture paths of under 3 ps, up to 8 ps, with 10 ps
+# kept on the paths they launch; port registers keep their clocks
+# (second pass: under 1.5 ps, up to 5 ps)
+set setup_below [expr {$::eco_pass == 1 ? 3.0 : 1.5}]
+set setup_target [expr {$::eco_pass == 1 ? 8.0 : 5.0}]
+set launch_spare 10.0
+for {set round 1} {$round <= 2} {incr round} {
+  set kept 0
+  foreach end [failing_ends setup $setup_below] {
+    lassign $end name slack
+    if {[llength [get_ports -quiet $name]]} continue
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    if {[dict exists $port_registers [get_full_name $cell]]} continue
+    set clock_pin [clock_pin_of $cell]
+    if {$clock_pin eq ""} continue
+    set clock_name [get_full_name $clock_pin]
+    set launched [worst_slack setup from $clock_pin]
+    lassign [pin_location_um $clock_pin] x y
+    set count 0
+    set new_slack $slack
+    set new_launched $launched
+    while {$count < 4 && $new_slack < $setup_target} {
+      set inserted [add_buffer clock $clock_name $delay_cell $x $y setup]
+      set after_launched [worst_slack setup from [get_pins $clock_name]]
+      if {$after_launched < $launch_spare} {
+        take_back $clock_name $inserted setup
+        break
+      }
+      incr count
+      set new_launched $after_launched
+      set new_slack [worst_slack setup to $pin]
+    }
+    if {$count} {
+      incr kept
+      puts [format "eco_final: setup %s %.1f to %.1f ps, %d buffers at its clock (launched %.1f to %.1f ps)" \
+        $name $slack $new_slack $count $launched $new_launched]
+    }
+  }
+  refresh
+  report_state "setup round $round"
+  if {!$kept} break
+}
+
+# setup, second means: faster Vt flavours of the cells on the paths still under 3 ps, up to 8 ps,
+# nearest the end first, each kept where the path gains and hold at the fast corner is no worse;
+# a flavour keeps the cell's outline, pins and wiring
+set flavours {R L SL}
+set lib_cells {}
+foreach cell [get_lib_cells *_SS_*/*_ASAP7_75t_*] {
+  dict set lib_cells [get_name $cell] $cell
+}
+proc faster_master {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} {
+    return ""
+  }
+  set next [lindex $::flavours [expr {[lsearch -exact $::flavours $flavour] + 1}]]
+  expr {$next ne "" && [dict exists $::lib_cells $base$next] ? "$base$next" : ""}
+}
+proc swap_cell {name master} {
+  replace_cell [get_cells $name] [dict get $::lib_cells $master]
+}
+set swapped 0
+foreach end [failing_ends setup $setup_below] {
+  lassign $end name slack pins
+  set before [timing_state]
+  foreach pin_name [lrange $pins 1 end] {
+    if {$slack >= $setup_target} break
+    if {[llength [get_ports -quiet $pin_name]]} break
+    set pin [get_pins $pin_name]
+    if {[get_property $pin is_register_clock]} break
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    set master [get_name [get_lib_cells -of_objects $cell]]
+    if {[string match ICG* $master] || [string match *DFF* $master] || [string match SDF* $master]} continue
+    set faster [faster_master $master]
+    if {$faster eq ""} continue
+    swap_cell $cell_name $faster
+    set new_slack [worst_slack setup to [terminal $name]]
+    set after [timing_state]
+    if {$new_slack > $slack + $resolution && [lindex $after 2] >= min([lindex $before 2], 0.0) - $resolution
+        && [lindex $after 3] >= [lindex $before 3] - $resolution} {
+      lappend changes [list swap $cell_name $faster 0 0 0]
+      incr swapped
+      puts [format "eco_final: setup %s %.1f to %.1f ps, %s from %s to %s" $name $slack $new_slack $cell_name $master $faster]
+      set slack $new_slack
+      set before $after
+    } else {
+      swap_cell $cell_name $master
+    }
+  }
+}
+dict set counts swap $swapped
+refresh
+report_state "Vt swaps"
+
+# hold: padding at the pin of the path nearest its end whose worst setup path keeps 15 ps to spare
+# once padded, for paths under 2 ps up to 5 ps, and at ports under and up to 12 ps
+# (second pass: under 1 ps, up to 4 ps)
+set hold_below [expr {$::eco_pass == 1 ? 2.0 : 1.0}]
+set hold_target [expr {$::eco_pass == 1 ? 5.0 : 4.0}]
+set port_hold_target 12.0
+set setup_spare 15.0
+for {set round 1} {$round <= 4} {incr round} {
+  set kept 0
+  set tried 0
+  foreach end [failing_ends hold $port_hold_target] {
+    lassign $end name slack pins
+    # a path at a port ends there or starts at one before it reaches a register's clock pin
+    set at_port [expr {[llength [get_ports -quiet $name]] > 0}]
+    foreach pin_name [lrange $pins 1 end] {
+      if {[llength [get_ports -quiet $pin_name]]} {
+        set at_port 1
+        break
+      }
+      if {[get_property [get_pins $pin_name] is_register_clock]} break
+    }
+    set target [expr {$at_port ? $port_hold_target : $hold_target}]
+    if {$slack >= ($at_port ? $port_hold_target : $hold_below)} continue
+    incr tried
+    set candidate ""
+    foreach pin_name $pins {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+      if {[get_property $pin is_register_clock]} break
+      if {[worst_slack setup through $pin] >= $setup_spare + 2.0 * ($target - $slack)} {
+        set candidate $pin_name
+        break
+      }
+    }
+    if {$candidate eq ""} {
+      puts [format "eco_final: hold %s %.1f ps, no pin on its path with setup to give" $name $slack]
+      continue
+    }
+    lassign [pin_location_um [get_pins $candidate]] x y
+    set count 0
+    set new_slack $slack
+    while {$count < 4 && $new_slack < $target} {
+      set inserted [add_buffer data $candidate $delay_cell $x $y hold]
+      if {[worst_slack setup through [get_pins $candidate]] < $setup_spare} {
+        take_back $candidate $inserted hold
+        break
+      }
+      incr count
+      set new_slack [worst_slack hold to [terminal $name]]
+    }
+    if {$count} {
+      incr kept
+      puts [format "eco_final: hold %s %.1f to %.1f ps, %d buffers at %s" $name $slack $new_slack $count $candidate]
+    }
+  }
+  refresh
+  report_state "hold round $round, $kept of $tried paths padded"
+  if {!$kept} break
+}
+
+# the changes, in the order they stand, for the route stage
+set handle [open $build/reports/${::eco_decide}_changes.rpt w]
+puts $handle "kind pin cell count x_um y_um"
+foreach change $changes {
+  puts $handle [join $change " "]
+}
+close $handle
+puts "eco_final: [llength $changes] changes: [dict get $counts slew] buffers for slew, [dict get $counts port_skew] for port skew, [dict get $counts setup] for setup, [dict get $counts hold] for hold, and [dict get $counts swap] Vt swaps for setup"
+report_stage $::eco_decide

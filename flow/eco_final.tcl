@@ -12,7 +12,7 @@ set_thread_count $thread_count
 #     buffer halfway along the line from its driver;
 #   - port skew: a port register whose clock arrives more than the specification's port skew limit
 #     less 8 ps before the mean arrival of its clock (slow corner, as sign-off measures it) gets
-#     one to three buffers in front of its clock pin;
+#     one to three buffers in front of its clock pin; one that arrives as late is only reported;
 #   - setup: a register that captures a setup path of under 3 ps at the slow corner, and whose
 #     own launched paths have slack to give, gets buffers in front of its clock pin (useful skew)
 #     for 8 ps, as many as its launched paths allow with 10 ps to spare;

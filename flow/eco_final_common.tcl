@@ -10,10 +10,11 @@
 # of kind swap gives an instance and the Vt flavour of its cell that it takes (count, x and y 0).
 set ::eco_final_index 0
 
-# Two passes. The first (ECO_PASS 1, the default) starts from the filled, routed block
-# (6_0_final), builds the final grid and routes every net again; the second (ECO_PASS 2) starts
-# from the first's routed block (6_2_eco_route, extracted as 6_3_eco.spef) and routes only the
-# nets that its own changes touch, so that it moves no other wire.
+# Two passes. The first (ECO_PASS 1, the default, the one in the build) starts from the filled,
+# routed block (6_0_final), builds the final grid and routes every net again; the second
+# (ECO_PASS 2, not in the build: its route stopped on DRT-1231 in run closing_g) starts from the
+# first's routed block (6_2_eco_route, extracted as 6_3_eco.spef) and routes only the nets that
+# its own changes touch, so that it moves no other wire.
 set ::eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 if {$::eco_pass == 1} {
   set ::eco_source 6_0_final

@@ -2,11 +2,11 @@ source flow/settings.tcl
 source flow/eco_final_common.tcl
 source flow/report.tcl
 set_thread_count $thread_count
-# The block as a pass's route stage (flow/eco_final_route.tcl) left it, extracted and timed in the
+# The block as the route stage (flow/eco_final_route.tcl) left it, extracted and timed in the
 # sign-off mode, with each corner reading the parasitics itself and after the SDC's loads, in a
-# session of its own. The first pass's parasitics (6_3_eco.spef) are the second pass's start; the
-# second pass's block is the final database.
-set final [expr {$::eco_pass == 2}]
+# session of its own; it is the final database. (A second pass, not in the build, would start from
+# the first pass's parasitics, 6_3_eco.spef, written where ECO_PASS is 1 and FINAL_FROM_PASS is 2.)
+set final [expr {![info exists ::env(FINAL_FROM_PASS)] || $::env(FINAL_FROM_PASS) == $::eco_pass}]
 set stage [expr {$final ? "6_final" : "6_3_eco"}]
 set spef $build/[expr {$final ? "6_final.spef" : "6_3_eco.spef"}]
 read_db $build/$::eco_route.odb

@@ -14,8 +14,8 @@ remove_fillers
 # M4 supply pins reached the M5 straps at one or two vias each, and the middle rows' current ran
 # up to 47 um along straps of 0.544 um on a 10.8 um pitch. The grid is therefore built again here,
 # equal to the floorplan's (flow/pdn.tcl) but for two changes: M7 straps of 0.64 um, the widest
-# that the deck allows (M7.W.2), on a 7.2 um pitch from the same first centre, with their ends where
-# they were, and M5 straps at a 2.16 um pitch over each macro, which meet each of its M4 supply pins
+# that the deck allows (M7.W.2), on a 7.2 um pitch, the first VSS strap on its old centre and the
+# ends where they were, and M5 straps at a 2.16 um pitch over each macro, which meet each of its M4 supply pins
 # about every 2 um. On closing_f's final database with sign-off's powers, fed at the strap ends,
 # this grid gave 2.60% on VDD and 2.38% on VSS in OpenROAD's solver as sign-off runs it; 0.544 um
 # straps on the same pitch gave 2.56% on VSS, 0.64 um straps on the old pitch 3.09%, and the macro
@@ -194,7 +194,8 @@ global_route -end_incremental -congestion_report_file $build/reports/${::eco_rou
 # on the guides in the database, as the ECO route stage does (flow/eco_route.tcl): routing only the
 # changed nets on a routed block stopped on pins without access points in run closing_c. That
 # moved slack by up to 3 ps either way in run closing_g, so the second pass, with few changes,
-# routes only the nets that lost their wires and keeps every other wire.
+# routes only the nets that lost their wires and keeps every other wire. (The second pass is not
+# in the build: its route stopped on DRT-1231, runs/closing_g.rst.)
 if {$::eco_pass == 1} {
   set cleared 0
   foreach net [$block getNets] {

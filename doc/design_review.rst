@@ -418,7 +418,8 @@ Findings from the model and later reading
        one-cycle history was tried and dropped on-time heads in nine bench runs, because the
        queue's front copy is one cycle behind ``front_ok``.
      - late_behind (an on-time head right behind a late one, three variants); setup and hold of the
-       block in its sign-off run (runs/closing_f.rst)
+       block in its sign-off runs (runs/closing_f.rst, runs/closing_g.rst: setup met, hold open
+       at 4 endpoints by 2.26 ps)
    * - DR-25
      - With every P = 16 and heads 20 units apart behind a burst that ends at E, a test against
        the shortest preamble drops only the first head. The other two are fetched and found late,
@@ -440,7 +441,7 @@ Findings from the model and later reading
      - Closed by laying the block out again from the RTL with the late head drop, so no ECO
        patches the routed database. The ECO that did (runs/eco_late_head_drop.rst) stays in the
        tree and runs at commit d81fcd5.
-     - Layout and sign-off of the whole block (runs/closing_f.rst)
+     - Layout and sign-off of the whole block (runs/closing_f.rst, runs/closing_g.rst)
    * - DR-27
      - A continuation waits at the front for the end of its head's allocation and carries the head's
        A. More than 6,112 units into a long allocation its queue distance wraps to a large positive

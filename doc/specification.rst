@@ -830,7 +830,10 @@ analysis with the activity of the workload run.
 
 Macro supply pins are on M4. Every macro stands upright, so its M4 supply pins run west to east
 under the M5 straps, and one macro grid joins them from the M5 straps by V4 vias within the 2 um
-keep-out. In run floorplan_r0 every macro's supply pins received vias (327 to 330 per net on a
+keep-out. The final grid adds M5 straps at a 2.16 um pitch over each macro, so that every M4
+supply pin meets a strap about every 2 um, and its M7 straps are 0.64 um wide on a 7.2 um pitch
+(the floorplan's were 0.544 um on 10.8 um); power grid and static drop, section Grid, gives the
+reason and the shares. In run floorplan_r0 every macro's supply pins received vias (327 to 330 per net on a
 bank, 18 to 38 on a staging memory) and the grid check found every shape connected on VDD and VSS.
 The track shares and the drop are recorded by the project's own grid script and by the sign-off
 run.

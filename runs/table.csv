@@ -107,3 +107,7 @@ closing_f,global_route_repair,-0.117,-1.726,-0.003,0,not run,20392
 closing_f,eco_start,-0.093,-1.084,-0.006,not run,0,20392
 closing_f,eco_vt_start,-0.046,-0.198,-0.001,not run,0,20396
 closing_f,final,-0.032,-0.142,0.000,not run,0,20396
+closing_g,filled_final,-0.032,-0.142,0.000,not run,0,20396
+closing_g,eco_final_decided,0.004,0.000,0.000,not run,not run,20410
+closing_g,eco_final_route_m7_1um,0.001,0.000,-0.003,not run,0,20410
+closing_g,final,0.002,0.000,-0.002,not run,0,20410

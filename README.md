@@ -10,7 +10,7 @@ doc/specification.rst, its ports and registers in doc/interface.rst.
 
 ![routed block](doc/images/ajaccio_bg_routed.png)
 
-The routed block (373.68 x 95.04 um die, north up) from the GDS of run closing_f, routing
+The routed block (373.68 x 95.04 um die, north up) from the GDS of run closing_g, routing
 layers M2 (blue) to M7 (teal, the vertical supply straps). The two Alloc-ID banks stand in the
 middle facing the lookup channel, and the four staging memories on the south edge beside their
 ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
@@ -18,65 +18,66 @@ ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 ## Status
 
 Release 1.1 is not signed off. It is release 1.0's RTL with the late head drop (specification,
-section Late heads) and eight repairs of the function against the interface description, laid
-out as one block in run closing_f (runs/closing_f.rst) from the sources of commit 58b71f0, whose
-RTL, flow and constraints are those of every later commit so far. Its recorded sign-off run
-(`make signoff-run`, -j 8) ended
-`SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: clocks, electrical; open: ir, slack; not applicable: frozen, antenna, rebuilt, levels, record`.
-The misses of clocks and electrical were found by that run and are now in signoff/pending as
-well. A second run on the same database (`signoff run signoff/ajaccio_bg.toml -j 8 --out
-build/signoff/full2`, not recorded) ended `SIGNOFF OPEN ajaccio_bg (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels`. Every miss stands in signoff/pending with its
-figure:
+section Late heads) and eight repairs of the function against the interface description. Run
+closing_f (runs/closing_f.rst) laid it out from the sources of commit 58b71f0, whose RTL and
+constraints are those of every later commit so far; run closing_g (runs/closing_g.rst) continued
+that build with the final ECO stages and the final power grid of commit 279945a. Its recorded
+sign-off run (`make signoff`: the sign-off run with -j 8 and --record, the project's own checks
+and the views) ended
+`SIGNOFF OPEN ajaccio_bg (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, record`.
+One miss stands, in signoff/pending with its figure:
 
-- setup at SS misses by 32.0 ps in func at 7 endpoints of one path family, from the allocation
-  port register `s0_port[0]` and the access select copies through the salt select, the hash
-  adder and the DISP select to `u_lookup.s1_slot` and `acc_wdata`. Release 1.0 met the same
-  family with 2.3 ps to spare.
-- hold at FF misses by 5.8 ps at one scan link, `scan_in[14]` into `u_slice3/u_fifo/write_gray_line[6]`.
-- one pin, `u_slice0/u_lane/_6471_/A1`, has a slew of 423 ps at SS against 320 ps, on a
-  net whose buffer stands 207 um from its load.
-- one port register of `clk_core`, `u_slice3/u_lane/pattern_preamble[43]`, is 48.8 ps off the
-  mean at SS against 45.5 ps.
-- the static drop misses 3% with the block fed where a chip without layers above M7 reaches it,
-  at both ends of each M7 strap: VDD 4.38%, VSS 4.59%. Fed along the straps, release 1.0's
-  layout gave 2.93% (run closing_e).
+- hold at FF misses by 2.3 ps in func and shift at 4 of 39,358 endpoints, worst at
+  `g_alloc_way[0].u_sram.u_macro/addr_in[7]` from `s1_port[1]`. The final ECO route stage
+  routes every net again, and that moved hold by up to 3 ps at endpoints that its ECO stage had
+  left at +0.2 ps or more. A second ECO pass that routes only its own nets mended all four in its
+  own timing, but its route stopped on two pins without access points (DRT-1231), so it is not in
+  the build.
 
-The figures below are closing_f's, from that sign-off run and the project's own checks on the
-same database (`make -k -j 3 signoff-run final-checks views`), unless a row names another run.
+Closed since closing_f: setup (-32.0 ps to +2.2 ps, by later clocks at the capturing registers
+with hold padding on the short branch), the scan link's hold, the slew of one pin, the clock skew
+of one port register, and the static drop fed at both ends of the M7 straps (VDD 4.38% and VSS
+4.59% to 2.60% and 2.38%), by the final grid: M7 straps of 0.64 um on a 7.2 um pitch and M5
+straps over the macros (power grid and static drop, section Grid).
+
+The figures below are closing_g's, from that sign-off run and the project's own checks on the
+same database, unless a row names another run.
 
 Closed: the specification and its review, the reference model, the RTL with its eight repairs,
 each with a bench case that fails without it, the testbench, coverage and mutants, the deliberate
-fault of the early test, the constraints, placement, routing with no violation, LVS and DRC, the
-clock pin slew, the GDS with nothing above M7, equivalence, the gate-level bench, the project's
-own checks (scan shift through all 16 chains, four-state reset, floorplan, scan, grid, SLVT) and
-the hand-off views.
+fault of the early test, the constraints, placement, routing with no violation, LVS and DRC, setup,
+the clock pin slew and port skew, the electrical limits, the static drop with the strap-end feed,
+the GDS with nothing above M7, equivalence, the gate-level bench, the project's own checks (scan
+shift through all 16 chains, four-state reset, floorplan, scan, grid on the floorplan and on the
+final database, SLVT) and the hand-off views.
 
-Open, besides the misses above: the clock tree is the builder's, not the designed trunk of the
+Open, besides the hold miss: one `clk_core` port register, `u_slice1/u_lane/q0_span[5]`, is
+45.42 ps after the mean at SS against the 45.45 ps limit, so the port skew passes by 0.03 ps; the
+clock tree is the builder's, not the designed trunk of the
 specification (section Clock tree); 84,160 cells after synthesis against the plan's 50,000; one
 `make signoff` from a clean checkout has not been run for release 1.1.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup -32.0 ps at SS in func, 7 of 39,437 endpoints (open); +688.8 ps in shift | closing_f sign-off |
-| hold at FF, 8 ps uncertainty | -5.8 ps at one scan link in func and shift (open); +13.3 ps at SS | closing_f sign-off |
-| clock pin slew at most 60 ps at TT | 24.4 ps | closing_f sign-off |
-| data slew, capacitance, fanout, buffered ports | one pin over the slew limit (open), 423 ps at SS | closing_f sign-off |
-| port registers within 5% of the period of their clock's mean | 48.8 ps at SS for one `clk_core` register of 98 (open); `clk_line` 31.2 ps, `clk_ring` 8.7 ps | closing_f sign-off |
-| allocation structures accepted, at least 550 per us | 550.055 | bench, workload |
+| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup +2.2 ps at SS in func, +690.1 ps in shift | closing_g sign-off |
+| hold at FF, 8 ps uncertainty | -2.3 ps at 4 of 39,358 endpoints in func and shift (open); +12.9 ps at SS | closing_g sign-off |
+| clock pin slew at most 60 ps at TT | 24.1 ps | closing_g sign-off |
+| data slew, capacitance, fanout, buffered ports | pass | closing_g sign-off |
+| port registers within 5% of the period of their clock's mean | `clk_core` 45.42 ps at SS against 45.45 ps (0.03 ps to spare), `clk_line` 33.6 ps, `clk_ring` 8.5 ps | closing_g sign-off |
+| allocation structures accepted, at least 550 per us | 550.05 | bench, workload |
 | port burst data rate, at least 9.95 Gb/s | 9.953 | bench, workload |
 | allocation structure to its lane, at most 12 cycles | 12 (10 after acceptance, plus the phase wait) | RTL assertion, tests/unit |
-| SLVT at most 25% of logic cells | 17.6% after synthesis, 19.2% of 98,782 placed logic cells | closing_f, scripts/check_vt.py |
-| outline 373.68 x 95.04 um die, 4:1, 52% starting utilization | held | closing_f, scripts/check_floorplan.py |
-| grid at most 15% of M5 and M6 tracks, 25% of M7 | 9.8%, 8.9%, 13.3% | closing_f, scripts/check_grid.py |
-| static IR drop 3% per rail, fed at both ends of the M7 straps | VDD 30.7 mV (4.38%), VSS 32.1 mV (4.59%) (open) | closing_f sign-off |
-| the same with the straps fed along their length | VDD 2.59%, VSS 2.93% | closing_e (release 1.0) |
-| GDS with no shape above M7 | pass | closing_f, scripts/check_gds_layers.py |
-| power | 79.48 mW at TT on the workload (estimate with typical-only SRAM models), 53.40 mW of it in the macros | closing_f sign-off |
-| planned size about 50,000 cells (sign-off bar 100,000) | 84,160 after synthesis, 80,585 logic cells at the end | closing_f sign-off |
-| routing, DRC, LVS | 0 router violations, deck clean, LVS clean | closing_f sign-off |
-| scan shift through every chain, four-state reset | pass, 16 chains, longest 1,422 flops, 1,489 shift cycles; pass | closing_f, final netlist |
-| bench, coverage, mutants, faults | 17 of 17 bench items (28 cases in 12 runs), lines 98.2%, branches 97.3%, mutants 28 of 30 and 20 of 20 in control logic (two survivors, reasoned unreachable in the design review), the early test's deliberate fault caught | closing_f sign-off |
-| hand-off views read back | all eight written and read back | closing_f, `make views` |
+| SLVT at most 25% of logic cells | 17.6% after synthesis, 19.1% of 98,981 logic cells at the end | closing_g, scripts/check_vt.py |
+| outline 373.68 x 95.04 um die, 4:1, 52% starting utilization | held | closing_g, scripts/check_floorplan.py |
+| grid at most 15% of M5 and M6 tracks, 25% of M7 | 11.4%, 8.9%, 22.4% in the final grid (9.8%, 8.9%, 13.3% on the floorplan) | closing_g, scripts/check_grid.py |
+| static IR drop 3% per rail, fed at both ends of the M7 straps | VDD 18.2 mV (2.60%), VSS 16.7 mV (2.38%) | closing_g sign-off |
+| GDS with no shape above M7 | pass | closing_g, scripts/check_gds_layers.py |
+| power | 79.51 mW at TT on the workload (estimate with typical-only SRAM models), 53.40 mW of it in the macros | closing_g sign-off |
+| planned size about 50,000 cells (sign-off bar 100,000) | 84,160 after synthesis, 80,585 logic cells at the end | closing_g sign-off |
+| routing, DRC, LVS | 0 router violations, deck clean, LVS clean | closing_g sign-off |
+| scan shift through every chain, four-state reset | pass, 16 chains, longest 1,422 flops, 1,489 shift cycles; pass | closing_g, final netlist |
+| bench, coverage, mutants, faults | 17 of 17 bench items (28 cases in 12 runs), lines 98.2%, branches 97.3%, mutants 28 of 30 and 20 of 20 in control logic (two survivors, reasoned unreachable in the design review), the early test's deliberate fault caught | closing_g sign-off |
+| hand-off views read back | all eight written and read back | closing_g, `make views` |
 | design review findings | table in doc/design_review.rst | |
 
 ## Releases
@@ -85,6 +86,8 @@ specification (section Clock tree); 84,160 cells after synthesis against the pla
 |---|---|---|---|
 | v1.0 tag, first set | 99fb8bb | closing_a | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: electrical; open: slack, clocks` (setup -71 ps, hold -3 ps at the final stage, runs/closing_a.rst) |
 | 1.0 | 221f265 (RTL 9e80b5f) | closing_e | `SIGNOFF PASS ajaccio_bg: 27 passed` from one `make signoff` in a clean checkout (runs/closing_e.rst) |
+| 1.1 | not released | closing_g (runs/closing_g.rst, closing_f's build with the final ECO stages of 279945a) | not signed off: `SIGNOFF OPEN ajaccio_bg (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, record` (open: hold -2.3 ps at 4 endpoints) |
+| 1.1 | not released | closing_g, first route of its ECO stage (M7 straps of 1.0 um) | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 24 passed; failed: ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record` (M7 wider than the deck's 0.64 um, hold -3.0 ps; ir, clocks and electrical passed, and failed only on pending rows that no longer matched) |
 | 1.1 | not released | closing_f (runs/closing_f.rst, sources of 58b71f0) | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: clocks, electrical; open: ir, slack; not applicable: frozen, antenna, rebuilt, levels, record`, and with the last two misses added to the pending list `SIGNOFF OPEN ajaccio_bg (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels` (open: setup -32.0 ps, hold -5.8 ps, one pin's slew, one port register's clock skew, and the static drop with the strap-end feed; section Status) |
 | 1.1 | not released | eco_o (runs/eco_late_head_drop.rst, ECO of d81fcd5) | not signed off: `SIGNOFF OPEN ajaccio_bg_late_head_drop (not signed off): 30 passed; open: slack; not applicable: antenna, rebuilt, levels` (second sign-off run, with the four pending rows of eco_g that the recorded run failed on removed; open: hold -0.065 ps at one scan link of release 1.0) |
 | 1.1 | not released | eco_g (runs/eco_late_head_drop.rst, scripts before ded0b4f) | not signed off: `SIGNOFF FAIL ajaccio_bg_late_head_drop (not signed off): 25 passed; failed: routing, lvs, clocks; open: slack, goals` (shorts of scan enable nets over added cells, one clock pin's slew) |
@@ -113,17 +116,18 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (apt packag
 | `make cases` | regenerates tests/cases from the reference model |
 | `make bench` | `signoff run signoff/ajaccio_bg.toml --only lock,design,bench`: the cases in twelve runs, every port unit against the reference model's bursts and the first burst after each PHASE write within 24 units of its position (what is not checked is listed in the specification, section Verification figures) |
 | `make place` | synthesis, floorplan, grid, scan swap, scan stitch and placement into build/flow |
-| `make gds` | clock tree, global route and its repair (`make grt`), detailed routing (14 threads, `ROUTE_THREADS`), the ECO and ECO route stages, final database and GDS |
+| `make gds` | clock tree, global route and its repair (`make grt`), detailed routing (14 threads, `ROUTE_THREADS`), the ECO and ECO route stages, the filled database (`6_0_final.odb`), the final ECO stages, final database and GDS |
 | `make eco` | Vt swaps, then sizes, then at most one round of clock-pin moves for the cells and registers of failing paths of the routed block, timed on its extracted parasitics (flow/eco.tcl); the ECO route stage (flow/eco_route.tcl, `5_4_eco_route.odb`) applies them to the routed database, legalises the resized cells, routes their nets again globally, then routes the whole block again in detail on the kept guides, and keeps them only if that route is clean; a Vt pass of the same script on the re-routed block (`5_3_eco_5_4_eco_route`) gives Vt swaps that the final stage applies to that database |
+| final ECO (part of `make gds`) | flow/eco_final.tcl (`ECO_PASS=1`) decides buffers in front of single pins of the filled, routed block on its extracted parasitics: halfway along a line whose slew comes within 40 ps of the limit, in front of the clock pin of a port register that arrives too early, in front of the clock pins of registers that capture setup paths under 3 ps (useful skew, up to 8 ps), and on the short branch of hold paths under 2 ps (up to 5 ps; 12 ps at ports), then faster Vt flavours on the setup paths left under 3 ps (build/flow/reports/6_1_eco_changes.rpt); flow/eco_final_route.tcl builds the final power grid, applies the changes to the routed database, routes the touched nets and those under the new grid metal globally, routes the whole block again in detail on the kept guides and fills it (`6_2_eco_route`); flow/eco_final_report.tcl extracts and times it in a session of its own and writes `6_final`. A second pass in the same scripts (`ECO_PASS=2`, routing only its own nets) is not in the build: its route stopped on pins without access points (runs/closing_g.rst) |
 | `make views` | hand-off views of the final database in build/flow/views (GDS, netlist, SPEF, abstract LEF, Liberty at the slow and fast corners, SDC of `func` and `shift`), each read back by a tool that takes it, with the summary in build/flow/reports/views.rpt |
 | `make views-faults` | six spoilt copies of the views (cut files, a missing port), each of which its check must refuse |
 | `make signoff` | `make gds`, then the whole sign-off run recorded in runs/signoff.csv, `make final-checks` and `make views` |
-| `make final-checks` | scan shift, four-state reset, floorplan, scan, grid and SLVT checks on the final netlist |
+| `make final-checks` | scan shift, four-state reset, floorplan, scan, grid (floorplan and final database) and SLVT checks on the final netlist |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
 | `make check-floorplan` | utilization, outline, macros, pins, grid tracks, routing layers and SLVT share |
 | `make model` | the Murphi model of the context update (outside CI) |
-| `make strap-sources` | the sign-off drop check's feed points, both ends of every M7 strap, from the floorplan (signoff/ajaccio_bg.sources.toml) |
-| `make doc-tables` | pin, supply-pin, macro and grid tables of the integration notes and the power grid record, from the floorplan |
+| `make strap-sources` | the sign-off drop check's feed points, both ends of every M7 strap, from the final database (signoff/ajaccio_bg.sources.toml) |
+| `make doc-tables` | pin, supply-pin, macro and grid tables of the integration notes and the power grid record, from the final database |
 | `make handoff-figures` | the closing run's drop, power, clock and scan figures for those documents, and the drop picture, from `build/signoff/full` |
 
 `build/` holds every result and is never committed.

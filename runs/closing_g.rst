@@ -158,5 +158,6 @@ still in place; that recorded run ended
 drc on M7.W.2, hold -3.0 ps at three endpoints, and ir, clocks and electrical only on pending
 rows under which nothing failed any more.
 
-Not run: a ``make signoff`` from a clean checkout (about four hours), and the CI of the final
-commit beyond the code commit abf8671, whose CI passed in 16 min 22 s on a clean clone.
+The landing check (.ci/run) passed on clean clones of commit abf8671 (16 min 22 s) and of commit
+1a5533d, which records this run (15 min 58 s). Not run: a ``make signoff`` from a clean checkout
+(about four hours).

@@ -78,7 +78,7 @@
    "+test=reset_line,late_behind,late_tail",
    "+test=reset_ring,read_stop",
    "+test=errors,fetch_hold,phase_window",
-   "+test=same_alloc,long_grant",
+   "+test=same_alloc,long_grant,late_queued",
    "+test=ring_load,late_switch",
    "+test=wrap,late_reuse,phase_burst",
    "+test=credits,queue_full",

@@ -86,9 +86,10 @@ set_output_delay {*}$outside -min 0 $outputs
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_line_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_line_n rst_ring_n}]
 
-# core to line: the staging FIFO write pointer, in Gray code, through two-flop
-# synchronizers. One core cycle keeps the pointer bits within one line-clock
-# sample of each other, and the clocks have no hold relation.
+# core to line: the staging FIFO write pointer, in Gray code, and core_line_rst,
+# which tells the FIFO's line side that the core side has left its reset, through
+# two-flop synchronizers. One core cycle keeps the pointer bits within one
+# line-clock sample of each other, and the clocks have no hold relation.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_line]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_line]
 

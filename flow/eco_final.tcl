@@ -16,9 +16,11 @@ set_thread_count $thread_count
 #   - setup: a register that captures a setup path of under 3 ps at the slow corner, and whose
 #     own launched paths have slack to give, gets buffers in front of its clock pin (useful skew)
 #     for 8 ps, as many as its launched paths allow with 10 ps to spare;
-#   - hold: a hold path of under 2 ps at the fast corner gets buffers at the pin of the path
+#   - hold: a hold path of under 6 ps at the fast corner gets buffers at the pin of the path
 #     nearest its end whose worst setup path at the slow corner keeps 15 ps to spare, so that the
-#     padding delays only the short branch, for 5 ps. Paths that start or end at a port are
+#     padding delays only the short branch, for 8 ps (run closing_g, with under 2 ps for 5 ps:
+#     the route stage took an SRAM address pin's path from 2 ps or more to -2.3 ps). Paths that
+#     start or end at a port are
 #     mended to 12 ps: their budgets refer to a register near the mean clock arrival, which
 #     sign-off picks with the fast corner alone and this session with both (run closing_f: 0 ps
 #     here, -5.8 ps in sign-off).
@@ -358,10 +360,10 @@ refresh
 report_state "Vt swaps"
 
 # hold: padding at the pin of the path nearest its end whose worst setup path keeps 15 ps to spare
-# once padded, for paths under 2 ps up to 5 ps, and at ports under and up to 12 ps
+# once padded, for paths under 6 ps up to 8 ps, and at ports under and up to 12 ps
 # (second pass: under 1 ps, up to 4 ps)
-set hold_below [expr {$::eco_pass == 1 ? 2.0 : 1.0}]
-set hold_target [expr {$::eco_pass == 1 ? 5.0 : 4.0}]
+set hold_below [expr {$::eco_pass == 1 ? 6.0 : 1.0}]
+set hold_target [expr {$::eco_pass == 1 ? 8.0 : 4.0}]
 set port_hold_target 12.0
 set setup_spare 15.0
 for {set round 1} {$round <= 4} {incr round} {

@@ -423,6 +423,9 @@ class Entry:
         self.loose = False
         # lane position of the window test, when it is not the lane's own
         self.window = None
+        # the lane position at the head's arrival A, counted as the lane's pos is; once pos has
+        # gone past it the head is behind however long it waits
+        self.reach = None
 
 
 class Burst:
@@ -506,6 +509,12 @@ class Lane:
         self.pos = self.pos_at(time)
         self.epoch += 1
         self.reset_span = None
+
+        # the queued heads are judged on the new position again: a head whose A lies up to 6,112
+        # units behind it has been passed, any other lies ahead
+        for entry in self.queue:
+            if entry.first:
+                entry.reach = self.pos + signed_distance(entry.arrival - self.pos)
 
         # a burst in progress runs on unit after unit from the new position
         burst = self.burst
@@ -619,9 +628,12 @@ class Lane:
             return
         if entry.first:
             # heads are kept in order of distance and each continuation stays behind its head, so a
-            # head goes in front of the first head that is further off
+            # head goes in front of the first head that is further off; a head that pos has passed
+            # is nearer than any
+            entry.reach = self.pos + (entry.arrival - self.pos) % FRAME_UNITS
             index = next((i for i, other in enumerate(self.queue)
-                          if other.first and signed_distance(other.arrival - self.pos) > distance), len(self.queue))
+                          if other.first and self.pos <= other.reach
+                          and signed_distance(other.arrival - self.pos) > distance), len(self.queue))
         elif self.last_inserted in self.queue:
             index = self.queue.index(self.last_inserted) + 1
         else:
@@ -674,7 +686,7 @@ class Lane:
                 continue
             start = front.arrival - 2 * front.fetched[0] - 2
             ahead = signed_distance(start - self.pos)
-            if ahead < 0:
+            if ahead < 0 or self.pos > front.reach:
                 self.queue.pop(0)
                 self.system.drops.append((self.port, front.serial, "late", self.pos, start))
                 self.counters[CNT_LATE] += 1

@@ -1544,11 +1544,46 @@ def case_cont_wait(delays=CONT_WAIT_DELAYS):
     return case
 
 
+def case_late_queued():
+    case = Case("late_queued", "a head queued behind the continuation of a long allocation, whose start pos passes "
+                "while it waits, and a head due after the burst")
+    ports = range(4)
+    ids = simple_ports(case, ports=ports, lengths=(1518, 64, 600))
+    # port 3's burst runs across the frame wrap
+    start_ports(case, [(0, 1000), (1, 9000), (2, 20000), (3, 30000)])
+    grants = [9000, 9800, 10400, 11000]
+    leads = [400, 1200, 800, 600]
+    later = [1, 3]
+    arrivals = {port: case.pos(port) + 700 for port in ports}
+    ends = {port: arrivals[port] - 6 + burst_span(2, [grants[port], 10]) for port in ports}
+    case.comment("on every port a head of 9,000 to 11,000 units, and its continuation of 10 units from another "
+                 "Alloc-ID of the same ONU in the next transfer cycle")
+    case.train([item for port in ports
+                for item in ((port, case.head(port, 0, ids[port][0], arrivals[port], grants[port])),
+                             (port, structure(ids[port][1], CONTINUE, 10)))])
+    case.comment("about 100 units into each burst, a head of a third Alloc-ID whose start lies 400 to 1,200 units "
+                 "ahead, inside the burst: it is queued behind the continuation and dropped late once it is at "
+                 "the front")
+    for port in ports:
+        sync_past(case, port, arrivals[port] - 6, 100)
+        start = case.pos(port) + leads[port]
+        case.alloc(port, case.head(port, 0, ids[port][2], start + 6, 20))
+    case.comment("on ports 1 and 3, 7,000 units later, a head due 300 units after the end of the long burst")
+    for port in later:
+        sync_past(case, port, arrivals[port] - 6, 7100)
+        case.alloc(port, case.head(port, 0, ids[port][2], ends[port] + 306, 20))
+    case.settle(ports)
+    case.read_counters(ports=ports, offsets=(CNT_LATE, CNT_BURSTS))
+    case.end()
+    return case
+
+
 CASES = [case_basic, case_workload, case_reset_core, case_reset_line, case_reset_ring, case_errors,
          case_same_alloc, case_ring_load, case_wrap, case_credits, case_queue_full, case_table, case_short_reset,
          case_late_run, case_late_reuse, case_late_behind, case_late_switch, case_late_long,
          case_read_stop, case_stop_reset, case_late_orphan, case_long_grant,
-         case_fetch_hold, case_late_tail, case_phase_burst, case_phase_window, case_cont_wait, case_port_heads]
+         case_fetch_hold, case_late_tail, case_phase_burst, case_phase_window, case_cont_wait, case_port_heads,
+         case_late_queued]
 
 
 def main():

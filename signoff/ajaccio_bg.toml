@@ -58,8 +58,8 @@ load_ff = 5.0
 # clock-domain crossings (specification, section "Clocks and resets")
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_req", "ring_ack", "u_slice*.u_fifo.read_gray", "u_slice*.u_fifo.write_gray"]
-reason = "four-phase ring request and acknowledge, and the staging FIFOs' Gray-coded pointers, each through a two-flop synchroniser"
+from = ["ring_req", "ring_ack", "u_slice*.u_fifo.read_gray", "u_slice*.u_fifo.write_gray", "u_reset_core_line.release_q"]
+reason = "four-phase ring request and acknowledge, the staging FIFOs' Gray-coded pointers, and core_line_rst, which tells each FIFO's line side that the core side has left its reset, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"

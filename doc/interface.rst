@@ -221,11 +221,11 @@ Lead window
 ~~~~~~~~~~~
 
 Each lane keeps ``pos``, the lane position of the next unit it writes (0 to 38,879). pos runs at
-most 24 units ahead of the port output. Let N count line cycles from the one in which the status
-byte of a PHASE write of value V is answered 8'h01. From the first word that the lane writes at
-the new position, and unless the core clock has stopped since (section Core clock stop), the port
-output carries position V + 2N - 24 to V + 2N - 18 in bits 63:32 of its word, and pos lies within
-24 units of V + 2N - 10. In ``make bench`` the port output lies 20 or 22 units behind V + 2N.
+most 24 units ahead of the port output. A PHASE write of value V is answered with the status byte
+8'h01 on ``ring_out_data``; let N count line cycles from the first ``clk_line`` edge after that ring
+cycle (N = 0). From the first word that the lane writes at the new position, and unless the core
+clock has stopped since (section Core clock stop), the port output carries position V + 2N - 24 to
+V + 2N - 20 in bits 63:32 of its word in line cycle N, and pos lies within 24 units of V + 2N - 10.
 The arrival position of a head is
 A = (StartTime + EqD + fiber delay - EQREF[port]) modulo 38,880, using the ONU context and the
 port's EQREF. A continuation takes the A of its port's previous descriptor. At insertion the queue

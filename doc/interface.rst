@@ -237,10 +237,14 @@ the window (section Time base and ordering).
 Queue and lane
 ~~~~~~~~~~~~~~
 
-Each port queue holds 8 entries. A head is inserted in front of the first queued head whose current
-signed distance (A - pos, mapped to -6,112 to 32,767) is larger than its own, or at the end if there
-is none. Heads with equal arrival thus keep their acceptance order, and the continuations queued
-behind a head stay with it. The queue need not be in distance order after a PHASE write. A
+Each port queue holds 8 entries. A queued head is passed once pos has moved beyond its A, which
+lay ahead of pos when the head was inserted; after a PHASE write or a line reset, a head counts as
+passed once A lies 1 to 6,112 units behind the new pos (modulo 38,880). A passed head stays behind
+pos however long it waits, also behind a continuation longer than a frame. A head is inserted in
+front of the first queued head that is not passed and whose current signed distance (A - pos,
+mapped to -6,112 to 32,767) is larger than its own, or at the end if there is none. Heads with
+equal arrival thus keep their acceptance order, and the continuations queued behind a head stay
+with it. The queue need not be in distance order after a PHASE write. A
 continuation is inserted right behind the port's most recently inserted entry if that entry is
 still queued, else at the front. A continuation whose head the queue dropped is dropped as well
 (section Drops).
@@ -249,9 +253,9 @@ In every unit slot outside a burst the lane looks at the front entry:
 
 - a continuation is dropped (CNT_LATE)
 - a head whose profile words have arrived gives S = A - 2P - 2 (modulo 38,880, P from the control
-  word), and with dS = S - pos mapped to -6,112 to 32,767 as a head's distance in the queue, the
-  burst starts at dS = 0, an idle unit is written for dS > 0, and the head is dropped (CNT_LATE)
-  for dS < 0
+  word), and dS = S - pos, negative for a passed head and otherwise mapped to -6,112 to 32,767;
+  the burst starts at dS = 0, an idle unit is written for dS > 0, and the head is dropped
+  (CNT_LATE) for dS < 0
 - with no entry, an idle unit is written
 - a head still waiting for its profile words is not started, and the lane waits for them without
   changing the port output (specification, section Time base and ordering)

@@ -447,6 +447,15 @@ four fetches queue at the profile memory (bench case late_tail). A head fetched 
 continuation that turns out late is dropped at once, and its fetch runs out unused, which holds
 the port's next fetch for up to 36 cycles.
 
+A head queued behind the continuation of a long allocation can reach the front more than 6,112
+units after its start, where S - pos, mapped, would lie far ahead. Each queue slot therefore keeps
+a passed bit. One slot a cycle compares its A with pos, and the bit is set when pos lies 1 to 6,112
+units beyond A, which is at most 8 units after pos passed A, since pos moves by one unit a cycle
+at most. An insertion clears its slot's bit, and a PHASE write or a lane reset clears every bit.
+The test above and the idle branch's compare take a head with the bit as late, and the queue
+inserts every new head behind it (interface description, section Queue and lane; bench case
+late_queued).
+
 The test's history and its copy of PROFILE_SEL are reset with the lane (core or line reset), and
 the test then waits three cycles. The ring reset does not reach it. The P copy keeps its contents
 through every reset.
@@ -465,12 +474,15 @@ Every reset passes a ``bg_reset_sync``: two flops with asynchronous clear from t
 input and synchronous release after two edges of the destination clock. The output is forced
 inactive while ``scan_mode`` is 1, and these flops are not scanned. Where two domains meet, a
 crossing reset takes the AND of both raw active-low inputs as its clear, so a pulse of any width on
-either input clears both sides of every crossing it touches. The one exception to synchronous reset
-is the Gray-coded write pointer of each staging FIFO, which ``core_line_rst`` clears asynchronously.
-The line side leaves reset on its own clock, also while ``clk_core`` is stopped, and it must then
-find this pointer equal to its cleared read pointer. Its synchronizer of the pointer is cleared by
-``line_rst``, because a first stage caught metastable by the clear could otherwise carry an old value
-out of the reset. All other flops reset synchronously from these outputs.
+either input clears both sides of every crossing it touches. All other flops reset synchronously
+from these outputs.
+
+The line side of a staging FIFO leaves reset on its own clock, also while ``clk_core`` is stopped,
+when the FIFO's write pointer still holds its old value, since it is cleared only at a core edge.
+Every reset that clears the line side also holds ``core_line_rst`` until two core edges after its
+release, and the first of them clears the pointer. After its reset the line side therefore takes
+the FIFO as empty, which holds the port output at zero, until it sees ``core_line_rst`` low through
+a ``bg_sync`` of its own, read from the second line edge after its reset on.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +523,10 @@ out of the reset. All other flops reset synchronously from these outputs.
 
    * - crossing
      - scheme
-   * - staging FIFO pointers (core to line)
-     - Gray code, two-flop synchronizers (``bg_sync`` for the read pointer, flops cleared by
-       ``line_rst`` for the write pointer)
+   * - staging FIFO pointers (core to line and back)
+     - Gray code, two-flop synchronizers (``bg_sync``)
+   * - ``core_line_rst`` to each FIFO's line side
+     - ``bg_sync``; the line side waits for it low after its own reset
    * - ring requests and answers
      - four-phase req/ack, command and answer held while qualified, ``bg_sync`` on req and ack
    * - reset inputs
@@ -913,8 +926,8 @@ an OpenDB script after the floorplan, and stitched by location after global plac
 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. A chain never mixes clock domains, so no lockup
 latch is needed, and never ends on the first stage of a synchronizer. At least one chain serves
 each domain and the rest serve the core domain, balanced in length. ``SDFH`` has only a QN output,
-so the chains invert. Reset synchronizer flops and the Gray-coded write pointers of the staging
-FIFOs (28 flops) are not scanned, because the kit has no scan flop with an asynchronous clear.
+so the chains invert. Only the reset synchronizer flops are not scanned, because the kit has no scan flop
+with an asynchronous clear.
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind ``bg_clock_gate``, with SE tied to
 ``scan_en``. SRAM chip enables are held at 0 while ``scan_en`` is 1. In ``func`` the constraints

@@ -479,6 +479,33 @@ Findings from the model and later reading
        outcome of such a continuation is free, so the burst is compared up to the end of the head's
        allocation only and the port's CNT_LATE is not compared. A burst after the trials is checked
        in full.
+   * - DR-30
+     - A head queued behind the continuation of a long allocation reaches the front more than 6,112
+       units after its start. The lane's early test and start test map S - pos to -6,112 to 32,767
+       and take it for a head some 30,900 units ahead: it is not dropped, and its burst goes out a
+       frame later where no grant was given. The queue's insertion distance wraps the same way.
+     - high
+     - Each queue slot keeps a passed bit, set once pos has moved 1 to 6,112 units beyond the head's
+       A (one slot compared a cycle) and cleared at insertion, at a PHASE write and at a lane reset.
+       The lane takes a passed head as late in both tests, and the queue inserts new heads behind
+       it (specification, section Late heads). Modelled in the reference model.
+     - late_queued (on four ports a head of 9,000 to 11,000 units and its continuation, a head
+       starting 400 to 1,200 units into the burst, and on two ports a head due 300 units after
+       it): fails on the RTL before the fix (port 1's head after the burst is not sent), passes
+       after
+   * - DR-31
+     - The repair of stale staging words after a reset that ``clk_core`` does not see cleared each
+       FIFO's write pointer asynchronously and the line side's synchronizer of it with
+       ``line_rst``, in place of ``bg_sync``, and left these 28 flops out of the scan chains,
+       against the requirements' synchronous resets, full scan and synchronizer wrappers.
+     - medium
+     - The pointer resets synchronously and is scanned, and the line side synchronizes it through
+       ``bg_sync``. After its reset the line side takes the FIFO as empty until it sees
+       ``core_line_rst`` low through a ``bg_sync`` of its own (specification, section Clocks and
+       resets).
+     - stop_reset (line and core reset pulses while the core clock is stopped) and the other reset
+       cases pass; the four-state reset simulation and the scan shift through every chain on the
+       final netlist. A power-up with ``clk_core`` idle has no bench case.
 
 Surviving mutants
 -----------------

@@ -1,31 +1,13 @@
 source flow/settings.tcl
 source flow/report.tcl
 set_thread_count $thread_count
-# the routed block with the ECO stage's changes (flow/eco_route.tcl)
-read_db $build/5_4_eco_route.odb
+# the routed block (flow/route.tcl). The final ECO stages that follow mend its misses and route
+# every net again. The ECO stage, its route and its Vt pass on the re-routed block (flow/eco.tcl,
+# flow/eco_route.tcl; 5_3_eco, 5_4_eco_route, 5_3_eco_5_4_eco_route), which ran between in runs
+# closing_f and closing_g, are outside the build since run closing_h: they route every net once
+# more, and took about two hours of the run.
+read_db $build/5_route.odb
 source flow/load.tcl
-
-# the Vt swaps of the ECO pass on the re-routed block; sizes and clock moves from it would need
-# another route, so they are left out and counted
-set handle [open $build/reports/5_3_eco_5_4_eco_route_swaps.rpt]
-gets $handle
-set applied 0
-set left_out 0
-while {[gets $handle line] >= 0} {
-  lassign $line round check name from to
-  if {$check ni {setup hold}} {
-    incr left_out
-    continue
-  }
-  set inst [sta::sta_to_db_inst [get_cells $name]]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
-    error "final: $name is not $from as the ECO pass on the re-routed block found it"
-  }
-  $inst swapMaster [[ord::get_db] findMaster $to]
-  incr applied
-}
-close $handle
-puts "final: $applied Vt swaps of the re-routed block applied, $left_out sizes and clock moves left out"
 
 # fill, with no decap, since fill after routing must not bring metal of its
 # own, and in every flavour, since each row segment takes its neighbours' implant

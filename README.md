@@ -116,9 +116,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (apt packag
 | `make cases` | regenerates tests/cases from the reference model |
 | `make bench` | `signoff run signoff/ajaccio_bg.toml --only lock,design,bench`: the cases in twelve runs, every port unit against the reference model's bursts and the first burst after each PHASE write within 24 units of its position (what is not checked is listed in the specification, section Verification figures) |
 | `make place` | synthesis, floorplan, grid, scan swap, scan stitch and placement into build/flow |
-| `make gds` | clock tree, global route and its repair (`make grt`), detailed routing (14 threads, `ROUTE_THREADS`), the ECO and ECO route stages, the filled database (`6_0_final.odb`), the final ECO stages, final database and GDS |
-| `make eco` | Vt swaps, then sizes, then at most one round of clock-pin moves for the cells and registers of failing paths of the routed block, timed on its extracted parasitics (flow/eco.tcl); the ECO route stage (flow/eco_route.tcl, `5_4_eco_route.odb`) applies them to the routed database, legalises the resized cells, routes their nets again globally, then routes the whole block again in detail on the kept guides, and keeps them only if that route is clean; a Vt pass of the same script on the re-routed block (`5_3_eco_5_4_eco_route`) gives Vt swaps that the final stage applies to that database |
-| final ECO (part of `make gds`) | flow/eco_final.tcl (`ECO_PASS=1`) decides buffers in front of single pins of the filled, routed block on its extracted parasitics: halfway along a line whose slew comes within 40 ps of the limit, in front of the clock pin of a port register that arrives too early, in front of the clock pins of registers that capture setup paths under 3 ps (useful skew, up to 8 ps), and on the short branch of hold paths under 2 ps (up to 5 ps; 12 ps at ports), then faster Vt flavours on the setup paths left under 3 ps (build/flow/reports/6_1_eco_changes.rpt); flow/eco_final_route.tcl builds the final power grid, applies the changes to the routed database, routes the touched nets and those under the new grid metal globally, routes the whole block again in detail on the kept guides and fills it (`6_2_eco_route`); flow/eco_final_report.tcl extracts and times it in a session of its own and writes `6_final`. A second pass in the same scripts (`ECO_PASS=2`, routing only its own nets) is not in the build: its route stopped on pins without access points (runs/closing_g.rst) |
+| `make gds` | clock tree, global route and its repair (`make grt`), detailed routing (14 threads, `ROUTE_THREADS`), the filled database (`6_0_final.odb`), the final ECO stages, final database and GDS |
+| `make eco` | outside the build since run closing_h (it runs as part of `make gds` at commit 9f51eef): Vt swaps, then sizes, then at most one round of clock-pin moves for the cells and registers of failing paths of the routed block, timed on its extracted parasitics (flow/eco.tcl); the ECO route stage (flow/eco_route.tcl, `5_4_eco_route.odb`) applies them to the routed database and routes the whole block again; a Vt pass of the same script on the re-routed block (`5_3_eco_5_4_eco_route`) gives Vt swaps |
+| final ECO (part of `make gds`) | flow/eco_final.tcl (`ECO_PASS=1`) decides buffers in front of single pins of the filled, routed block on its extracted parasitics: halfway along a line whose slew comes within 40 ps of the limit, in front of the clock pin of a port register that arrives too early, in front of the clock pins of registers that capture setup paths under 3 ps (useful skew, up to 8 ps), and on the short branch of hold paths under 6 ps (up to 8 ps; 12 ps at ports), then faster Vt flavours on the setup paths left under 3 ps (build/flow/reports/6_1_eco_changes.rpt); flow/eco_final_route.tcl builds the final power grid, applies the changes to the routed database, routes the touched nets and those under the new grid metal globally, routes the whole block again in detail on the kept guides and fills it (`6_2_eco_route`); flow/eco_final_report.tcl extracts and times it in a session of its own and writes `6_final`. A second pass in the same scripts (`ECO_PASS=2`, routing only its own nets) is not in the build: its route stopped on pins without access points (runs/closing_g.rst); it runs at commit 7f257be on closing_g's build |
 | `make views` | hand-off views of the final database in build/flow/views (GDS, netlist, SPEF, abstract LEF, Liberty at the slow and fast corners, SDC of `func` and `shift`), each read back by a tool that takes it, with the summary in build/flow/reports/views.rpt |
 | `make views-faults` | six spoilt copies of the views (cut files, a missing port), each of which its check must refuse |
 | `make signoff` | `make gds`, then the whole sign-off run recorded in runs/signoff.csv, `make final-checks` and `make views` |

@@ -122,13 +122,15 @@ proc arrival_slow {pin} {
   }
   return ""
 }
-# endpoints under a slack, worst first, with the pins of their worst paths from the end back
-proc failing_ends {check below} {
+# endpoints under a slack, worst first, with the pins of their worst paths from the end back; at
+# most the count given, so that a block far from closure keeps the stage's time bounded (each try
+# is timed again incrementally)
+proc failing_ends {check below {most 5000}} {
   set scene [expr {$check eq "setup" ? "slow" : "fast"}]
   set delay [expr {$check eq "setup" ? "max" : "min"}]
   set ends {}
   # names at once, since path ends live only until the next search
-  foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 5000 \
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count $most \
       -endpoint_path_count 1 -slack_max $below -sort_by_slack] {
     set pins [[$path_end path] pins]
     lappend ends [list [get_full_name [$path_end pin]] [ps [$path_end slack]] [lmap pin $pins { get_full_name $pin }]]
@@ -264,12 +266,16 @@ report_state "port skew"
 # setup: later clocks at the registers that capture paths of under 3 ps, up to 8 ps, with 10 ps
 # kept on the paths they launch; port registers keep their clocks
 # (second pass: under 1.5 ps, up to 5 ps)
+# each step takes at most the 400 worst endpoints a round, the Vt step the 100 worst (run
+# closing_h entered this stage with setup far from met)
+set ends_most 400
+set swap_ends_most 100
 set setup_below [expr {$::eco_pass == 1 ? 3.0 : 1.5}]
 set setup_target [expr {$::eco_pass == 1 ? 8.0 : 5.0}]
 set launch_spare 10.0
 for {set round 1} {$round <= 2} {incr round} {
   set kept 0
-  foreach end [failing_ends setup $setup_below] {
+  foreach end [failing_ends setup $setup_below $ends_most] {
     lassign $end name slack
     if {[llength [get_ports -quiet $name]]} continue
     set pin [get_pins $name]
@@ -325,7 +331,7 @@ proc swap_cell {name master} {
   replace_cell [get_cells $name] [dict get $::lib_cells $master]
 }
 set swapped 0
-foreach end [failing_ends setup $setup_below] {
+foreach end [failing_ends setup $setup_below $swap_ends_most] {
   lassign $end name slack pins
   set before [timing_state]
   foreach pin_name [lrange $pins 1 end] {
@@ -369,7 +375,7 @@ set setup_spare 15.0
 for {set round 1} {$round <= 4} {incr round} {
   set kept 0
   set tried 0
-  foreach end [failing_ends hold $port_hold_target] {
+  foreach end [failing_ends hold $port_hold_target $ends_most] {
     lassign $end name slack pins
     # a path at a port ends there or starts at one before it reaches a register's clock pin
     set at_port [expr {[llength [get_ports -quiet $name]] > 0}]

@@ -15,7 +15,8 @@ set_thread_count $thread_count
 #     one to three buffers in front of its clock pin; one that arrives as late is only reported;
 #   - setup: a register that captures a setup path of under 3 ps at the slow corner, and whose
 #     own launched paths have slack to give, gets buffers in front of its clock pin (useful skew)
-#     for 8 ps, as many as its launched paths allow with 10 ps to spare;
+#     for 8 ps, as many as its launched paths allow with 10 ps to spare and the hold at its
+#     other inputs at 0 ps or above;
 #   - hold: a hold path of under 6 ps at the fast corner gets buffers at the pin of the path
 #     nearest its end whose worst setup path at the slow corner keeps 15 ps to spare, so that the
 #     padding delays only the short branch, for 8 ps (run closing_g, with under 2 ps for 5 ps:
@@ -273,6 +274,19 @@ set swap_ends_most 100
 set setup_below [expr {$::eco_pass == 1 ? 3.0 : 1.5}]
 set setup_target [expr {$::eco_pass == 1 ? 8.0 : 5.0}]
 set launch_spare 10.0
+# worst hold slack at the fast corner at a register's inputs other than its clock, ps. A later
+# clock takes hold from each of them, and the hold step mends only paths with a pin that has
+# setup to give, so a clock buffer is kept only while this stays at 0 or above (run closing_h:
+# without this bound, three buffers took the passed bits of one queue from -55 ps of setup to
+# +9 ps and their hold to -67 ps, which the hold step could not mend)
+proc data_hold {cell clock_name} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $pin] eq $clock_name} continue
+    set worst [expr {min($worst, [worst_slack hold to $pin])}]
+  }
+  return $worst
+}
 for {set round 1} {$round <= 2} {incr round} {
   set kept 0
   foreach end [failing_ends setup $setup_below $ends_most] {
@@ -293,7 +307,7 @@ for {set round 1} {$round <= 2} {incr round} {
     while {$count < 4 && $new_slack < $setup_target} {
       set inserted [add_buffer clock $clock_name $delay_cell $x $y setup]
       set after_launched [worst_slack setup from [get_pins $clock_name]]
-      if {$after_launched < $launch_spare} {
+      if {$after_launched < $launch_spare || [data_hold $cell $clock_name] < 0.0} {
         take_back $clock_name $inserted setup
         break
       }

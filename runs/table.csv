@@ -111,3 +111,9 @@ closing_g,filled_final,-0.032,-0.142,0.000,not run,0,20396
 closing_g,eco_final_decided,0.004,0.000,0.000,not run,not run,20410
 closing_g,eco_final_route_m7_1um,0.001,0.000,-0.003,not run,0,20410
 closing_g,final,0.002,0.000,-0.002,not run,0,20410
+closing_h,cts,-0.178,-1.892,-0.010,not run,not run,20380
+closing_h,global_route,-0.526,-176.145,-0.230,0,not run,20388
+closing_h,global_route_repair,-0.306,-27.781,-0.068,0,not run,20886
+closing_h,filled_final,-0.269,-25.614,-0.039,not run,0,20886
+closing_h,eco_final_decided,-0.258,-8.413,-0.026,not run,not run,20935
+closing_h,final,-0.260,-7.481,-0.028,not run,0,20935

@@ -74,11 +74,16 @@ port budgets' reference register as the final database's SDC picks it
 padding is not needed there; which reference the repair's session took was not read. The ECO
 stages cannot take buffers out.
 
-Left out, and where the next run starts: route the clock nets of the builder's tree on M5 to M7
-at global routing (or give them a rule that keeps them off M4), so that the tree's timing at
-global routing stays near its estimate; take the hold buffers of the allocation link inputs out
-once the reference is settled; and bring back the ECO stage and its route on the routed block if
-the run has the time.
+One trial after the run: global routing of the clock tree stage's database (``4_cts.odb``) with
+the clock nets on M5 to M7 in place of M4 to M7, all else as flow/grt.tcl, in a folder outside the
+build, ended on congestion (GRT-0116: 365 overflows, 361 of them on M6, wire 938 mm against
+909 mm), so that layer range alone does not serve.
+
+Left out, and where the next run starts: keep the clock nets of the builder's tree from the long
+M4 detours (a routing rule for them, or the specification's designed trunk), so that the tree's
+timing at global routing stays near its estimate; take the hold buffers of the allocation link
+inputs out once the reference is settled; and bring back the ECO stage and its route on the
+routed block if the run has the time.
 
 
 Sign-off

@@ -48,7 +48,7 @@ Run closing_g (runs/closing_g.rst) took the RTL before these two repairs to SIGN
 setup +2.2 ps and hold -2.3 ps. In closing_h the worst setup family is the one that closing_g
 closed, and its launch clock came out of global routing about 150 ps later than the clock tree
 stage had timed it; the passed bits added to slice 1's queue miss setup and hold through the same
-clock net. The next run starts from the clock nets' routing layers (runs/closing_h.rst, section
+clock net. The next run starts from the routing of the clock nets (runs/closing_h.rst, section
 Timing after the clock tree).
 
 The figures below are closing_h's, from that sign-off run and the project's own checks on the

@@ -152,3 +152,7 @@ The pending list now holds every miss with its sign-off figure, and a second sig
 The drop check passed with the strap-end feed: VDD 18.6 mV (2.66%) and VSS 17.9 mV (2.56%), worst at
 ``clkbuf_5_13_0_clk_core_regs``, the buffer of the detoured clock net. Power 80.88 mW at TT on the
 workload. The clock pin slew is 58.0 ps against 60 ps (closing_g: 24.1 ps).
+
+The landing check (.ci/run, with only PATH and an empty HOME) passed on a clean clone of commit
+3be4332, which records this run, in 15 min 21 s. Not run: a ``make signoff`` from a clean checkout
+(about four hours).

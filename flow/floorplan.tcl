@@ -12,6 +12,10 @@ read_verilog $build/1_synth.v
 link_design $top
 read_sdc $::env(FLOW_SDC)
 
+# synthesis buffers go before the area is measured, as they do ahead of timing-driven
+# placement in the stock flow: the placement repair buffers nets again where they lie
+remove_buffers
+
 # the outline of the RTL freeze, held fixed so that synthesis and repair settings no longer
 # move it: core 371.52 x 92.88 um (6,880 sites of 0.054 um by 344 rows of 0.27 um),
 # die 373.68 x 95.04 um with four rows of margin. It was sized at freeze for 52% starting

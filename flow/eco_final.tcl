@@ -147,7 +147,7 @@ proc failing_ends {check below {most 5000}} {
 
 # the changes, each one buffer or one Vt swap, in the order they stand
 set changes {}
-set counts [dict create slew 0 port_skew 0 setup 0 hold 0]
+set counts [dict create slew 0 port_skew 0 setup 0 hold 0 drive 0 size 0 hold_swap 0]
 # (the second pass leaves the new nets, each a few um from its buffer to its pin, without
 # parasitics)
 proc add_buffer {kind pin_name cell x y what} {
@@ -325,48 +325,56 @@ proc data_hold {cell clock_name} {
   }
   return $worst
 }
-for {set round 1} {$round <= 2} {incr round} {
-  set kept 0
-  foreach end [failing_ends setup $setup_below $ends_most] {
-    lassign $end name slack
-    if {[llength [get_ports -quiet $name]]} continue
-    set pin [get_pins $name]
-    set cell [get_cells -of_objects $pin]
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-    if {[dict exists $port_registers [get_full_name $cell]]} continue
-    set clock_pin [clock_pin_of $cell]
-    if {$clock_pin eq ""} continue
-    set clock_name [get_full_name $clock_pin]
-    set launched [worst_slack setup from $clock_pin]
-    lassign [pin_location_um $clock_pin] x y
-    set count 0
-    set new_slack $slack
-    set new_launched $launched
-    while {$count < 4 && $new_slack < $setup_target} {
-      set inserted [add_buffer clock $clock_name $delay_cell $x $y setup]
-      set after_launched [worst_slack setup from [get_pins $clock_name]]
-      if {$after_launched < $launch_spare || [data_hold $cell $clock_name] < 0.0} {
-        take_back $clock_name $inserted setup
-        break
+proc skew_setup {label} {
+  global ends_most setup_below setup_target port_registers delay_cell launch_spare
+  for {set round 1} {$round <= 2} {incr round} {
+    set kept 0
+    foreach end [failing_ends setup $setup_below $ends_most] {
+      lassign $end name slack
+      if {[llength [get_ports -quiet $name]]} continue
+      set pin [get_pins $name]
+      set cell [get_cells -of_objects $pin]
+      if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+      if {[dict exists $port_registers [get_full_name $cell]]} continue
+      set clock_pin [clock_pin_of $cell]
+      if {$clock_pin eq ""} continue
+      set clock_name [get_full_name $clock_pin]
+      set launched [worst_slack setup from $clock_pin]
+      lassign [pin_location_um $clock_pin] x y
+      set count 0
+      set new_slack $slack
+      set new_launched $launched
+      while {$count < 4 && $new_slack < $setup_target} {
+        set inserted [add_buffer clock $clock_name $delay_cell $x $y setup]
+        set after_launched [worst_slack setup from [get_pins $clock_name]]
+        if {$after_launched < $launch_spare || [data_hold $cell $clock_name] < 0.0} {
+          take_back $clock_name $inserted setup
+          break
+        }
+        incr count
+        set new_launched $after_launched
+        set new_slack [worst_slack setup to $pin]
       }
-      incr count
-      set new_launched $after_launched
-      set new_slack [worst_slack setup to $pin]
+      if {$count} {
+        incr kept
+        puts [format "eco_final: setup %s %.1f to %.1f ps, %d buffers at its clock (launched %.1f to %.1f ps)" \
+          $name $slack $new_slack $count $launched $new_launched]
+      }
     }
-    if {$count} {
-      incr kept
-      puts [format "eco_final: setup %s %.1f to %.1f ps, %d buffers at its clock (launched %.1f to %.1f ps)" \
-        $name $slack $new_slack $count $launched $new_launched]
-    }
+    refresh
+    report_state "$label round $round"
+    if {!$kept} break
   }
-  refresh
-  report_state "setup round $round"
-  if {!$kept} break
 }
+skew_setup setup
 
-# setup, second means: faster Vt flavours of the cells on the paths still under 3 ps, up to 8 ps,
+# setup, second means: faster Vt flavours of the cells on the paths still under 8 ps, up to 10 ps,
 # nearest the end first, each kept where the path gains and hold at the fast corner is no worse;
-# a flavour keeps the cell's outline, pins and wiring
+# a flavour keeps the cell's outline, pins and wiring. These steps and the two after them work on
+# paths that the skew step leaves alone, since the route stage moved run closing_i's paths by up
+# to 5 ps (u_config.command_addr[5] to ring_rdata[4] went from over 3 ps here to -4.0 ps).
+set path_below [expr {$::eco_pass == 1 ? 8.0 : 1.5}]
+set path_target [expr {$::eco_pass == 1 ? 10.0 : 5.0}]
 set flavours {R L SL}
 set lib_cells {}
 foreach cell [get_lib_cells *_SS_*/*_ASAP7_75t_*] {
@@ -379,48 +387,190 @@ proc faster_master {master} {
   set next [lindex $::flavours [expr {[lsearch -exact $::flavours $flavour] + 1}]]
   expr {$next ne "" && [dict exists $::lib_cells $base$next] ? "$base$next" : ""}
 }
+proc slower_master {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} {
+    return ""
+  }
+  set index [lsearch -exact $::flavours $flavour]
+  if {$index < 1} {
+    return ""
+  }
+  set next [lindex $::flavours [expr {$index - 1}]]
+  expr {[dict exists $::lib_cells $base$next] ? "$base$next" : ""}
+}
 proc swap_cell {name master} {
   replace_cell [get_cells $name] [dict get $::lib_cells $master]
 }
 set swapped 0
-foreach end [failing_ends setup $setup_below $swap_ends_most] {
-  lassign $end name slack pins
-  set before [timing_state]
-  foreach pin_name [lrange $pins 1 end] {
-    if {$slack >= $setup_target} break
-    if {[llength [get_ports -quiet $pin_name]]} break
-    set pin [get_pins $pin_name]
-    if {[get_property $pin is_register_clock]} break
-    if {[get_property $pin direction] ne "output"} continue
-    set cell [get_cells -of_objects $pin]
-    set cell_name [get_full_name $cell]
-    set master [get_name [get_lib_cells -of_objects $cell]]
-    if {[string match ICG* $master] || [string match *DFF* $master] || [string match SDF* $master]} continue
-    set faster [faster_master $master]
-    if {$faster eq ""} continue
-    swap_cell $cell_name $faster
-    set new_slack [worst_slack setup to [terminal $name]]
-    set after [timing_state]
-    if {$new_slack > $slack + $resolution && [lindex $after 2] >= min([lindex $before 2], 0.0) - $resolution
-        && [lindex $after 3] >= [lindex $before 3] - $resolution} {
-      lappend changes [list swap $cell_name $faster 0 0 0]
-      incr swapped
-      puts [format "eco_final: setup %s %.1f to %.1f ps, %s from %s to %s" $name $slack $new_slack $cell_name $master $faster]
-      set slack $new_slack
-      set before $after
-    } else {
-      swap_cell $cell_name $master
+proc vt_swaps {label} {
+  global path_below swap_ends_most path_target changes resolution counts swapped
+  foreach end [failing_ends setup $path_below $swap_ends_most] {
+    lassign $end name slack pins
+    set before [timing_state]
+    foreach pin_name [lrange $pins 1 end] {
+      if {$slack >= $path_target} break
+      if {[llength [get_ports -quiet $pin_name]]} break
+      set pin [get_pins $pin_name]
+      if {[get_property $pin is_register_clock]} break
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_full_name $cell]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      if {[string match ICG* $master] || [string match *DFF* $master] || [string match SDF* $master]} continue
+      set faster [faster_master $master]
+      if {$faster eq ""} continue
+      swap_cell $cell_name $faster
+      set new_slack [worst_slack setup to [terminal $name]]
+      set after [timing_state]
+      if {$new_slack > $slack + $resolution && [lindex $after 2] >= min([lindex $before 2], 0.0) - $resolution
+          && [lindex $after 3] >= [lindex $before 3] - $resolution} {
+        lappend changes [list swap $cell_name $faster 0 0 0]
+        incr swapped
+        puts [format "eco_final: setup %s %.1f to %.1f ps, %s from %s to %s" $name $slack $new_slack $cell_name $master $faster]
+        set slack $new_slack
+        set before $after
+      } else {
+        swap_cell $cell_name $master
+      }
     }
   }
+  dict set counts swap $swapped
+  refresh
+  report_state "$label"
 }
-dict set counts swap $swapped
-refresh
-report_state "Vt swaps"
 
-# setup, third means: an earlier clock at the register that launches a path still under 3 ps. It
+# setup, third means: other drive strengths of the cells on those paths, of the same function and
+# flavour, nearest the end first; the one that gains most on the path is kept where the block's
+# timing is no worse. The route stage lets a resized cell move to the nearest free sites and routes
+# its nets again. The Vt swaps, the sizes and the driver buffers run in up to three rounds, until
+# one keeps nothing, since each change moves the worst path of its endpoint.
+proc size_of {master} {
+  if {[regexp {^(.+?)x(p?[0-9]+f?)_ASAP7_75t_(SL|L|R)$} $master -> function size flavour]} {
+    return [list $function $size $flavour]
+  }
+  return {}
+}
+proc pin_names {master} {
+  lsort [lmap term [[[ord::get_db] findMaster $master] getMTerms] { $term getName }]
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* ASYNC*}
+proc other_sizes {master} {
+  lassign [size_of $master] function size flavour
+  if {$function eq ""} {
+    return {}
+  }
+  set pins [pin_names $master]
+  set sizes {}
+  foreach name [lsort [dict keys $::lib_cells ${function}x*_ASAP7_75t_$flavour]] {
+    if {$name eq $master || [lindex [size_of $name] 0] ne $function} continue
+    if {[lsearch -exact [lmap pattern $::dont_use { string match $pattern $name }] 1] >= 0} continue
+    if {[[ord::get_db] findMaster $name] eq "NULL" || [pin_names $name] ne $pins} continue
+    lappend sizes $name
+  }
+  return $sizes
+}
+set resized 0
+set drives 0
+for {set size_round 1} {$size_round <= 3} {incr size_round} {
+  set kept_before [expr {$swapped + $resized + $drives}]
+  vt_swaps "Vt swaps round $size_round"
+  set sized {}
+  foreach end [failing_ends setup $path_below $swap_ends_most] {
+    lassign $end name slack pins
+    foreach pin_name [lrange $pins 1 end] {
+      if {$slack >= $path_target} break
+      if {[llength [get_ports -quiet $pin_name]]} break
+      set pin [get_pins $pin_name]
+      if {[get_property $pin is_register_clock]} break
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_full_name $cell]
+      if {[dict exists $sized $cell_name]} continue
+      dict set sized $cell_name 1
+      if {[[sta::sta_to_db_inst $cell] getMaster] eq "NULL" || [[[sta::sta_to_db_inst $cell] getMaster] isSequential]} continue
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      set before [timing_state]
+      set best ""
+      set best_slack $slack
+      foreach other [other_sizes $master] {
+        swap_cell $cell_name $other
+        set new_slack [worst_slack setup to [terminal $name]]
+        if {$new_slack > $best_slack + $resolution} {
+          set best $other
+          set best_slack $new_slack
+        }
+        swap_cell $cell_name $master
+      }
+      if {$best eq ""} continue
+      swap_cell $cell_name $best
+      if {[no_worse $before [timing_state]]} {
+        lappend changes [list size $cell_name $best 0 0 0]
+        incr resized
+        puts [format "eco_final: setup %s %.1f to %.1f ps, %s from %s to %s" $name $slack $best_slack $cell_name $master $best]
+        set slack $best_slack
+      } else {
+        swap_cell $cell_name $master
+      }
+    }
+  }
+  dict set counts size $resized
+  refresh
+  report_state "sizes round $size_round"
+
+  # setup, fourth means: a buffer at the driver of a net on those paths whose load there sees an edge
+  # slower than 45 ps at the slow corner, which then drives the net's wire (run closing_i: an
+  # AOI211x1 drove 8.4 fF to one load with a 135 ps edge on the two worst paths)
+  set drive_cell BUFx4f_ASAP7_75t_SL
+  set drive_slew 45.0
+  set driven {}
+  foreach end [failing_ends setup $path_below $swap_ends_most] {
+    lassign $end name slack pins
+    foreach pin_name [lrange $pins 1 end] {
+      if {$slack >= $path_target} break
+      if {[llength [get_ports -quiet $pin_name]]} break
+      set pin [get_pins $pin_name]
+      if {[get_property $pin is_register_clock]} break
+      if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < $drive_slew} continue
+      set net [get_nets -of_objects $pin]
+      if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1 || [llength [get_ports -quiet -of_objects $net]]} continue
+      set driver_name [get_full_name $driver]
+      if {[dict exists $driven $driver_name]} continue
+      dict set driven $driver_name 1
+      set before [timing_state]
+      lassign [pin_location_um $driver] x y
+      set inserted [eco_final_insert drive $driver_name $drive_cell 1 $x $y]
+      set buffer_net [get_nets -of_objects [get_pins $driver_name]]
+      foreach touched [list $buffer_net $net] {
+        est::estimate_parasitic_net $touched
+      }
+      set new_slack [worst_slack setup to [terminal $name]]
+      if {$new_slack > $slack + 1.0 && [no_worse $before [timing_state]]} {
+        lappend new_nets [get_full_name $buffer_net] [get_full_name $net]
+        lappend changes [list drive $driver_name $drive_cell 1 [format %.3f $x] [format %.3f $y]]
+        incr drives
+        puts [format "eco_final: setup %s %.1f to %.1f ps, buffer at %s (load edge %.0f ps)" $name $slack $new_slack \
+          $driver_name [get_property $pin slew_max]]
+        set slack $new_slack
+      } else {
+        eco_final_remove_drive $driver_name $inserted
+        est::estimate_parasitic_net [get_nets -of_objects [get_pins $driver_name]]
+      }
+    }
+  }
+  dict set counts drive $drives
+  refresh
+  report_state "driver buffers round $size_round"
+  if {$swapped + $resized + $drives == $kept_before} break
+}
+skew_setup "setup after sizes"
+
+# setup, fifth means: an earlier clock at the register that launches a path still under 3 ps. It
 # gets a clock buffer of its own fed from two levels above its leaf buffer (clockup, one stage
 # fewer), kept where the path gains, the paths the register captures keep 10 ps of setup and the
-# paths it launches keep hold at the fast corner at 0 ps or above. Run closing_i's worst family
+# paths it launches keep hold at the fast corner at 0 ps or above, or at -3 ps or above where the
+# hold step can pad the worst of them. Run closing_i's worst family
 # after the steps above (u_config.g_access[9].copy_q to acc_wdata, -18.3 ps) was launched 94 ps
 # after the mean clock arrival, with its captures delayed as far as their hold allowed.
 proc data_setup {cell clock_name} {
@@ -430,6 +580,30 @@ proc data_setup {cell clock_name} {
     set worst [expr {min($worst, [worst_slack setup to $pin])}]
   }
   return $worst
+}
+# hold figures of the hold step below, set here since the step before it asks them too
+set hold_below [expr {$::eco_pass == 1 ? 6.0 : 1.0}]
+set hold_target [expr {$::eco_pass == 1 ? 8.0 : 4.0}]
+set port_hold_target 12.0
+set setup_spare 15.0
+# whether the worst hold path that a clock pin launches has a pin that the hold step can pad up to
+# its target
+proc hold_paddable {clock_pin} {
+  set path_end [lindex [find_timing_paths -path_delay min -scenes fast -from $clock_pin -group_path_count 1] 0]
+  if {$path_end eq ""} {
+    return 1
+  }
+  set slack [ps [$path_end slack]]
+  set names [lmap pin [[$path_end path] pins] { get_full_name $pin }]
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    if {[get_property $pin is_register_clock]} break
+    if {[worst_slack setup through $pin] >= $::setup_spare + 2.0 * ($::hold_target - $slack)} {
+      return 1
+    }
+  }
+  return 0
 }
 set early 0
 set tried {}
@@ -466,7 +640,8 @@ for {set round 1} {$round <= 2} {incr round} {
     set new_slack [worst_slack setup to [terminal $name]]
     set new_captured [data_setup $cell $clock_name]
     set new_hold [worst_slack hold from [get_pins $clock_name]]
-    if {$new_slack > $slack + $resolution && $new_captured >= min($captured, $launch_spare) && $new_hold >= 0.0} {
+    if {$new_slack > $slack + $resolution && $new_captured >= min($captured, $launch_spare)
+        && ($new_hold >= 0.0 || ($new_hold >= -3.0 && [hold_paddable [get_pins $clock_name]]))} {
       incr kept
       incr early
       puts [format "eco_final: setup %s %.1f to %.1f ps, launch clock %s two levels up (captured %.1f to %.1f ps, launched hold %.1f to %.1f ps)" \
@@ -489,10 +664,38 @@ for {set round 1} {$round <= 2} {incr round} {
 # hold: padding at the pin of the path nearest its end whose worst setup path keeps 15 ps to spare
 # once padded, for paths under 6 ps up to 8 ps, and at ports under and up to 12 ps
 # (second pass: under 1 ps, up to 4 ps)
-set hold_below [expr {$::eco_pass == 1 ? 6.0 : 1.0}]
-set hold_target [expr {$::eco_pass == 1 ? 8.0 : 4.0}]
-set port_hold_target 12.0
-set setup_spare 15.0
+set fine_delay_cell BUFx2_ASAP7_75t_SL
+set fine_target 2.0
+# the first pin of a path from its end whose setup allows the padding, by a rough cost of twice the
+# hold gained
+proc pad_candidate {pins target slack} {
+  foreach pin_name $pins {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    if {[get_property $pin is_register_clock]} break
+    if {[worst_slack setup through $pin] >= $::setup_spare + 2.0 * ($target - $slack)} {
+      return $pin_name
+    }
+  }
+  return ""
+}
+# buffers in front of a pin until the path's hold reaches the target, each kept while the pin's
+# setup keeps its spare; the count and the hold slack that result
+proc pad {name candidate cell target slack {most 4}} {
+  lassign [pin_location_um [get_pins $candidate]] x y
+  set count 0
+  set new_slack $slack
+  while {$count < $most && $new_slack < $target} {
+    set inserted [add_buffer data $candidate $cell $x $y hold]
+    if {[worst_slack setup through [get_pins $candidate]] < $::setup_spare} {
+      take_back $candidate $inserted hold
+      break
+    }
+    incr count
+    set new_slack [worst_slack hold to [terminal $name]]
+  }
+  list $count $new_slack
+}
 for {set round 1} {$round <= 4} {incr round} {
   set kept 0
   set tried 0
@@ -510,35 +713,72 @@ for {set round 1} {$round <= 4} {incr round} {
     set target [expr {$at_port ? $port_hold_target : $hold_target}]
     if {$slack >= ($at_port ? $port_hold_target : $hold_below)} continue
     incr tried
-    set candidate ""
-    foreach pin_name $pins {
-      set pin [get_pins -quiet $pin_name]
-      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-      if {[get_property $pin is_register_clock]} break
-      if {[worst_slack setup through $pin] >= $setup_spare + 2.0 * ($target - $slack)} {
-        set candidate $pin_name
-        break
-      }
-    }
-    if {$candidate eq ""} {
-      puts [format "eco_final: hold %s %.1f ps, no pin on its path with setup to give" $name $slack]
-      continue
-    }
-    lassign [pin_location_um [get_pins $candidate]] x y
+    set candidate [pad_candidate $pins $target $slack]
     set count 0
-    set new_slack $slack
-    while {$count < 4 && $new_slack < $target} {
-      set inserted [add_buffer data $candidate $delay_cell $x $y hold]
-      if {[worst_slack setup through [get_pins $candidate]] < $setup_spare} {
-        take_back $candidate $inserted hold
-        break
-      }
-      incr count
-      set new_slack [worst_slack hold to [terminal $name]]
+    if {$candidate ne ""} {
+      lassign [pad $name $candidate $delay_cell $target $slack] count new_slack
     }
     if {$count} {
       incr kept
       puts [format "eco_final: hold %s %.1f to %.1f ps, %d buffers at %s" $name $slack $new_slack $count $candidate]
+      continue
+    }
+    if {$at_port} {
+      puts [format "eco_final: hold %s %.1f ps, no pin on its path with setup to give" $name $slack]
+      continue
+    }
+    if {$slack >= $fine_target} continue
+    # Where no pin has the setup for the full target, slower Vt flavours of the path's cells, from
+    # the end back, each kept where its own worst setup path keeps 15 ps, and then one faster pad
+    # at the pin with the most setup, for 2 ps (run closing_i ended with -3.0 ps at two such paths,
+    # u_slice0/u_queue/front_arrival to u_slice0/u_lane/early_position)
+    foreach pin_name [lrange $pins 1 end] {
+      if {$slack >= $fine_target} break
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin is_register_clock]} break
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_full_name $cell]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      if {[string match ICG* $master] || [[[sta::sta_to_db_inst $cell] getMaster] isSequential]} continue
+      set slower [slower_master $master]
+      if {$slower eq ""} continue
+      set before [timing_state]
+      swap_cell $cell_name $slower
+      set new_slack [worst_slack hold to [terminal $name]]
+      set after [timing_state]
+      if {$new_slack > $slack + $resolution && [worst_slack setup through $pin] >= $setup_spare
+          && [lindex $after 0] >= min([lindex $before 0], 0.0) - $resolution && [lindex $after 1] >= [lindex $before 1] - $resolution} {
+        lappend changes [list swap $cell_name $slower 0 0 0]
+        dict incr counts hold_swap
+        incr kept
+        puts [format "eco_final: hold %s %.1f to %.1f ps, %s from %s to %s" $name $slack $new_slack $cell_name $master $slower]
+        set slack $new_slack
+      } else {
+        swap_cell $cell_name $master
+      }
+    }
+    if {$slack >= $fine_target} continue
+    set candidate ""
+    set most $setup_spare
+    foreach pin_name $pins {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+      if {[get_property $pin is_register_clock]} break
+      set setup [worst_slack setup through $pin]
+      if {$setup > $most} {
+        set candidate $pin_name
+        set most $setup
+      }
+    }
+    if {$candidate ne ""} {
+      lassign [pad $name $candidate $fine_delay_cell $fine_target $slack 1] count new_slack
+    }
+    if {$count} {
+      incr kept
+      puts [format "eco_final: hold %s %.1f to %.1f ps, %d fine buffers at %s" $name $slack $new_slack $count $candidate]
+    } else {
+      puts [format "eco_final: hold %s %.1f ps, no pin on its path with setup to give" $name $slack]
     }
   }
   refresh
@@ -553,5 +793,5 @@ foreach change $changes {
   puts $handle [join $change " "]
 }
 close $handle
-puts "eco_final: [llength $changes] changes: [dict get $counts slew] buffers for slew, [dict get $counts port_skew] for port skew, [dict get $counts setup] for setup, [dict get $counts hold] for hold, and [dict get $counts swap] Vt swaps for setup"
+puts "eco_final: [llength $changes] changes: [dict get $counts slew] buffers for slew, [dict get $counts port_skew] for port skew, [dict get $counts setup] for setup, [dict get $counts drive] at drivers for setup, [dict get $counts hold] for hold, [dict get $counts swap] Vt swaps for setup, [dict get $counts size] sizes for setup and [dict get $counts hold_swap] Vt swaps for hold"
 report_stage $::eco_decide

@@ -9,7 +9,10 @@
 # feeds it from two levels above the leaf buffer that drove the pin, which takes one stage out of
 # the register's clock path (as the clock tree stage does for late port registers, flow/cts.tcl). The stage that decides a change and the route stage that applies it to the
 # routed database both insert it here, so the cells and nets get the same names in both. A line
-# of kind swap gives an instance and the Vt flavour of its cell that it takes (count, x and y 0).
+# of kind swap gives an instance and the Vt flavour of its cell that it takes (count, x and y 0), and
+# one of kind size the same for another drive strength of the cell's function, which the route stage
+# legalises. A line of kind drive puts one buffer of type cell at (x, y) between the output pin pin
+# and every load of its net, the new net on the driver's side.
 set ::eco_final_index 0
 
 # Two passes. The first (ECO_PASS 1, the default, the one in the build) starts from the filled,
@@ -39,6 +42,21 @@ proc eco_final_insert {kind pin_name cell count x y} {
   set pin [get_pins $pin_name]
   if {[llength $pin] != 1} {
     error "eco_final: no single pin $pin_name"
+  }
+  if {$kind eq "drive"} {
+    set name ${::eco_prefix}_$::eco_final_index
+    incr ::eco_final_index
+    insert_buffer -buffer_cell [lindex [get_lib_cells *_SS_*/$cell] 0] -net [get_nets -of_objects $pin] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      error "eco_final: $pin_name drives [llength $loads] pins after its buffer went in, not one"
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $loads]]
+    if {[[$inst getMaster] getName] ne $cell} {
+      error "eco_final: the cell behind $pin_name is [[$inst getMaster] getName], not $cell"
+    }
+    return [list $inst]
   }
   set inserted {}
   for {set step 0} {$step < $count} {incr step} {
@@ -110,4 +128,23 @@ proc eco_final_remove {pin_name inserted} {
     }
   }
   $iterm connect $source
+}
+
+# undo of an eco_final_insert of kind drive: the driver takes the loads' net back, and the buffer
+# and the driver's new net are removed
+proc eco_final_remove_drive {pin_name inserted} {
+  set ::eco_final_index [expr {$::eco_final_index - 1}]
+  set inst [lindex $inserted 0]
+  set loads_net [[$inst findITerm Y] getNet]
+  set driver_net [[$inst findITerm A] getNet]
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  $iterm disconnect
+  foreach term [$inst getITerms] {
+    $term disconnect
+  }
+  odb::dbInst_destroy $inst
+  if {[$driver_net getITermCount] + [$driver_net getBTermCount] == 0} {
+    odb::dbNet_destroy $driver_net
+  }
+  $iterm connect $loads_net
 }

@@ -77,6 +77,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set added {}
 set swaps 0
+set sizes 0
 foreach change $changes {
   lassign $change kind pin cell count x y
   if {$kind eq "swap"} {
@@ -86,9 +87,21 @@ foreach change $changes {
     incr swaps
     continue
   }
+  if {$kind eq "size"} {
+    # another size may be wider and its pins lie elsewhere, so it is legalised and its nets are
+    # routed again like a new cell's
+    set inst [sta::sta_to_db_inst [get_cells $pin]]
+    if {![$inst swapMaster [[ord::get_db] findMaster $cell]]} {
+      error "eco_final_route: $pin does not take $cell"
+    }
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    incr sizes
+    continue
+  }
   lappend added {*}[eco_final_insert $kind $pin $cell $count $x $y]
 }
-puts "eco_final_route: [llength $changes] changes, [llength $added] cells added, $swaps Vt swaps"
+puts "eco_final_route: [llength $changes] changes, [expr {[llength $added] - $sizes}] cells added, $swaps Vt swaps, $sizes cells resized"
 detailed_placement
 check_placement -verbose
 foreach inst $held {

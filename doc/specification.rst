@@ -625,11 +625,7 @@ rounded to sites, where A_cells is the synthesized cell area with every flip-flo
 scan twin; that core holds about 13,100 um2 of cells at 52%, and the floorplan check measured
 52.4% with the tap cells. The floorplan stage no longer derives the outline from the netlist of
 each run, so that changes of synthesis or repair settings do not move it; it prints the starting
-utilization, and the floorplan check holds both the outline and 52 +- 2% utilization. Before it
-measures, the floorplan stage removes the synthesis buffers whose worst path keeps 100 ps of setup
-at the slow corner, timed without wires, and placement repair buffers those nets again where they
-lie. With the netlist of release 1.1 (86,416 cells) it removed 2,400 of 3,656, and the floorplan
-check measured 53.6% (run closing_k). The plan
+utilization, and the floorplan check holds both the outline and 52 +- 2% utilization. The plan
 estimated 7,000 to 8,000 um2 of cells, which would have given a core of 301.32 x 75.33 to
 314.28 x 78.57 um.
 

@@ -12,44 +12,6 @@ read_verilog $build/1_synth.v
 link_design $top
 read_sdc $::env(FLOW_SDC)
 
-# Synthesis buffers on paths that keep 100 ps of setup at the slow corner, timed without wires,
-# go before the area is measured, and the placement repair buffers those nets again where they lie.
-# Removing every one of them, as the stock flow does ahead of timing-driven placement, left
-# placement at -147 ps against -61 ps (runs closing_j and closing_i). remove_buffers takes no
-# list of its own here: given one, it removed every buffer or none.
-set unneeded {}
-foreach cell [get_cells -hierarchical -filter "ref_name =~ BUF*"] {
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  set path_end [lindex [find_timing_paths -path_delay max -scenes slow -through $output] 0]
-  if {$path_end eq "" || [sta::time_sta_ui [$path_end slack]] > 100.0} {
-    lappend unneeded [sta::sta_to_db_inst $cell]
-  }
-}
-set removed 0
-foreach inst $unneeded {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm Y] getNet]
-  # one that drives a port stays
-  if {$input_net eq "NULL" || $output_net eq "NULL" || [$output_net getBTermCount]} continue
-  set loads {}
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lappend loads $iterm
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    $iterm disconnect
-  }
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  odb::dbNet_destroy $output_net
-  incr removed
-}
-puts "floorplan: $removed synthesis buffers removed, [llength [get_cells -hierarchical -filter {ref_name =~ BUF*}]] kept"
-
 # the outline of the RTL freeze, held fixed so that synthesis and repair settings no longer
 # move it: core 371.52 x 92.88 um (6,880 sites of 0.054 um by 344 rows of 0.27 um),
 # die 373.68 x 95.04 um with four rows of margin. It was sized at freeze for 52% starting

@@ -661,6 +661,78 @@ for {set round 1} {$round <= 2} {incr round} {
   if {!$kept} break
 }
 
+# setup, sixth means: an earlier clock at the clock gate in front of the launch register of a path
+# still under 3 ps, by the same move at the gate's clock pin, which takes every register behind the
+# gate earlier. The tree builder balances a gate's clock pin with the registers, so the registers
+# behind it come the gate and its own buffers later (run closing_l: salt behind
+# u_config.g_port[2].u_gate_salt about 70 ps after the registers it feeds). The move is kept where
+# the path gains, setup gets no worse anywhere and hold at the fast corner stays at -3 ps or above,
+# for the hold step to pad. It runs in the second pass only, on what the first leaves, since it
+# moves every register behind the gate.
+proc gate_clock_pin {clock_pin} {
+  set net [sta::sta_to_db_net [get_nets -of_objects $clock_pin]]
+  for {set level 0} {$level < 8} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return "[[$driver getInst] getName]/CLK"
+    }
+    if {![string match BUF* [$master getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+if {$::eco_pass == 2} {
+  set gates_moved 0
+  set gates_tried {}
+  foreach end [failing_ends setup $setup_below $swap_ends_most] {
+    lassign $end name slack pins
+    set clock_name ""
+    foreach pin_name [lrange $pins 1 end] {
+      if {[llength [get_ports -quiet $pin_name]]} break
+      if {[get_property [get_pins $pin_name] is_register_clock]} {
+        set clock_name $pin_name
+        break
+      }
+    }
+    if {$clock_name eq ""} continue
+    set gate_pin [gate_clock_pin [get_pins $clock_name]]
+    if {$gate_pin eq "" || [dict exists $gates_tried $gate_pin]} continue
+    dict set gates_tried $gate_pin 1
+    set leaf_net [sta::sta_to_db_net [get_nets -of_objects [get_pins $gate_pin]]]
+    if {[eco_final_up_net $leaf_net] eq "NULL"} continue
+    set before [timing_state]
+    lassign [pin_location_um [get_pins $gate_pin]] x y
+    set inserted [add_buffer clockup $gate_pin $clock_cell $x $y setup]
+    set up_net [get_nets -of_objects [get_pins "[[lindex $inserted end] getName]/A"]]
+    lappend new_nets [get_full_name $up_net]
+    est::estimate_parasitic_net $up_net
+    set new_slack [worst_slack setup to [terminal $name]]
+    set after [timing_state]
+    if {$new_slack > $slack + $resolution && [lindex $after 0] >= min([lindex $before 0], 0.0) - $resolution
+        && [lindex $after 1] >= [lindex $before 1] - $resolution && [lindex $after 2] >= -3.0} {
+      incr gates_moved
+      puts [format "eco_final: setup %s %.1f to %.1f ps, clock gate %s two levels up (hold wns %.1f to %.1f ps)" \
+        $name $slack $new_slack $gate_pin [lindex $before 2] [lindex $after 2]]
+    } else {
+      set new_nets [lrange $new_nets 0 end-1]
+      set first [lindex $inserted end]
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $leaf_net
+      take_back $gate_pin $inserted setup
+      puts [format "eco_final: setup %s %.1f ps, clock gate %s two levels up left (%.1f ps; setup wns %.1f, tns %.1f, hold wns %.1f ps)" \
+        $name $slack $gate_pin $new_slack [lindex $after 0] [lindex $after 1] [lindex $after 2]]
+    }
+  }
+  refresh
+  report_state "earlier clock gates"
+}
+
 # hold: padding at the pin of the path nearest its end whose worst setup path keeps 15 ps to spare
 # once padded, for paths under 6 ps up to 8 ps, and at ports under and up to 12 ps
 # (second pass: under 1 ps, up to 4 ps)

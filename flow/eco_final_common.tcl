@@ -15,11 +15,11 @@
 # and every load of its net, the new net on the driver's side.
 set ::eco_final_index 0
 
-# Two passes. The first (ECO_PASS 1, the default, the one in the build) starts from the filled,
+# Two passes, both in the build. The first (ECO_PASS 1, the default) starts from the filled,
 # routed block (6_0_final), builds the final grid and routes every net again; the second
-# (ECO_PASS 2, not in the build: its route stopped on DRT-1231 in run closing_g) starts from the
-# first's routed block (6_2_eco_route, extracted as 6_3_eco.spef) and routes only the nets that
-# its own changes touch, so that it moves no other wire.
+# (ECO_PASS 2) starts from the first's routed block (6_2_eco_route, extracted as 6_3_eco.spef) and
+# routes only the nets that its own changes touch, so that it moves no other wire (the full
+# route of the first moved run closing_l's worst path from +0.2 ps to -19.1 ps).
 set ::eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 if {$::eco_pass == 1} {
   set ::eco_source 6_0_final

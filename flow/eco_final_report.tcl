@@ -4,8 +4,8 @@ source flow/report.tcl
 set_thread_count $thread_count
 # The block as the route stage (flow/eco_final_route.tcl) left it, extracted and timed in the
 # sign-off mode, with each corner reading the parasitics itself and after the SDC's loads, in a
-# session of its own; it is the final database. (A second pass, not in the build, would start from
-# the first pass's parasitics, 6_3_eco.spef, written where ECO_PASS is 1 and FINAL_FROM_PASS is 2.)
+# session of its own. The first pass's report writes the parasitics that the second pass starts from
+# (6_3_eco.spef, where FINAL_FROM_PASS is 2), and the second pass's report is the final database.
 set final [expr {![info exists ::env(FINAL_FROM_PASS)] || $::env(FINAL_FROM_PASS) == $::eco_pass}]
 set stage [expr {$final ? "6_final" : "6_3_eco"}]
 set spef $build/[expr {$final ? "6_final.spef" : "6_3_eco.spef"}]

@@ -207,8 +207,7 @@ global_route -end_incremental -congestion_report_file $build/reports/${::eco_rou
 # on the guides in the database, as the ECO route stage does (flow/eco_route.tcl): routing only the
 # changed nets on a routed block stopped on pins without access points in run closing_c. That
 # moved slack by up to 3 ps either way in run closing_g, so the second pass, with few changes,
-# routes only the nets that lost their wires and keeps every other wire. (The second pass is not
-# in the build: its route stopped on DRT-1231, runs/closing_g.rst.)
+# routes only the nets that lost their wires and keeps every other wire.
 if {$::eco_pass == 1} {
   set cleared 0
   foreach net [$block getNets] {

@@ -123,3 +123,12 @@ closing_i,global_route_repair,-0.059,-0.284,0.000,0,not run,20594
 closing_i,filled_final,-0.039,-0.092,-0.004,not run,0,20594
 closing_i,eco_final_decided,-0.018,-0.034,-0.003,not run,not run,20648
 closing_i,final,-0.024,-0.036,-0.003,not run,0,20648
+closing_j,cts,-0.196,-2.553,-0.023,not run,not run,20393
+closing_k,cts,-0.122,-1.509,-0.008,not run,not run,20455
+closing_k,global_route,-0.117,-4.756,-0.070,0,not run,20461
+closing_k,global_route_repair,-0.103,-0.851,0.004,0,not run,20505
+closing_k,filled_final,-0.081,-0.525,-0.003,not run,0,20505
+closing_l,eco_final_decided,0.000,0.000,0.003,not run,not run,20650
+closing_l,eco_final_routed,-0.019,-0.037,-0.001,not run,0,20650
+closing_l,eco_final_pass2_decided,-0.016,-0.016,0.002,not run,not run,20650
+closing_l,final,-0.016,-0.016,0.002,not run,0,20650

@@ -129,7 +129,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (apt packag
 | `make place` | synthesis, floorplan, grid, scan swap, scan stitch and placement into build/flow |
 | `make gds` | clock tree, global route and its repair (`make grt`), detailed routing (14 threads, `ROUTE_THREADS`), the filled database (`6_0_final.odb`), the final ECO stages, final database and GDS |
 | `make eco` | outside the build since run closing_h (it runs as part of `make gds` at commit 9f51eef): Vt swaps, then sizes, then at most one round of clock-pin moves for the cells and registers of failing paths of the routed block, timed on its extracted parasitics (flow/eco.tcl); the ECO route stage (flow/eco_route.tcl, `5_4_eco_route.odb`) applies them to the routed database and routes the whole block again; a Vt pass of the same script on the re-routed block (`5_3_eco_5_4_eco_route`) gives Vt swaps |
-| final ECO (part of `make gds`) | flow/eco_final.tcl (`ECO_PASS=1`) decides the changes on the filled, routed block's extracted parasitics, in this order: a buffer halfway along a line whose slew comes within 40 ps of the limit; buffers in front of the clock pin of a port register that arrives too early (and a clock buffer of its own, fed from two levels above its leaf buffer, for one that arrives too late); buffers in front of the clock pins of registers that capture setup paths under 3 ps (useful skew, up to 8 ps, while hold at the register's other inputs stays at 0 ps or above); then, in up to three rounds on the paths under 8 ps (up to 10 ps), faster Vt flavours, other drive strengths of the path's cells and a buffer at the driver of a net whose load sees an edge slower than 45 ps, followed by one more round of useful skew; for the launch register of a path still under 3 ps a clock buffer of its own fed from two levels above its leaf (kept while the paths it captures keep 10 ps and those it launches keep hold, or lose at most 3 ps where the hold step can pad them); and pads on the short branch of hold paths under 6 ps (up to 8 ps; 12 ps at ports), or, where no pin has the setup for that, slower Vt flavours along the path and one BUFx2_SL pad for 2 ps. Each step takes at most the 400 worst endpoints a round, the Vt, size and driver steps the 100 worst (build/flow/reports/6_1_eco_changes.rpt). flow/eco_final_route.tcl builds the final power grid, applies the changes to the routed database, legalises the new and resized cells with every other cell held, routes the touched nets and those under the new grid metal globally, routes the whole block again in detail on the kept guides and fills it (`6_2_eco_route`); flow/eco_final_report.tcl extracts and times it in a session of its own and writes `6_final`. A second pass in the same scripts (`ECO_PASS=2`, routing only its own nets) is not in the build: its route stopped on pins without access points (runs/closing_g.rst); it runs at commit 7f257be on closing_g's build |
+| final ECO (part of `make gds`) | flow/eco_final.tcl (`ECO_PASS=1`) decides the changes on the filled, routed block's extracted parasitics, in this order: a buffer halfway along a line whose slew comes within 40 ps of the limit; buffers in front of the clock pin of a port register that arrives too early (and a clock buffer of its own, fed from two levels above its leaf buffer, for one that arrives too late); buffers in front of the clock pins of registers that capture setup paths under 3 ps (useful skew, up to 8 ps, while hold at the register's other inputs stays at 0 ps or above); then, in up to three rounds on the paths under 8 ps (up to 10 ps), faster Vt flavours, other drive strengths of the path's cells and a buffer at the driver of a net whose load sees an edge slower than 45 ps, followed by one more round of useful skew; for the launch register of a path still under 3 ps a clock buffer of its own fed from two levels above its leaf (kept while the paths it captures keep 10 ps and those it launches keep hold, or lose at most 3 ps where the hold step can pad them); and pads on the short branch of hold paths under 6 ps (up to 8 ps; 12 ps at ports), or, where no pin has the setup for that, slower Vt flavours along the path and one BUFx2_SL pad for 2 ps. Each step takes at most the 400 worst endpoints a round, the Vt, size and driver steps the 100 worst (build/flow/reports/6_1_eco_changes.rpt). flow/eco_final_route.tcl builds the final power grid, applies the changes to the routed database, legalises the new and resized cells with every other cell held, routes the touched nets and those under the new grid metal globally, routes the whole block again in detail on the kept guides and fills it (`6_2_eco_route`); flow/eco_final_report.tcl extracts and times it in a session of its own (`6_3_eco.spef`). A second pass of the same scripts (`ECO_PASS=2`) decides on that extraction with smaller thresholds (setup under 1.5 ps, up to 5 ps; hold under 1 ps, up to 4 ps) and also tries an earlier clock at the clock gate in front of a launch register, routes only the nets of its own changes and those of the cells beside them (`6_5_eco_route`), and its report writes `6_final` |
 | `make views` | hand-off views of the final database in build/flow/views (GDS, netlist, SPEF, abstract LEF, Liberty at the slow and fast corners, SDC of `func` and `shift`), each read back by a tool that takes it, with the summary in build/flow/reports/views.rpt |
 | `make views-faults` | six spoilt copies of the views (cut files, a missing port), each of which its check must refuse |
 | `make signoff` | `make gds`, then the whole sign-off run recorded in runs/signoff.csv, `make final-checks` and `make views` |

@@ -579,8 +579,10 @@ Global routing takes off the non-default rules (double spacing) that the builder
 net of every tree and subtree, since with them it routed such nets on detours that read up to
 134 ps over their estimate (run closing_i). The final ECO stage gives a port register whose clock
 comes later than the port skew band, and the launch register of a path still under its target,
-a clock buffer of its own fed from two levels above its leaf. The designed trunk has not been
-built.
+a clock buffer of its own fed from two levels above its leaf, and its second pass tries the same
+move at the clock gate in front of a launch register. The designed trunk has not been built, so
+the registers behind a clock gate come the gate and its own buffers after the others (run
+closing_l: the ``salt`` registers about 65 ps after the mean).
 
 Floorplan
 ---------

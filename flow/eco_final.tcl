@@ -665,7 +665,7 @@ for {set round 1} {$round <= 2} {incr round} {
 # still under 3 ps, by the same move at the gate's clock pin, which takes every register behind the
 # gate earlier. The tree builder balances a gate's clock pin with the registers, so the registers
 # behind it come the gate and its own buffers later (run closing_l: salt behind
-# u_config.g_port[2].u_gate_salt about 70 ps after the registers it feeds). The move is kept where
+# u_config.g_port[2].u_gate_salt about 65 ps after the mean clock arrival). The move is kept where
 # the path gains, setup gets no worse anywhere and hold at the fast corner stays at -3 ps or above,
 # for the hold step to pad. It runs in the second pass only, on what the first leaves, since it
 # moves every register behind the gate.

@@ -1,19 +1,19 @@
 name,figure,value
 ajaccio_bg,bench_alloc_msps,550.055
 ajaccio_bg,bench_line_gbps,9.953
-ajaccio_bg,cell_area_um2,15695.1
+ajaccio_bg,cell_area_um2,15697.3
 ajaccio_bg,core_area_um2,34506.8
 ajaccio_bg,die_area_um2,35514.5
 ajaccio_bg,excepted_endpoints,612
 ajaccio_bg,exceptions,24
-ajaccio_bg,hold_slack_ns,-0.002979
+ajaccio_bg,hold_slack_ns,0.001927
 ajaccio_bg,max_delays_ns,0.909
 ajaccio_bg,period_ns,0.909
-ajaccio_bg,power_mw,80.5778
-ajaccio_bg,setup_slack_ns,-0.023538
+ajaccio_bg,power_mw,80.5937
+ajaccio_bg,setup_slack_ns,-0.015786
 ajaccio_bg,synth_cells,86416
 ajaccio_bg,timed_endpoints,80193
-ajaccio_bg,wire_length_um,706311
+ajaccio_bg,wire_length_um,706304
 ajaccio_bg_late_head_drop,bench_alloc_msps,550.055
 ajaccio_bg_late_head_drop,bench_line_gbps,9.953
 ajaccio_bg_late_head_drop,cell_area_um2,15148.6

@@ -10,7 +10,7 @@ doc/specification.rst, its ports and registers in doc/interface.rst.
 
 ![routed block](doc/images/ajaccio_bg_routed.png)
 
-The routed block (373.68 x 95.04 um die, north up) from the GDS of run closing_i, routing
+The routed block (373.68 x 95.04 um die, north up) from the GDS of run closing_l, routing
 layers M2 (blue) to M7 (teal, the vertical supply straps). The two Alloc-ID banks stand in the
 middle facing the lookup channel, and the four staging memories on the south edge beside their
 ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
@@ -20,73 +20,69 @@ ports. Picture made by `make picture-routed` (scripts/gds_picture.py).
 Release 1.1 is not signed off. It is release 1.0's RTL with the late head drop (specification,
 section Late heads) and ten repairs of the function and of the test structure against the
 interface description and the requirements; its queues' passed-bit compare runs in two register
-stages for the core clock. Run closing_i (runs/closing_i.rst) laid the block out from that RTL
-(commit 944616e) with the flow of commit 195fb9b up to the routed block and of c61ec2b for the
-final ECO stages. Its recorded sign-off run (`make signoff`: the sign-off run with -j 8 and
---record, the project's own checks and the views) ended
-`SIGNOFF OPEN ajaccio_bg (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, record`
-(`make` itself stopped on the views step, which ran the views check before its correction in
-commit 7f661d6; `make views` then passed).
+stages for the core clock. Run closing_l (runs/closing_l.rst) took the routed, filled block of
+run closing_i (RTL of commit 944616e, flow of 195fb9b) through the final ECO stages as they stand
+at commit 3af0eb3, both passes. Its recorded sign-off run (the sign-off run with -j 8 and
+--record, the project's own checks and the views, each run as `make signoff` runs them) ended
+`SIGNOFF OPEN ajaccio_bg (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, record`.
 The open items, each in signoff/pending with its figure:
 
-- setup at SS misses by 23.5 ps at 3 of 39,809 endpoints (36.0 ps in all), worst from `salt[31]`
-  to `u_lookup.s1_slot[1]`, then `u_config.g_access[9].copy_q` to `acc_wdata[1]`. The final ECO
-  stage had no room left at either end of these paths (runs/closing_i.rst, section Final stages).
-- hold at FF misses by 3.0 ps at 2 of 39,698 endpoints, `u_slice0/u_queue/front_arrival[13]` and
-  `[11]` to `u_slice0/u_lane/early_position`, where no pin of the path has the setup that the final
-  ECO stage's hold step asks before padding.
+- setup at SS misses by 15.8 ps at 1 of 39,809 endpoints, from `salt[31]` to
+  `u_lookup.s1_slot[1]`. The `salt` registers sit behind their port's clock gate, whose subtree
+  the tree builder hangs below a gate clock pin balanced with the registers, so they launch about
+  30 ps after the capture clock through some 20 stages of logic. The final ECO stage's sizes,
+  driver buffers and clock moves did not close it (runs/closing_l.rst, section Final ECO stages).
 - the starting utilization is 54.1% against the requirements' 52% (the floorplan check holds
-  52 +- 2%): the outline is fixed at the RTL freeze and synthesis has grown to 86,416 cells.
+  52 +- 2%). The outline is a goal of the limits, and synthesis has grown to 86,416 cells since the
+  RTL freeze. Removing synthesis buffers before the floorplan (runs closing_j and closing_k)
+  brought it to 53.3% and 53.6% but left the routed block 42 ps further from closure, so the
+  netlist stands.
 
-Against run closing_h, the causes found in its record are mended in the flow: global routing takes
-off the non-default rules that sent the clock tree's root nets on detours (setup at the global
-route -92 ps against -526 ps), every final stage reads the SDC with the extracted parasitics in
-place, so that its port budgets refer to the register that sign-off takes (output hold and hold at
-TT now pass), the useful-skew steps leave the scan ports' registers and the budgets' reference
-registers alone, and the final ECO stage moves the clock of a late port register two levels up
-its tree (port skew passes). Setup and hold still end worse than in closing_g (+2.2 ps and -2.3 ps
-at 4 endpoints), which ran the ECO, ECO route and Vt pass stages that are outside the build since
-closing_h.
+Against closing_i, hold at FF now passes (+1.9 ps, was -3.0 ps) and setup misses by 15.8 ps at
+one endpoint (was 23.5 ps at three). Against closing_g (+2.2 ps of setup, -2.3 ps of hold) the
+hold is better and the setup is worse. The other checks pass as in closing_i.
 
-The figures below are closing_i's, from that sign-off run and the project's own checks on the
+The figures below are closing_l's, from that sign-off run and the project's own checks on the
 same database, unless a row names another run.
 
 Closed: the specification and its review, the reference model, the RTL with its ten repairs,
 each with a bench case that fails without it or a test that covers it, the testbench, coverage
 and mutants, the deliberate fault of the early test, the constraints, placement, routing with no
-violation, LVS and DRC, the clock pin slew and port skew, output hold, hold at TT, the electrical
-limits, the static drop with the strap-end feed, the crossings, the GDS with nothing above M7,
-equivalence, the gate-level bench, the project's own checks (scan shift through all 16 chains,
-four-state reset, scan, grid on the floorplan and on the final database, SLVT; the floorplan check
-with the utilization miss listed) and the hand-off views.
+violation, LVS and DRC, hold at FF and TT, output hold, the clock pin slew and port skew, the
+electrical limits, the static drop with the strap-end feed, the crossings, the GDS with nothing
+above M7, equivalence, the gate-level bench, the project's own checks (scan shift through all 16
+chains, four-state reset, scan, grid on the floorplan and on the final database, SLVT; the
+floorplan check with the utilization miss listed) and the hand-off views.
 
 Open, besides the misses above: the clock tree is the builder's, not the designed trunk of the
-specification (section Clock tree); the cell count stands against the plan's 50,000 in the table
-below; a power-up with `clk_core` idle has no bench case (design review, DR-31); one `make signoff`
-from a clean checkout has not been run for release 1.1.
+specification (section Clock tree), which is where the late gated `salt` registers come from;
+the cell count stands against the plan's 50,000 in the table below; a power-up with `clk_core`
+idle has no bench case (design review, DR-31); one `make signoff` from a clean checkout has not
+been run for release 1.1, and `make` on closing_l's build folder would run the final ECO stages
+again, since their script changed after the first pass ran.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup -23.5 ps at SS in func at 3 of 39,809 endpoints (open), +676 ps in shift | closing_i sign-off |
-| hold at FF, 8 ps uncertainty | -3.0 ps at 2 endpoints in func and shift (open); +8.7 ps at TT; output hold +30.1 ps at FF | closing_i sign-off |
-| clock pin slew at most 60 ps at TT | 27.9 ps | closing_i sign-off |
-| data slew, capacitance, fanout, buffered ports | pass | closing_i sign-off |
-| port registers within 5% of the period of their clock's mean | `clk_core` 35.4 ps at SS against 45.45 ps, `clk_line` 19.0 ps, `clk_ring` 21.4 ps (worst corner of each) | closing_i sign-off |
-| full scan and synchronous resets, with SRAMs, clock gates and synchronizers behind wrappers | every flop but the reset synchronizers scanned (16 chains, 19,211 flops) and reset synchronously; crossings through `bg_sync`; crossings check passed | closing_i sign-off, scripts/check_scan.py |
+| core clock 909 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | setup -15.8 ps at SS in func at 1 of 39,809 endpoints (open), +708 ps in shift | closing_l sign-off |
+| hold at FF, 8 ps uncertainty | +1.9 ps in func and shift; +5.0 ps at TT; output hold +31.3 ps at FF | closing_l sign-off |
+| clock pin slew at most 60 ps at TT | 27.9 ps | closing_l sign-off |
+| data slew, capacitance, fanout, buffered ports | pass | closing_l sign-off |
+| port registers within 5% of the period of their clock's mean | `clk_core` 36.0 ps at SS against 45.45 ps, `clk_line` 20.2 ps, `clk_ring` 20.9 ps (worst corner of each) | closing_l sign-off |
+| full scan and synchronous resets, with SRAMs, clock gates and synchronizers behind wrappers | every flop but the reset synchronizers scanned (16 chains, 19,211 flops) and reset synchronously; crossings through `bg_sync`; crossings check passed | closing_l sign-off, scripts/check_scan.py |
 | allocation structures accepted, at least 550 per us | 550.05 | bench, workload |
 | port burst data rate, at least 9.95 Gb/s | 9.953 | bench, workload |
 | allocation structure to its lane, at most 12 cycles | 12 (10 after acceptance, plus the phase wait) | RTL assertion, tests/unit |
-| SLVT at most 25% of logic cells | 18.3% of 100,747 logic cells at the end | closing_i, scripts/check_vt.py |
-| outline 373.68 x 95.04 um die, 4:1, 52% starting utilization | outline held; starting utilization 54.1% (open, listed in signoff/pending) | closing_i, scripts/check_floorplan.py |
-| grid at most 15% of M5 and M6 tracks, 25% of M7 | 11.4%, 8.9%, 22.4% in the final grid (9.8%, 8.9%, 13.3% on the floorplan) | closing_i, scripts/check_grid.py |
-| static IR drop 3% per rail, fed at both ends of the M7 straps | VDD 20.0 mV (2.86%), VSS 18.4 mV (2.63%) | closing_i sign-off |
-| GDS with no shape above M7 | pass | closing_i, scripts/check_gds_layers.py |
-| power | 80.58 mW at TT on the workload (estimate with typical-only SRAM models), 53.40 mW of it in the macros | closing_i sign-off |
-| planned size about 50,000 cells (sign-off bar 100,000) | 86,416 after synthesis, 82,750 without buffers and ties | closing_i sign-off |
-| routing, DRC, LVS | 0 router violations, deck clean, LVS clean | closing_i sign-off |
-| scan shift through every chain, four-state reset | pass, 16 chains, longest 1,436 flops; pass | closing_i, final netlist |
-| bench, coverage, mutants, faults | 17 of 17 bench items (29 cases in 12 runs), lines 98.3%, branches 97.3%, mutants 28 of 30 and 20 of 20 in control logic (two survivors, reasoned unreachable in the design review), the early test's deliberate fault caught | closing_i sign-off |
-| hand-off views read back | all eight written and read back | closing_i, `make views` |
+| SLVT at most 25% of logic cells | 18.3% of 100,764 logic cells at the end | closing_l, scripts/check_vt.py |
+| outline 373.68 x 95.04 um die, 4:1, 52% starting utilization | outline held; starting utilization 54.1% (open, listed in signoff/pending) | closing_l, scripts/check_floorplan.py |
+| grid at most 15% of M5 and M6 tracks, 25% of M7 | 11.4%, 8.9%, 22.4% in the final grid (9.8%, 8.9%, 13.3% on the floorplan) | closing_l, scripts/check_grid.py |
+| static IR drop 3% per rail, fed at both ends of the M7 straps | VDD 20.0 mV (2.86%), VSS 18.4 mV (2.63%) | closing_l sign-off |
+| GDS with no shape above M7 | pass | closing_l, scripts/check_gds_layers.py |
+| power | 80.59 mW at TT on the workload (estimate with typical-only SRAM models), 53.40 mW of it in the macros | closing_l sign-off |
+| planned size about 50,000 cells (sign-off bar 100,000) | 86,416 after synthesis, 82,750 without buffers and ties | closing_l sign-off |
+| routing, DRC, LVS | 0 router violations, deck clean, LVS clean | closing_l sign-off |
+| scan shift through every chain, four-state reset | pass, 16 chains, longest 1,436 flops; pass | closing_l, final netlist |
+| bench, coverage, mutants, faults | 17 of 17 bench items (29 cases in 12 runs), lines 98.3%, branches 97.3%, mutants 28 of 30 and 20 of 20 in control logic (two survivors, reasoned unreachable in the design review), the early test's deliberate fault caught | closing_l sign-off |
+| hand-off views read back | all eight written and read back | closing_l, `make views` |
 | design review findings | table in doc/design_review.rst | |
 
 ## Releases
@@ -95,6 +91,7 @@ from a clean checkout has not been run for release 1.1.
 |---|---|---|---|
 | v1.0 tag, first set | 99fb8bb | closing_a | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 25 passed; failed: electrical; open: slack, clocks` (setup -71 ps, hold -3 ps at the final stage, runs/closing_a.rst) |
 | 1.0 | 221f265 (RTL 9e80b5f) | closing_e | `SIGNOFF PASS ajaccio_bg: 27 passed` from one `make signoff` in a clean checkout (runs/closing_e.rst) |
+| 1.1 | not released | closing_l (runs/closing_l.rst, closing_i's routed block with the final ECO stages of 3af0eb3) | not signed off: `SIGNOFF OPEN ajaccio_bg (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, record` (open: setup -15.8 ps at 1 endpoint; the starting utilization of 54.1% is listed too; section Status) |
 | 1.1 | not released | closing_i (runs/closing_i.rst, RTL of 944616e, flow of 195fb9b and final ECO stages of c61ec2b) | not signed off: `SIGNOFF OPEN ajaccio_bg (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, record` (open: setup -23.5 ps at 3 endpoints, hold -3.0 ps at FF at 2 endpoints; the starting utilization of 54.1% is listed too; section Status) |
 | 1.1 | not released | closing_h (runs/closing_h.rst, RTL of 16ad1d8, flow of bda80ae) | not signed off: `SIGNOFF FAIL ajaccio_bg (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, record`, and with its misses on the pending list `SIGNOFF OPEN ajaccio_bg (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels` (open: setup -259.9 ps, hold -28.4 ps at FF and -7.5 ps at TT, output hold -26.7 ps, one port register's clock skew; runs/closing_h.rst) |
 | 1.1 | not released | closing_g (runs/closing_g.rst, closing_f's build with the final ECO stages of 279945a) | not signed off: `SIGNOFF OPEN ajaccio_bg (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, record` (open: hold -2.3 ps at 4 endpoints) |

@@ -131,3 +131,6 @@ clock brought to the mean, by the designed trunk or by a tree stage that balance
 registers rather than gate clock pins, or the lookup path restructured; the starting utilization,
 which needs a smaller netlist in the fixed outline without the timing that closing_j and
 closing_k lost.
+
+The landing check (``.ci/run`` with an empty HOME and only PATH set) passed on a clean clone of
+commit d9cefc2 in 17 min 51 s, the floorplan check reporting its one listed miss.
